@@ -1,0 +1,255 @@
+Staffa-TNR interface specification
+==================================
+
+This document gives what is seen at the ports and registers of ``tnr``, fully enough to verify the block from it.
+The function that relates inputs to outputs is given in the Staffa-TNR specification, section Function.
+
+Ports
+-----
+
+Every output is driven from a flop. Every input goes to a flop through a buffer tree and at most one 2:1 multiplexer.
+The one exception is the ready of a manager port (``out_tready``, ``axi_arready``), which selects the hold
+multiplexer of its own output register in the same cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - clock
+     - edge
+     - meaning
+   * - ``core_clk``
+     - in
+     -
+     - south
+     - core clock, 1.0 GHz
+   * - ``core_rst_n``
+     - in
+     - async
+     - south
+     - core reset, active low
+   * - ``cfg_clk``
+     - in
+     -
+     - south
+     - register port clock, 250 MHz, asynchronous to ``core_clk``
+   * - ``cfg_rst_n``
+     - in
+     - async
+     - south
+     - register port reset, active low
+   * - ``axi_arvalid``, ``axi_arready``
+     - out, in
+     - core
+     - north
+     - read address handshake
+   * - ``axi_araddr[39:0]``
+     - out
+     - core
+     - north
+     - tile slot address, a multiple of 128
+   * - ``axi_arid[3:0]``
+     - out
+     - core
+     - north
+     - staging slot of the burst
+   * - ``axi_arlen[7:0]``, ``axi_arsize[2:0]``, ``axi_arburst[1:0]``
+     - out
+     - core
+     - north
+     - always 3, 5 and 1 (four beats of 32 bytes, INCR)
+   * - ``axi_rvalid``, ``axi_rready``
+     - in, out
+     - core
+     - north
+     - read data handshake
+   * - ``axi_rdata[255:0]``, ``axi_rid[3:0]``, ``axi_rresp[1:0]``, ``axi_rlast``
+     - in
+     - core
+     - north
+     - read data; beats of one ID arrive in order, IDs may interleave
+   * - ``mv_valid``, ``mv_ready``
+     - in, out
+     - core
+     - west
+     - vector handshake
+   * - ``mv_x[6:0]``, ``mv_y[6:0]``
+     - in
+     - core
+     - west
+     - vector, two's complement
+   * - ``cur_tvalid``, ``cur_tready``
+     - in, out
+     - core
+     - west
+     - current stream handshake
+   * - ``cur_tdata[63:0]``, ``cur_tlast``
+     - in
+     - core
+     - west
+     - four current samples; last beat of a block
+   * - ``out_tvalid``, ``out_tready``
+     - out, in
+     - core
+     - east
+     - output stream handshake
+   * - ``out_tdata[63:0]``, ``out_tlast``
+     - out
+     - core
+     - east
+     - four filtered samples; last beat of a block
+   * - ``cfg_req``, ``cfg_ack``
+     - in, out
+     - cfg
+     - south
+     - four-phase request and acknowledge
+   * - ``cfg_write``, ``cfg_addr[7:0]``, ``cfg_wdata[31:0]``
+     - in
+     - cfg
+     - south
+     - access, held stable while ``cfg_req`` is high
+   * - ``cfg_rdata[31:0]``
+     - out
+     - cfg
+     - south
+     - read data, valid while ``cfg_ack`` is high
+   * - ``cfg_irq``
+     - out
+     - cfg
+     - south
+     - interrupt, level
+   * - ``scan_en``, ``scan_mode``
+     - in
+     -
+     - south
+     - scan shift enable, test mode; 0 in functional operation
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - in, out
+     -
+     - south
+     - scan chains
+
+The AXI4 and AXI4-Stream ports follow their standards: a valid, once high, stays high with its payload unchanged
+until the transfer, and a transfer happens in a cycle in which valid and ready are both high.
+
+Receiving ports (``mv_``, ``cur_``, ``axi_r``) drive their ready from a flop and keep a two-entry skid buffer, so
+a ready may fall one cycle late and a beat that arrives then is kept. ``cur_tready`` falls only while the current
+buffer holds three blocks, and while no pass is running. ``mv_ready`` is low while no pass is running, while four
+blocks are in flight, and once every vector of the pass has been taken.
+
+Read requests carry the staging slot as ``axi_arid``, so responses of different bursts may return in any order and
+interleave beat by beat. The engine keeps at most 16 bursts outstanding and accepts any response order.
+
+Register port
+-------------
+
+An access is a four-phase handshake on ``cfg_clk``. The requester raises ``cfg_req`` with ``cfg_write``,
+``cfg_addr`` and ``cfg_wdata`` and holds them until ``cfg_ack`` rises. The engine performs the access in the core
+domain and then raises ``cfg_ack``, with ``cfg_rdata`` valid for a read (zero for a write). The requester lowers
+``cfg_req``, and the engine then lowers ``cfg_ack``. A new request may be raised once ``cfg_ack`` is low. Only one
+access is in progress at a time, so accesses never meet on a register. Between a register write and the engine's
+own update of the same register in one cycle (a ``STATUS`` clear and a new sticky event), the event wins and the bit
+stays set.
+
+Addresses are byte addresses of 32-bit registers. ``cfg_addr[1:0]`` is ignored. A read of an unlisted address
+returns zero, and a write to it has no effect.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x00
+     - ``ID``
+     - R
+     - 0x544E5201
+     - identification
+   * - 0x04
+     - ``CTRL``
+     - W
+     - 0
+     - bit 0 ``START``, bit 1 ``ABORT``; reads as zero
+   * - 0x08
+     - ``STATUS``
+     - R, W1C
+     - 0
+     - bit 0 ``BUSY`` (read only), bit 1 ``DONE``, bit 2 ``ABORTED``, bit 3 ``FRAME_ERR``, bit 4 ``WIDTH_ERR``,
+       bit 5 ``OVERRUN_ERR``, bit 6 ``AXI_ERR``, bit 7 ``WRITE_DROPPED``
+   * - 0x0C
+     - ``IRQ_ENABLE``
+     - RW
+     - 0
+     - bits 7 to 1 enable the matching ``STATUS`` bits
+   * - 0x10
+     - ``MODE``
+     - RW
+     - 0
+     - bit 0 ``CHROMA``, bits 7 to 4 ``K`` (SAD shift)
+   * - 0x14
+     - ``PIC_SIZE``
+     - RW
+     - 0
+     - bits 8 to 0 ``PIC_W``, bits 24 to 16 ``PIC_H``, in blocks
+   * - 0x18
+     - ``RECT_ORIGIN``
+     - RW
+     - 0
+     - bits 8 to 0 ``RECT_X``, bits 24 to 16 ``RECT_Y``, in blocks
+   * - 0x1C
+     - ``RECT_SIZE``
+     - RW
+     - 0
+     - bits 8 to 0 ``RECT_W``, bits 24 to 16 ``RECT_H``, in blocks
+   * - 0x20
+     - ``REF_BASE_LO``
+     - RW
+     - 0
+     - bits 31 to 7 of ``REF_BASE``; bits 6 to 0 read as zero
+   * - 0x24
+     - ``REF_BASE_HI``
+     - RW
+     - 0
+     - bits 7 to 0 are bits 39 to 32 of ``REF_BASE``
+   * - 0x28
+     - ``REF_STRIDE``
+     - RW
+     - 0
+     - bits 10 to 0, tiles per tile row
+   * - 0x40 to 0x7C
+     - ``WEIGHT[0..15]``
+     - RW
+     - 0
+     - bits 6 to 0; a value above 64 is stored as 64
+
+Writing ``CTRL`` with ``START`` set while idle starts a pass. With both ``START`` and ``ABORT`` set while idle, the
+pass starts and the abort is ignored. While busy, ``START`` is dropped and sets ``WRITE_DROPPED``, and ``ABORT``
+ends the pass. ``ABORT`` while idle has no effect. A write while busy to ``MODE``, ``PIC_SIZE``, ``RECT_ORIGIN``,
+``RECT_SIZE``, ``REF_BASE_LO``, ``REF_BASE_HI``, ``REF_STRIDE`` or a ``WEIGHT`` is dropped and sets
+``WRITE_DROPPED``. A pass with ``RECT_W`` or ``RECT_H`` of zero ends at once with ``DONE``.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a two-flop synchronizer in its own domain. While the
+logic behind a port is in reset, the port accepts no transfer: its ready and valid outputs are low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - outcome
+   * - ``core_rst_n`` alone
+     - The pass ends without ``DONE`` or ``ABORTED``. Tags are invalidated, core registers return to their reset
+       values, and ``axi_arvalid``, ``axi_rready``, ``mv_ready``, ``cur_tready`` and ``out_tvalid`` are low. AXI and
+       stream partners share this reset, so no response from before it arrives after it. A register port access in
+       progress waits until the core leaves reset and then completes on the registers' reset values.
+   * - ``cfg_rst_n`` alone
+     - ``cfg_ack`` and ``cfg_irq`` are low, and an access in progress ends without effect on the requester's side.
+       Core registers keep their values. A write that the core had already taken completes in the core. After the
+       reset, the port takes a new request once the core has seen the old one end.
+   * - both
+     - as both rows above

@@ -1,0 +1,390 @@
+Staffa-TNR specification
+========================
+
+Staffa-TNR is the temporal noise reduction engine of the camera SoC. It filters 10-bit 4:2:0 video one plane per
+pass, in blocks of 16x16 samples. Each current sample is blended toward a motion-aligned, smoothed reference sample
+by a weight that the local 3x3 sum of absolute differences (SAD) selects. The reference picture is held in memory in
+compressed 8x8 tiles, which the engine fetches over an AXI4 read port, decodes and caches.
+
+The block is one flat level, ``tnr``, implemented in ASAP7 and closed at 1.0 GHz at the slow corner (SS, 0.63 V,
+100 C). Ports and registers are given in the Staffa-TNR interface specification. This document gives the function,
+the pipeline, the rates and budgets, and the floorplan and clocking.
+
+Function
+--------
+
+Pass
+~~~~
+
+A pass is configured over the register port and started by writing ``CTRL.START``. It covers a rectangle of blocks
+of one plane, ``RECT_W`` x ``RECT_H`` blocks whose first block is at (``RECT_X``, ``RECT_Y``), in raster order.
+The picture that the reference samples are clamped to is ``PIC_W`` x ``PIC_H`` blocks, that is ``16 PIC_W`` by
+``16 PIC_H`` samples. The rectangle must lie inside the picture, and software keeps it there.
+
+For each block, in order, the engine takes one motion vector on the ``mv_`` link and 81 beats of current samples on
+the ``cur_`` stream, and gives 64 beats of filtered samples on the ``out_`` stream. Vectors and current beats are
+accepted only while the pass is busy and only for blocks of the pass.
+
+Block input
+~~~~~~~~~~~
+
+A vector has two 7-bit two's-complement components, ``mv_x`` and ``mv_y``, from -64 to +63. In a luma pass
+(``MODE.CHROMA`` = 0) the vector is used as given. In a chroma pass it is the luma vector and is halved, rounded
+toward zero, so -63 gives -31 and -64 gives -32.
+
+The current block is 18x18 samples: the 16x16 block with a border of one sample. It arrives in raster order, row 0
+of the border first, four samples a beat, so sample ``n`` (0 to 323) is in beat ``n / 4`` at bits
+``16 (n mod 4) + 9`` down to ``16 (n mod 4)``. The upper six bits of each 16-bit field are ignored. Current sample
+``C(i, j)``, for row ``i`` and column ``j`` from 0 to 17, is sample ``18 i + j``. Block sample (r, c) is ``C(r+1, c+1)``.
+
+``cur_tlast`` must be set on beat 81 of each block, and framing is checked against it:
+
+* If ``cur_tlast`` comes with beat ``k`` before beat 81, the block ends there. Its samples from ``4k`` onward take the
+  value of the last sample of beat ``k`` (bits 57 to 48), and ``STATUS.FRAME_ERR`` is set.
+* If beat 81 arrives without ``cur_tlast``, the block ends with beat 81. The beats that follow are discarded, up to
+  and including the next beat with ``cur_tlast``, and ``STATUS.FRAME_ERR`` is set. Discarding also ends when the
+  pass ends.
+
+A framing error never shifts later blocks.
+
+Reference tiles
+~~~~~~~~~~~~~~~
+
+The reference plane is stored as tiles of 8x8 samples. Tile (``tx``, ``ty``) holds samples ``8 tx`` to ``8 tx + 7``
+of rows ``8 ty`` to ``8 ty + 7``, and lies in a slot of 128 bytes at byte address
+
+    ``REF_BASE + (ty * REF_STRIDE + tx) * 128``
+
+``REF_BASE`` is a multiple of 128 and ``REF_STRIDE`` counts tiles. A slot is read as one burst of four 32-byte beats.
+Byte ``b`` of the slot is in beat ``b / 32`` at ``rdata`` bits ``8 (b mod 32) + 7`` down to ``8 (b mod 32)``.
+
+The slot is read as 256 nibbles. Nibble ``n`` is bits ``4 (n mod 2) + 3`` down to ``4 (n mod 2)`` of byte ``n / 2``,
+so nibble ``n`` is slot bits ``4n + 3`` down to ``4n``, and the slot is a 1024-bit little-endian string. Nibbles at
+``n`` >= 256 read as zero.
+
+A tile is coded as:
+
+* a 12-bit header in nibbles 0 to 2 (nibble 0 least significant). Its bits 9 to 0 are the header sample ``h``, and
+  bits 11 and 10 are ignored;
+* sixteen groups, starting at nibble 3. A group at nibble ``p`` holds a width ``w`` in nibble ``p`` and four
+  residuals of ``w`` bits each, packed from slot bit ``4 (p + 1)`` upward, residual 0 in the lowest bits. A residual
+  is a ``w``-bit two's-complement number, and a width of 0 gives four zero residuals. The next group starts at
+  nibble ``p + 1 + w``.
+
+Group ``g`` holds residuals ``e(r, c)`` of row ``r = g / 2`` and columns ``c = 4 (g mod 2)`` to ``4 (g mod 2) + 3``.
+Samples are reconstructed modulo 1024:
+
+* row 0: ``t(0, c) = (h + e(0, c)) mod 1024``, for every column;
+* rows 1 to 7: ``t(r, c) = (t(r - 1, c) + e(r, c)) mod 1024``.
+
+A width above 11 sets ``STATUS.WIDTH_ERR``. A group that reads past nibble 255 (``p + 1 + w`` > 256 for any group)
+sets ``STATUS.OVERRUN_ERR``. A burst with an error response (``rresp`` other than OKAY on any beat) sets
+``STATUS.AXI_ERR``, and its data is used as received. In each of these cases the tile is still decoded by the rules
+above, so the result is defined for every slot content.
+
+The largest legal tile (every width 11) takes 3 + 16 x 12 = 195 nibbles.
+
+Reference sample and footprint
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the block at sample position (``X = 16 bx``, ``Y = 16 by``) and the vector (``vx``, ``vy``) after halving, the
+reference sample aligned with current sample ``C(i, j)`` is
+
+    ``R(i, j) = ref(clampy(Y - 1 + i + vy), clampx(X - 1 + j + vx))``
+
+where ``clampx`` limits to 0 and ``16 PIC_W - 1``, ``clampy`` to 0 and ``16 PIC_H - 1``, and ``ref(y, x)`` is
+sample ``(y mod 8, x mod 8)`` of tile ``(x / 8, y / 8)``. Samples outside the picture so repeat the nearest edge
+sample.
+
+The footprint of a block is the set of tiles that its 18x18 reference samples lie in: tile columns
+``clampx(X - 1 + vx) / 8`` to ``clampx(X + 16 + vx) / 8`` and tile rows ``clampy(Y - 1 + vy) / 8`` to
+``clampy(Y + 16 + vy) / 8``. It is at most 4x4 tiles. Only footprint tiles are fetched.
+
+Filter
+~~~~~~
+
+For block sample (r, c), with ``i`` and ``j`` of the 3x3 neighbourhood from ``r`` to ``r + 2`` and ``c`` to
+``c + 2``:
+
+* ``SAD = sum |C(i, j) - R(i, j)|`` over the nine positions (0 to 9207);
+* ``g = WEIGHT[min(SAD >> MODE.K, 15)]``, from 0 to 64;
+* ``s = (sum a(i - r) a(j - c) R(i, j) + 8) >> 4``, with ``a = (1, 2, 1)``, the 1-2-1 smoothed reference
+  rounded to 10 bits;
+* with ``x = C(r + 1, c + 1)``, ``out = clamp(x + floor((g (s - x) + 32) / 64), 0, 1023)``.
+
+Because ``g`` is at most 64, the result lies between ``x`` and ``s``, so the clamp never acts.
+
+Output
+~~~~~~
+
+Each block gives 64 beats in raster order. Beat ``m`` holds row ``m / 4``, columns ``4 (m mod 4)`` to
+``4 (m mod 4) + 3``, sample ``q`` of the beat at bits ``16 q + 9`` down to ``16 q``, with the upper six bits of each
+field zero. ``out_tlast`` is set on beat 63 of every block.
+
+Pass end, abort and status
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``STATUS.BUSY`` is set when a pass starts. The pass ends when the last output beat of its last block has been
+accepted; then ``BUSY`` clears and ``STATUS.DONE`` is set.
+
+Writing ``CTRL.ABORT`` while busy ends the pass early. The engine stops taking vectors and current beats, stops
+issuing reads, discards blocks in flight and output not yet on the port, and completes only what a protocol
+requires: a beat already presented on ``out_`` stays until accepted, and every outstanding read burst is received.
+``BUSY`` then clears and ``STATUS.ABORTED`` is set instead of ``DONE``.
+
+Sticky status bits stay set until software clears them (write 1 to clear). ``cfg_irq`` is high while any sticky bit
+is set whose ``IRQ_ENABLE`` bit is set.
+
+Configuration registers other than ``CTRL``, ``STATUS`` and ``IRQ_ENABLE`` are written only while the engine is idle.
+A write to any of them while busy is dropped and sets ``STATUS.WRITE_DROPPED``; so is a write of ``CTRL.START`` while
+busy. Abort, status clear and interrupt enable are always accepted, so software can always end a pass. A weight
+written above 64 is stored as 64.
+
+A pass starts with every cached tile invalid, so a pass never uses tiles of an earlier pass.
+
+Reference model
+~~~~~~~~~~~~~~~
+
+The Python reference model in ``model/`` computes, from a pass's registers, vectors, current stream and memory
+image, the exact output stream and the sticky status bits. It follows this section line by line and is the
+testbench's source of expected results.
+
+Pipeline
+--------
+
+Units and instances
+~~~~~~~~~~~~~~~~~~~
+
+Every unit is a module of its own under ``rtl/``, instantiated once in ``tnr`` unless stated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - module
+     - job
+   * - ``u_core_rst``, ``u_cfg_rst``
+     - ``tnr_reset_sync``
+     - reset synchronizers; in ``scan_mode`` the output is taken from the pin
+   * - ``u_cfg_port``
+     - ``tnr_cfg_port``
+     - four-phase register port on ``cfg_clk`` and its crossing into ``core_clk``
+   * - ``u_regs``
+     - ``tnr_regs``
+     - register file, pass control, busy and sticky status
+   * - ``u_cur_in``
+     - ``tnr_cur_in``
+     - current stream port with skid buffer, framing, row packing, current buffer ``u_cur_buf``
+   * - ``u_sched``
+     - ``tnr_sched``
+     - vector port with skid buffer, chroma halving, footprint, admission, block table, retirement
+   * - ``u_tags``
+     - ``tnr_tags``
+     - 32 sets x 4 ways: tag, valid, ready, pin count, pseudo-LRU
+   * - ``u_fetch``
+     - ``tnr_fetch``
+     - AXI read port, 16 staging slots, staging buffer ``u_stage_buf``, decoder hand-off
+   * - ``u_dec0``, ``u_dec1``
+     - ``tnr_decoder``
+     - tile decoders; decoder ``d`` serves tiles with ``tx[0] = d``
+   * - ``u_wcache``
+     - ``tnr_wcache``
+     - banks ``u_bank[0..7]``, per-bank write queues, aligner
+   * - ``u_window``
+     - ``tnr_window``
+     - 3-row reference and current windows, lane step issue with output credit
+   * - ``u_lane[0..LANES-1]``
+     - ``tnr_lane``
+     - 3x3 SAD, weight lookup, 1-2-1 smoothing, blend, clamp
+   * - ``u_out``
+     - ``tnr_out``
+     - output FIFO and stream port
+
+The wrappers ``tnr_sram_64x256``, ``tnr_sram_256x64``, ``tnr_clock_gate``, ``tnr_sync`` and ``tnr_reset_sync`` hold
+the macros, the ICG cells and the synchronizer flops. A wrapper's macro or cell instance is named ``u_macro``,
+``u_icg`` or ``stage_q``.
+
+Every register group with an enable is clocked through ``tnr_clock_gate``, whose test enable is ``scan_en`` and
+which is forced open while its domain's synchronized reset is asserted. Datapath registers use the synchronous
+reset of their domain (``core_rst`` or ``cfg_rst``, active high, from the reset synchronizers). Wide data registers
+that no control decision reads before they are written have no reset.
+
+Pass control
+~~~~~~~~~~~~
+
+``tnr_regs`` drives these core-domain signals to every unit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - meaning
+   * - ``pass_start``
+     - one-cycle pulse when a pass starts; units clear their pass state and the tags are invalidated
+   * - ``pass_abort``
+     - one-cycle pulse when an abort is accepted while busy
+   * - ``pass_busy``
+     - level, from ``pass_start`` until the pass ends
+   * - ``pass_draining``
+     - level, from ``pass_abort`` until ``BUSY`` clears
+   * - ``cfg_*``
+     - register fields: ``pic_w``, ``pic_h``, ``rect_x``, ``rect_y``, ``rect_w``, ``rect_h`` (9 bits each),
+       ``ref_base[39:7]``, ``ref_stride[10:0]``, ``chroma``, ``sad_shift[3:0]``, ``weight[16][6:0]``
+
+Units report to ``tnr_regs``: ``frame_error`` (``tnr_cur_in``), ``width_error`` and ``overrun_error`` (each decoder),
+``axi_error`` (``tnr_fetch``), all one-cycle pulses; ``block_done`` (``tnr_out``, pulse when the last beat of a
+block is accepted on ``out_``); ``fetch_idle`` (``tnr_fetch``, no read outstanding and every decoder idle) and
+``out_idle`` (``tnr_out``, no beat held on the port). ``tnr_regs`` counts ``block_done`` against
+``RECT_W x RECT_H`` to end a pass, and after an abort waits for ``fetch_idle`` and ``out_idle``.
+
+Decoder interface
+~~~~~~~~~~~~~~~~~
+
+``tnr_fetch`` hands a tile to decoder ``tx[0]`` once its beat 0 is written, or with beat 0 itself when the beat is
+at the port register and the decoder is idle. All signals are core domain; "registered" means driven straight from a
+flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - direction (decoder)
+     - meaning
+   * - ``tile_valid``, ``tile_ready``
+     - in, out
+     - hand-off; ``tile_ready`` is registered
+   * - ``tile_slot[3:0]``, ``tile_set[4:0]``, ``tile_way[1:0]``
+     - in
+     - staging slot, tag set ``{ty[1:0], tx[2:0]}`` and way of the tile
+   * - ``tile_bypass``, ``tile_beat0[255:0]``
+     - in
+     - beat 0 comes with the hand-off
+   * - ``written[63:0]``
+     - in
+     - registered written bits of every slot, bit ``4 slot + beat``
+   * - ``stage_rd_req``, ``stage_rd_addr[5:0]``
+     - out
+     - staging read ``{slot, beat}``
+   * - ``stage_rd_grant``
+     - in
+     - the read is taken this cycle; data follows in the next cycle
+   * - ``stage_rd_data[255:0]``
+     - in
+     - staging read data, the cycle after a grant
+   * - ``slot_release``, ``slot_release_id[3:0]``
+     - out
+     - the decoder has read every word it needs of the slot
+   * - ``wr_valid``, ``wr_bank[2:0]``, ``wr_addr[7:0]``, ``wr_data[39:0]``
+     - out
+     - one window-cache word
+   * - ``wr_stall``
+     - in
+     - registered: a queue of this decoder's banks may not take a word this cycle
+   * - ``width_error``, ``overrun_error``
+     - out
+     - pulses, once for each tile that has the error
+
+The decoder counts nibbles with its pointer register ``pointer_q``. The loop reads the width at the pointer from a
+two-word window and adds ``1 + w`` in one cycle. Its stall input is computed from registered state only.
+
+Window cache
+~~~~~~~~~~~~
+
+Eight banks of 256 words of four samples (sample ``q`` at bits ``10 q + 9`` to ``10 q``; bits 63 to 40 are
+written zero). Tile (``tx``, ``ty``) in way ``v`` is held in banks ``2 tx[1:0]`` (columns 0 to 3) and
+``2 tx[1:0] + 1`` (columns 4 to 7), row ``r`` at address ``{ty[1:0], tx[2], v, r}``. The tag set of a tile is
+``{ty[1:0], tx[2:0]}``. Any 18 consecutive samples of a picture row lie in six consecutive banks, so a reference
+row is read in one access.
+
+A tile is ready when both of its halves have their row 7 written to the banks. Each bank has a write queue; a read
+has priority over queued writes.
+
+Aligner read, from ``tnr_window`` to ``tnr_wcache``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - direction (window cache)
+     - meaning
+   * - ``ref_rd_valid``
+     - in
+     - read one reference row; always accepted
+   * - ``ref_rd_y[12:0]``
+     - in
+     - picture row, already clamped
+   * - ``ref_rd_x[13:0]``
+     - in
+     - signed column of the first of 18 samples, before clamping
+   * - ``ref_rd_tx0[9:0]``, ``ref_rd_ways[7:0]``
+     - in
+     - first tile column of the footprint and the ways of footprint columns 0 to 3 in this tile row
+   * - ``ref_row_valid``, ``ref_row[179:0]``
+     - out
+     - the 18 samples, edge-replicated, sample ``j`` at bits ``10 j + 9`` to ``10 j``, a fixed number of cycles
+       after the read
+
+Block interface
+~~~~~~~~~~~~~~~
+
+``tnr_sched`` keeps up to four blocks in flight in a ring of block slots and offers them to ``tnr_window`` in order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - direction (window)
+     - meaning
+   * - ``blk_valid``
+     - in
+     - the oldest block not yet taken by the window has every footprint tile ready
+   * - ``blk_take``
+     - out
+     - the window starts that block
+   * - ``blk_x[8:0]``, ``blk_y[8:0]``
+     - in
+     - block position in blocks
+   * - ``blk_vx[6:0]``, ``blk_vy[6:0]``
+     - in
+     - vector after halving
+   * - ``blk_tx0[9:0]``, ``blk_ty0[9:0]``, ``blk_ways[31:0]``
+     - in
+     - first footprint tile column and row, and the way of footprint tile (row ``a``, column ``b``) at bits
+       ``2 (4a + b) + 1`` to ``2 (4a + b)``
+   * - ``blk_retire``
+     - out
+     - pulse when every reference and current row of the oldest block has been read; unpins its tiles and frees
+       its block slot and current buffer slot
+
+Current buffer interface, from ``tnr_window`` to ``tnr_cur_in``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - direction (window)
+     - meaning
+   * - ``cur_avail``
+     - in
+     - the current samples of the oldest unretired block are complete in the buffer
+   * - ``cur_rd_req``, ``cur_rd_row[4:0]``
+     - out
+     - read row 0 to 17 of the oldest unretired block
+   * - ``cur_rd_grant``
+     - in
+     - the read is taken this cycle; a buffer write wins the port
+   * - ``cur_rd_data[179:0]``
+     - in
+     - the row, sample ``j`` at bits ``10 j + 9`` to ``10 j``, the cycle after a grant
+
+Block ``n`` of a pass uses current buffer slot ``n mod 3`` at words ``18 slot`` to ``18 slot + 17``.
+``tnr_cur_in`` accepts beats of block ``n`` only while block ``n - 3`` has retired.
+
+Lanes and output
+~~~~~~~~~~~~~~~~
+
+A lane step covers ``LANES`` consecutive samples of one block row, so a block takes ``256 / LANES`` steps. The
+window issues a step when its rows are loaded and the output FIFO has credit for every beat already in the lanes.
+Each ``tnr_lane`` takes its 3x3 current and reference neighbourhoods, the weight table and ``sad_shift``, and gives
+its result a fixed number of cycles later. ``tnr_out`` packs four lane results a beat into the output FIFO, which
+holds 32 beats.
