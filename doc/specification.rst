@@ -388,3 +388,170 @@ window issues a step when its rows are loaded and the output FIFO has credit for
 Each ``tnr_lane`` takes its 3x3 current and reference neighbourhoods, the weight table and ``sad_shift``, and gives
 its result a fixed number of cycles later. ``tnr_out`` packs four lane results a beat into the output FIFO, which
 holds 32 beats.
+
+Rates and budgets
+-----------------
+
+Sustained rate
+~~~~~~~~~~~~~~
+
+The current stream sets the rate. A block needs 81 current beats, so the engine cannot exceed 256 / 81 = 3.16
+samples a cycle, and the required 3.0 leaves about 5%. A 1,920 x 16 luma stripe is 120 blocks and 30,720 samples,
+so it must finish in at most 10,240 cycles, counted from the first accepted input transfer to the last accepted
+output beat. At 81 cycles a block the stripe takes 9,720 cycles in steady state, which leaves about 520 cycles for
+the first block's fetch and decode and the last block's filtering. ``cur_tready`` may fall only while the current
+buffer holds three blocks, and a current buffer write always wins its port, so the stream is never slowed by the
+window's reads.
+
+Tile traffic
+~~~~~~~~~~~~
+
+In a horizontal pan with a vertical vector of 0, the 18 reference rows of a block row at ``Y = 16 by`` span rows
+``16 by - 1`` to ``16 by + 16``, which is four tile rows. Each block moves 16 samples, two tile columns, so it needs
+eight new tiles: 32 AXI beats, and four tiles for each decoder at 16 cycles, 64 of the 81 cycles. The staging
+buffer's single port then carries 32 writes and 24 to 32 reads in 81 cycles, with decoder reads winning the port
+and ``axi_rready`` falling one cycle ahead through the R skid buffer.
+
+Blocks in flight
+~~~~~~~~~~~~~~~~
+
+The loop from a block's admission to its retirement takes about 3 cycles to the first request, the read latency
+``L``, 4 beats, 64 decoder cycles, 6 cycles of reconstruction and bank write, and about 68 cycles of window fill and
+lane steps at ``LANES`` = 4, so 145 + ``L`` cycles. With four blocks in flight, one more than the current buffer
+holds, the loop must stay within 4 x 81 = 324 cycles, so ``L`` may reach about 179 cycles.
+
+The 16 staging slots bind sooner. A slot is held from the read request to the decoder's release: the read latency,
+four beats, the wait for the decoder, which serves four tiles a block in turn (24 cycles on average), and 16 cycles
+of decoding, so about ``L + 52`` cycles. Eight tiles every 81 cycles occupy ``8 (L + 52) / 81`` slots, which must
+stay within 16, so the read latency tolerated at full rate is ``L`` <= 110 cycles. The bench runs the stripe at 80
+and at 110 cycles.
+
+Decoder latency
+~~~~~~~~~~~~~~~
+
+From the first read beat at the port (cycle 0) to the last tile row written to the window cache, without
+contention, at most 26 cycles are allowed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycles
+     - step
+   * - 1
+     - port register, staging write, beat 0 into the decoder window
+   * - 2 to 17
+     - 16 groups, one a cycle
+   * - 18 to 19
+     - residual extraction and reconstruction
+   * - 20 to 21
+     - write queue and bank write
+
+Beat 0 passes from the port register into an idle decoder's window while it is written to the staging buffer.
+Later words are read from the staging buffer when the pointer nears them, and the pointer loop stalls on the
+registered written bit of the next word, so a gap on ``rvalid`` or an interleaved ID never lets the decoder read a
+word that is not yet written.
+
+Tiles in flight
+~~~~~~~~~~~~~~~
+
+A footprint of at most 4x4 tiles has four consecutive values of ``ty[1:0]`` and ``tx[2:0]``, so its tiles lie in
+sixteen different sets. Four blocks in flight therefore pin at most four ways of any set, and a block being
+admitted meets at most three ways pinned by the others, so it always finds a way to fill and fetch cannot deadlock.
+
+Timing budget at SS
+~~~~~~~~~~~~~~~~~~~
+
+A scan flop (SDFH) at SS costs about 100 to 115 ps: clock to output 73 to 90 ps and setup 19 to 28 ps. With 30 ps
+of setup uncertainty, about 25 ps of skew and 5% OCV derates, a general path has about 790 ps for logic. The pointer
+loop is launched and captured by the same flops, so it has no skew and gets about 820 ps. SRAM outputs take 218 ps
+in the macros' typical view, 252 ps with the 10% derate for a typical-only view and the 5% OCV derate, and are
+registered before wide logic.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - size (um)
+     - use
+   * - ``u_cur_in.u_cur_buf``
+     - fakeram7_64x256
+     - 33.25 x 46.80
+     - current buffer, 3 blocks x 18 rows of 18 samples (180 of 256 bits used)
+   * - ``u_fetch.u_stage_buf``
+     - fakeram7_64x256
+     - 33.25 x 46.80
+     - staging buffer, 16 slots x 4 beats
+   * - ``u_wcache.g_bank[0..7].u_bank``
+     - fakeram_256x64
+     - 16.72 x 42.00
+     - window cache, 128 tiles x 16 words of 4 samples (40 of 64 bits used)
+
+All are single-port with a registered read. They have pins on the left edge on M4 and one typical timing view, so
+their timing carries a 10% derate. Unused data bits are written zero. The macros take 8,730 um2.
+
+Floorplan
+---------
+
+The outline is a rectangle 1.4 times as wide as it is high, sized for 53% utilization (standard cells and macros
+over the core area) at floorplan. The first synthesis replaces the plan's estimate of 6,500 um2 of cells, and the
+outline is fixed at RTL freeze.
+
+The floorplan follows the data flow from north-west to east. The AXI pins, the staging buffer, the fetch unit and
+the decoders lie west of the monitor keep-out, so the path from the port to the decoders never crosses it, and only
+M5 to M7 pass over it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - place
+   * - ``u_stage_buf``
+     - north-west corner, flush with both edges, mirrored so that its pins face east
+   * - AXI port registers, fetch, decoders
+     - between the staging buffer and the keep-out, under the ``axi_`` pins, which lie on the north edge between
+       10% and 40% of the width
+   * - tags, scheduler
+     - north centre and east, above the keep-out
+   * - ``u_cur_buf``
+     - west edge, middle, mirrored so that its pins face east, beside the ``cur_`` and ``mv_`` pins
+   * - ``u_bank[0..7]``
+     - south edge, four mirrored pairs whose pin edges face a shared channel of about 8 um; the aligner in the band
+       above them
+   * - windows, lanes, output FIFO
+     - east third, beside the ``out_`` pins
+   * - ``cfg_``, ``scan_``, clock and reset pins
+     - south edge, between bank pairs
+
+The monitor keep-out is 20 x 20 um, centred 45% across and 60% up from the south-west corner of the core. It is a
+hard placement blockage with routing blockages on M1 to M4, and the power rails stop at its edges. Macros keep halos
+wide enough for the five hold buffers that an input on their M4 pins can need.
+
+Signals route on M1 to M7. The power grid has M1 and M2 rails, M5 and M6 straps with macro grids over the SRAMs' M4
+supply pins, and M8 and M9 straps that carry the supply to the block's pins on M9. The static drop on each rail is
+held to 3%, with 1.5 mW for each window cache bank and 2.5 mW for each 64x256 buffer.
+
+Clocks, resets and test
+-----------------------
+
+``core_clk`` reaches about 10,000 flops and the ten macros through a tree from the south-centre root, with the
+macros' clock pins on the register tree, not on a separate macro tree. ``cfg_clk`` drives only the register port
+side, about 120 flops. The two clocks are asynchronous. The only crossings are the request and acknowledge
+synchronizers, the address, write data and read data held under them, the interrupt synchronizer and the resets.
+
+Each reset is asserted asynchronously and released through a two-flop synchronizer in its own domain. Datapath
+flops use the synchronous reset from the synchronizer, because no ASAP7 scan flop has an asynchronous reset. Every
+clock gate is forced open while its domain's synchronized reset is asserted, so the reset reaches groups whose
+enable is low.
+
+Scan is full, in 16 chains balanced within one flop, built from ASAP7 SDFH flops, whose output is inverted. A chain
+that passes from ``cfg_clk`` to ``core_clk`` flops has a lockup latch there, and no chain ends on a synchronizer's
+first stage. In ``scan_mode`` each synchronized reset is taken from its pin through a multiplexer, so the tester
+holds it inactive during shift and can pulse it in capture, and only the synchronizer flops stay untested. The clock
+gates' test enable is ``scan_en``. In the ``shift`` mode both clocks run at 5.0 ns, in phase.
+
+Vt: LVT for flops, the clock tree and most logic. SLVT is used only where timing repair needs it, at most 32% of
+cells, with the decoder pointer loops first in line.

@@ -1,0 +1,85 @@
+Staffa-TNR design review
+========================
+
+The plan was reviewed against the requirements before design work, by working concrete cases through it. Each
+finding below has its failing case, the fix now in the specification, and the test or run that covers it. The
+status column says whether that test or run exists and passes at the commit given in the README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - With every manager input registered, ``out_tready`` low in cycle 5 only is seen in cycle 6, so beat 5 is
+       dropped and beat 6 sent twice. On AR, a lost request hangs the pass and a repeated one puts eight beats into
+       a four-beat slot.
+     - high
+     - ``out_tready`` and ``axi_arready`` drive the hold multiplexer of their own output register in the same
+       cycle. Receiving ports keep a registered ready and a two-entry skid buffer.
+     - bench run ``test=reorder``: random backpressure on ``out_tready`` and ``axi_arready`` every cycle, every
+       beat checked against the model
+   * - 2
+     - A pan with vertical vector 0 needs eight tiles a block. Writing 32 beats back to back holds the staging port,
+       so no decoder reads for 32 cycles and a block takes 87 to 88 cycles (2.85 to 2.94 samples a cycle). With
+       three blocks in flight, 80 cycles of read latency leave 7 of 243 cycles spare.
+     - high
+     - Decoder reads win the staging port and ``axi_rready`` falls a cycle ahead through the R skid buffer. Four
+       blocks are in flight (a 324-cycle loop). The specification derives the read latency tolerated at full rate,
+       110 cycles with 16 staging slots.
+     - bench runs ``test=workload`` (80 cycles of read latency, goal 3.0 samples a cycle) and ``test=latency``
+       (110 cycles)
+   * - 3
+     - During reset the tag sets' enables are low, so their gated clocks stop and valid and pin bits stay unknown
+       at power-up, or keep stale values after a core reset in mid-pass.
+     - high
+     - Every clock gate is forced open while its domain's synchronized reset is asserted.
+     - four-state reset simulation in Icarus (not yet written), and bench run ``test=reset_core``, which resets the
+       core in mid-pass and then runs a pass over different reference data
+   * - 4
+     - ``cur_tlast`` on beat 80 makes beat 0 of the next block the last of this one, every later block is shifted
+       and the last never completes, so busy stays set and every write is dropped.
+     - high
+     - ``cur_tlast`` is checked at beat 81. An early one pads the block, a missing one discards beats up to the
+       next, and both set a sticky status bit. Abort, status clear and interrupt enable may be written while busy.
+     - bench run ``test=framing``: early, late and missing ``cur_tlast`` followed by correct blocks, and an abort
+       in mid-pass
+   * - 5
+     - The latency table read staging words in cycles 2 and 3, while beats 1 and 2 were still being written, so a
+       legal gap on ``rvalid`` or an interleaved ID decodes the previous tile's bits. Waiting for the whole tile
+       instead gives 26 cycles, and any extra register 27.
+     - medium
+     - A written bit for each beat of each slot. Beat 0 passes from the port register into an idle decoder. The
+       pointer loop stalls on the registered written bit of the next word. The table ends at cycle 21.
+     - unit test of fetch, decoder and window cache measuring the latency without contention (limit 26), and bench
+       run ``test=reorder`` with ``rvalid`` gaps and reordered, interleaved responses
+   * - 6
+     - The core raises ack with read data held, and ``core_rst_n`` then clears that data before the ``cfg_clk``
+       side loads it, so the read returns zero or a mix. In the mirror case ``cfg_rst_n`` clears the address and
+       write data as the core samples them.
+     - medium
+     - Address, write data and read data held under the handshake have no reset.
+     - bench runs ``test=reset_core`` and ``test=reset_cfg``: each domain reset alone during a register read and a
+       write, then an access in the first cycle after the reset ends
+   * - 7
+     - ``scan_mode`` forced the synchronized resets inactive, so no capture pattern can assert reset and about
+       10,000 reset inputs go untested.
+     - medium
+     - In ``scan_mode`` each synchronized reset is taken from its pin through a multiplexer.
+     - scan shift simulation with a capture cycle that pulses each reset from its pin (not yet written; chains are
+       stitched in the first full pass)
+   * - 8
+     - SDFHx1 at SS costs 100 to 115 ps, not 60 ps with skew, so a path with 850 ps of logic fails by about 55 ps.
+     - medium
+     - About 790 ps of logic for general paths and 820 ps for the pointer loop.
+     - placed timing at SS with scan flops, clock gates, OCV and uncertainty on the first trial netlist (runs/)
+   * - 9
+     - A lane step stays in one 16-sample row, so a block takes 64 steps at 4 or 5 lanes and 48 at 6 or 7. A fifth
+       lane adds cells and no rate.
+     - medium
+     - ``LANES`` is 4 or 8, and at 8 the output FIFO holds 32 beats.
+     - cell count at first synthesis, recorded with the choice of ``LANES`` in the specification
