@@ -1,0 +1,358 @@
+#!/usr/bin/env python3
+"""Write the test cases of tests/cases/ from the reference model."""
+
+import argparse
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import tnr_model as model  # noqa: E402
+
+ERROR_FLAGS = model.FRAME_ERR | model.WIDTH_ERR | model.OVERRUN_ERR | model.AXI_ERR
+
+
+class Random:
+    """splitmix64, so the cases do not depend on the Python version"""
+
+    def __init__(self, seed):
+        self.state = seed
+
+    def next(self):
+        self.state = (self.state + 0x9E3779B97F4A7C15) & (2**64 - 1)
+        z = self.state
+        z = ((z ^ (z >> 30)) * 0xBF58476D1CE4E5B9) & (2**64 - 1)
+        z = ((z ^ (z >> 27)) * 0x94D049BB133111EB) & (2**64 - 1)
+        return z ^ (z >> 31)
+
+    def below(self, n):
+        return self.next() % n
+
+    def between(self, low, high):
+        return low + self.below(high - low + 1)
+
+    def bits(self, count):
+        value = 0
+        for shift in range(0, count, 64):
+            value |= self.next() << shift
+        return value & ((1 << count) - 1)
+
+
+# pass setup
+
+def register_writes(mode, pic, rect_origin, rect_size, base, stride, weights, base_junk=0):
+    def pair(a, b):
+        return a | (b << 16)
+
+    writes = [
+        (model.MODE, mode),
+        (model.PIC_SIZE, pair(*pic)),
+        (model.RECT_ORIGIN, pair(*rect_origin)),
+        (model.RECT_SIZE, pair(*rect_size)),
+        (model.REF_BASE_LO, (base & 0xFFFFFF80) | base_junk),
+        (model.REF_BASE_HI, base >> 32),
+        (model.REF_STRIDE, stride),
+    ]
+    writes += [(model.WEIGHT + 4 * n, weight) for n, weight in enumerate(weights)]
+    return writes
+
+
+def mode_value(chroma, shift):
+    return chroma | (shift << 4)
+
+
+def block_positions(config):
+    return [(config.rect_x + n % config.rect_w, config.rect_y + n // config.rect_w)
+            for n in range(config.rect_w * config.rect_h)]
+
+
+# reference pictures
+
+def smooth_picture(rng, width, height, cell=16, low=96, high=928, texture=2):
+    """Bilinear value noise on a grid of cell samples plus a little texture."""
+    grid_w = width // cell + 2
+    grid_h = height // cell + 2
+    grid = [[rng.between(low, high) for _ in range(grid_w)] for _ in range(grid_h)]
+    picture = []
+    for y in range(height):
+        gy, fy = divmod(y, cell)
+        row = []
+        for x in range(width):
+            gx, fx = divmod(x, cell)
+            top = grid[gy][gx] * (cell - fx) + grid[gy][gx + 1] * fx
+            bottom = grid[gy + 1][gx] * (cell - fx) + grid[gy + 1][gx + 1] * fx
+            value = (top * (cell - fy) + bottom * fy) // (cell * cell)
+            row.append(model.clamp(value + rng.between(-texture, texture), 0, 1023))
+        picture.append(row)
+    return picture
+
+
+def tile_rows(picture, tx, ty):
+    return [picture[8 * ty + r][8 * tx:8 * tx + 8] for r in range(8)]
+
+
+def picture_slots(config, picture, rng, filler=True):
+    """Slot values of every tile of a picture, keyed by slot address."""
+    slots = {}
+    for ty in range(len(picture) // 8):
+        for tx in range(len(picture[0]) // 8):
+            rows = tile_rows(picture, tx, ty)
+            slot = model.encode_tile(rows, filler=rng.bits(1024) if filler else 0)
+            assert model.decode_tile(slot) == (rows, False, False)
+            slots[model.slot_address(config, tx, ty)] = slot
+    return slots
+
+
+def fill_spare_slots(config, slots, rng, columns):
+    """Put random bytes in the slots past the picture's right edge, to expose a wrong stride."""
+    for ty in range(config.pic_h * 2):
+        for tx in range(config.pic_w * 2, config.pic_w * 2 + columns):
+            slots[model.slot_address(config, tx, ty)] = rng.bits(1024)
+
+
+# current stream
+
+def aligned_current(config, memory, bx, by, word, rng, amplitude):
+    """Current beats of one block: the aligned reference plus noise of the given amplitude per row."""
+    vx, vy = model.block_vector(config, word)
+    tiles = {}
+
+    def tile_at(tx, ty):
+        address = model.slot_address(config, tx, ty)
+        if address not in tiles:
+            tiles[address] = model.decode_tile(memory.read_slot(address))[0]
+        return tiles[address]
+
+    reference = model.reference_block(config, tile_at, bx, by, vx, vy)
+    samples = []
+    for i in range(model.SPAN):
+        a = amplitude(i)
+        samples += [model.clamp(value + rng.between(-a, a), 0, 1023) for value in reference[i]]
+    return samples
+
+
+def block_beats(samples, rng, junk=False):
+    beats = []
+    for k in range(model.BEATS_IN):
+        noise = [rng.below(64) for _ in range(4)] if junk else (0, 0, 0, 0)
+        beats.append((int(k == model.BEATS_IN - 1), model.pack_samples(samples[4 * k:4 * k + 4], noise)))
+    return beats
+
+
+def random_beats(rng, count, last=False):
+    beats = [(0, rng.bits(64)) for _ in range(count)]
+    if last:
+        beats[-1] = (1, beats[-1][1])
+    return beats
+
+
+def memory_image(base, slots, fetched):
+    """Words from base to the end of the last fetched slot."""
+    end = max(fetched) + model.SLOT_BYTES
+    words = [0] * ((end - base) // 32)
+    for address, slot in slots.items():
+        first = (address - base) // 32
+        if 0 <= first and first + 4 <= len(words):
+            words[first:first + 4] = model.slot_words(slot)
+    return model.Memory(base, words)
+
+
+# case output
+
+def hex_lines(values, digits):
+    return "".join(f"{value:0{digits}x}\n" for value in values)
+
+
+def write_case(root, name, writes, vectors, beats, memory, error_slots=(), expect=0):
+    result = model.run_pass(writes, vectors, beats, memory, set(error_slots))
+    if result.beats_taken != len(beats):
+        raise AssertionError(f"{name}: the pass takes {result.beats_taken} of {len(beats)} current beats")
+    if result.status & ERROR_FLAGS != expect:
+        raise AssertionError(f"{name}: status {result.status:#x}, expected errors {expect:#x}")
+    missing = set(error_slots) - result.slots
+    if missing:
+        raise AssertionError(f"{name}: error slots outside every footprint: {sorted(missing)}")
+    if not result.slots <= {memory.base + 32 * i for i in range(0, len(memory.words), 4)}:
+        raise AssertionError(f"{name}: a fetched slot lies outside the memory image")
+
+    sizes = [len(writes), len(vectors), len(beats), len(result.beats), len(memory.words),
+             result.status, len(error_slots), 0]
+    files = {
+        "sizes.hex": hex_lines(sizes, 8),
+        "regs.hex": hex_lines(((address << 32) | data for address, data in writes), 10),
+        "mv.hex": hex_lines(vectors, 4),
+        "cur.hex": hex_lines(((last << 64) | data for last, data in beats), 17),
+        "out.hex": hex_lines(((last << 64) | data for last, data in result.beats), 17),
+        "mem.hex": hex_lines(memory.words, 64),
+        "errtiles.hex": hex_lines(sorted(error_slots) or [0], 10),
+    }
+    folder = os.path.join(root, name)
+    os.makedirs(folder, exist_ok=True)
+    for file_name, text in files.items():
+        with open(os.path.join(folder, file_name), "w") as handle:
+            handle.write(text)
+    return result
+
+
+def build_case(root, name, rng, writes, vectors, slots, amplitude, junk=False, error_slots=(), expect=0,
+               stream=None):
+    """Common tail of a case: memory image, current stream, model run and files."""
+    config = model.configure(writes)
+    positions = block_positions(config)
+    fetched = set()
+    for (bx, by), word in zip(positions, vectors):
+        vx, vy = model.block_vector(config, word)
+        fetched |= {model.slot_address(config, tx, ty) for tx, ty in model.footprint(config, bx, by, vx, vy)}
+    memory = memory_image(config.ref_base, slots, fetched)
+
+    blocks = []
+    for n, ((bx, by), word) in enumerate(zip(positions, vectors)):
+        samples = aligned_current(config, memory, bx, by, word, rng, lambda i: amplitude(n, i))
+        blocks.append(block_beats(samples, rng, junk))
+    beats = stream(blocks) if stream else [beat for block in blocks for beat in block]
+    return write_case(root, name, writes, vectors, beats, memory, error_slots, expect)
+
+
+# cases
+
+def workload(root):
+    rng = Random(0x5741)
+    weights = [64, 60, 56, 48, 40, 32, 26, 20, 16, 12, 8, 6, 4, 2, 1, 0]
+    base = 0x00_4000_0000
+    writes = register_writes(mode_value(0, 2), (120, 3), (0, 1), (120, 1), base, 240, weights)
+    config = model.configure(writes)
+    picture = smooth_picture(rng, 1920, 48, cell=32, low=256, high=768, texture=1)
+    slots = picture_slots(config, picture, rng)
+    vectors = ([model.pack_vector(7, 0)] * 40 + [model.pack_vector(-12, 0)] * 40
+               + [model.pack_vector(3, -5)] * 40)
+    levels = [rng.between(0, 14) for _ in range(120)]
+    return build_case(root, "workload", rng, writes, vectors, slots,
+                      lambda n, i: model.clamp(levels[n] + (i % 6) - 2, 0, 16))
+
+
+def chroma(root):
+    rng = Random(0xC470)
+    weights = [64, 56, 48, 40, 36, 32, 28, 24, 20, 16, 12, 10, 8, 4, 2, 0]
+    base = 0x12_8000_0F80
+    writes = register_writes(mode_value(1, 1), (4, 3), (0, 0), (4, 3), base, 9, weights)
+    config = model.configure(writes)
+    slots = picture_slots(config, smooth_picture(rng, 64, 48, cell=8), rng)
+    fill_spare_slots(config, slots, rng, 1)
+    pairs = [(63, -63), (-64, 63), (-63, -64), (5, -7), (-3, 9), (1, -1),
+             (-1, 1), (0, 0), (17, -33), (-64, -64), (63, 63), (-5, 3)]
+    vectors = [model.pack_vector(x, y) for x, y in pairs]
+    return build_case(root, "chroma", rng, writes, vectors, slots, lambda n, i: (n + i) % 7)
+
+
+def edges(root):
+    rng = Random(0xED6E)
+    weights = [64, 62, 58, 54, 50, 45, 40, 35, 30, 25, 20, 15, 10, 6, 3, 0]
+    writes = register_writes(mode_value(0, 0), (3, 3), (0, 0), (3, 3), 0, 6, weights)
+    config = model.configure(writes)
+    slots = picture_slots(config, smooth_picture(rng, 48, 48, cell=8, texture=6), rng)
+    pairs = [(-64, -64), (0, -64), (63, -63),
+             (-64, 0), (-63, 63), (63, 0),
+             (-63, 63), (5, 63), (63, 63)]
+    vectors = [model.pack_vector(x, y) for x, y in pairs]
+    return build_case(root, "edges", rng, writes, vectors, slots, lambda n, i: (n + i) % 4, junk=True)
+
+
+def tiles(root):
+    rng = Random(0x711E)
+    weights = [64, 56, 48, 40, 34, 28, 24, 20, 16, 13, 10, 8, 6, 4, 2, 0]
+    base = 0x00_0001_0000
+    writes = register_writes(mode_value(0, 7), (4, 2), (0, 0), (4, 2), base, 8, weights)
+    config = model.configure(writes)
+    picture = smooth_picture(rng, 64, 32, cell=8)
+    slots = picture_slots(config, picture, rng)
+
+    def place(tx, ty, slot):
+        slots[model.slot_address(config, tx, ty)] = slot
+
+    def random_tile(low=0, high=1023):
+        return [[rng.between(low, high) for _ in range(8)] for _ in range(8)]
+
+    # every width 11, the largest legal tile
+    place(1, 0, model.encode_tile(random_tile(), widths=[11] * 16, filler=rng.bits(1024)))
+    # widths 12 to 15 without overrun
+    place(2, 1, model.encode_tile(random_tile(), widths=[12, 13, 14, 15] * 3 + [12, 12, 13, 14]))
+    # width 15 everywhere runs the last group past nibble 255
+    place(5, 2, model.encode_tile(random_tile(), widths=[15] * 16))
+    place(0, 3, 0)
+    place(6, 0, 0)
+    place(3, 3, rng.bits(1024))
+    place(7, 1, rng.bits(1024))
+
+    # header bits 11 and 10 set, samples wrapping through 1023 and 0
+    wrap = [[(1020 + 3 * c - 2 * r) % 1024 for c in range(8)] for r in range(8)]
+    place(4, 0, model.encode_tile(wrap, header=1021, spare=3))
+
+    error_slots = [model.slot_address(config, 3, 1), model.slot_address(config, 6, 2)]
+    pairs = [(0, 0), (-3, 2), (4, -6), (0, 0), (1, 1), (0, -5), (-7, 0), (0, 0)]
+    vectors = [model.pack_vector(x, y) for x, y in pairs]
+    return build_case(root, "tiles", rng, writes, vectors, slots,
+                      lambda n, i: (40 * n + 13 * i) % 300, error_slots=error_slots,
+                      expect=model.WIDTH_ERR | model.OVERRUN_ERR | model.AXI_ERR)
+
+
+def mixed(root):
+    rng = Random(0x313D)
+    weights = [rng.below(128) for _ in range(16)]
+    shift = rng.below(6)
+    base = 0x3F_FFF0_0000
+    writes = register_writes(mode_value(0, shift), (6, 4), (1, 1), (4, 3), base, 13, weights, base_junk=0x5A)
+    config = model.configure(writes)
+    slots = picture_slots(config, smooth_picture(rng, 96, 64, cell=8, texture=4), rng)
+    fill_spare_slots(config, slots, rng, 1)
+    vectors = [model.pack_vector(rng.between(-64, 63), rng.between(-64, 63)) for _ in range(12)]
+    levels = [rng.between(0, 40) for _ in range(12)]
+    return build_case(root, "mixed", rng, writes, vectors, slots, lambda n, i: levels[n], junk=True)
+
+
+def framing(root):
+    rng = Random(0xF4A3)
+    weights = [64, 58, 52, 46, 40, 34, 28, 24, 20, 16, 12, 9, 6, 4, 2, 0]
+    writes = register_writes(mode_value(0, 2), (4, 2), (0, 0), (4, 2), 0x80, 8, weights)
+    config = model.configure(writes)
+    slots = picture_slots(config, smooth_picture(rng, 64, 32, cell=8), rng)
+    pairs = [(0, 0), (2, -1), (-4, 3), (6, 0), (0, 7), (-1, -1), (3, 3), (-5, 0)]
+    vectors = [model.pack_vector(x, y) for x, y in pairs]
+
+    def stream(blocks):
+        early = [(0, data) for _, data in blocks[1][:40]]
+        early[-1] = (1, early[-1][1])
+        late = [(0, data) for _, data in blocks[2]] + random_beats(rng, 2, last=True)
+        missing = [(0, data) for _, data in blocks[4]] + random_beats(rng, 82, last=True)
+        return (blocks[0] + early + late + blocks[3] + missing + blocks[5] + blocks[6] + blocks[7])
+
+    return build_case(root, "framing", rng, writes, vectors, slots, lambda n, i: (3 * n + i) % 9,
+                      expect=model.FRAME_ERR, stream=stream)
+
+
+def second(root):
+    rng = Random(0x5EC0)
+    weights = [48, 48, 44, 40, 36, 30, 24, 18, 14, 10, 7, 5, 3, 2, 1, 0]
+    base = 0x07_0000_2000
+    writes = register_writes(mode_value(0, 1), (3, 2), (0, 0), (3, 2), base, 7, weights)
+    config = model.configure(writes)
+    slots = picture_slots(config, smooth_picture(rng, 48, 32, cell=8), rng)
+    fill_spare_slots(config, slots, rng, 1)
+    pairs = [(9, -2), (-11, 4), (0, 0), (-3, -8), (12, 5), (-1, 0)]
+    vectors = [model.pack_vector(x, y) for x, y in pairs]
+    return build_case(root, "second", rng, writes, vectors, slots, lambda n, i: (n + 2 * i) % 8)
+
+
+CASES = [workload, chroma, edges, tiles, mixed, framing, second]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--out", default=os.path.join(os.path.dirname(__file__), "..", "tests", "cases"))
+    args = parser.parse_args()
+    for case in CASES:
+        result = case(args.out)
+        print(f"{case.__name__:10s} status {result.status:#04x} out beats {len(result.beats)}")
+
+
+if __name__ == "__main__":
+    main()
