@@ -208,7 +208,7 @@ returns zero, and a write to it has no effect.
      - ``REF_BASE_LO``
      - RW
      - 0
-     - bits 31 to 7 of ``REF_BASE``; bits 6 to 0 read as zero
+     - bits 31 to 7 of ``REF_BASE``; bits 6 to 0 are ignored on write and read as zero
    * - 0x24
      - ``REF_BASE_HI``
      - RW
@@ -223,7 +223,7 @@ returns zero, and a write to it has no effect.
      - ``WEIGHT[0..15]``
      - RW
      - 0
-     - bits 6 to 0; a value above 64 is stored as 64
+     - bits 6 to 0 of the write data; a value above 64 is stored as 64
 
 Writing ``CTRL`` with ``START`` set while idle starts a pass. With both ``START`` and ``ABORT`` set while idle, the
 pass starts and the abort is ignored. While busy, ``START`` is dropped and sets ``WRITE_DROPPED``, and ``ABORT``

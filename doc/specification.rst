@@ -37,6 +37,7 @@ of the border first, four samples a beat, so sample ``n`` (0 to 323) is in beat 
 ``16 (n mod 4) + 9`` down to ``16 (n mod 4)``. The upper six bits of each 16-bit field are ignored. Current sample
 ``C(i, j)``, for row ``i`` and column ``j`` from 0 to 17, is sample ``18 i + j``. Block sample (r, c) is ``C(r+1, c+1)``.
 
+Beats of a block are counted from 1 for framing, so beat ``k`` holds samples ``4k - 4`` to ``4k - 1``.
 ``cur_tlast`` must be set on beat 81 of each block, and framing is checked against it:
 
 * If ``cur_tlast`` comes with beat ``k`` before beat 81, the block ends there. Its samples from ``4k`` onward take the
@@ -138,7 +139,7 @@ is set whose ``IRQ_ENABLE`` bit is set.
 Configuration registers other than ``CTRL``, ``STATUS`` and ``IRQ_ENABLE`` are written only while the engine is idle.
 A write to any of them while busy is dropped and sets ``STATUS.WRITE_DROPPED``; so is a write of ``CTRL.START`` while
 busy. Abort, status clear and interrupt enable are always accepted, so software can always end a pass. A weight
-written above 64 is stored as 64.
+is taken from bits 6 to 0 of the write data, and a value above 64 is stored as 64.
 
 A pass starts with every cached tile invalid, so a pass never uses tiles of an earlier pass.
 
