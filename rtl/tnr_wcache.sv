@@ -183,32 +183,28 @@ module tnr_wcache (
     read_address_q <= read_address_d;
   end
 
-  // aligner pipeline
-  logic [2:0]        row_valid_q;
-  logic [4:0]        shift_q [2];
-  logic [17:0]       left_q [2];
-  logic [17:0]       right_q [2];
-  logic              edge_bank_q [2];
+  // aligner pipeline, request, bank read, bank word register, row register
+  logic [3:0]        row_valid_q;
+  logic [2:0][4:0]   shift_q;
+  logic [2:0][17:0]  left_q;
+  logic [2:0][17:0]  right_q;
+  logic [2:0]        edge_bank_q;
   logic [7:0][39:0]  word_q;
   logic [179:0]      row_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      row_valid_q <= 3'd0;
+      row_valid_q <= 4'd0;
     end else begin
-      row_valid_q <= {row_valid_q[1:0], ref_rd_valid};
+      row_valid_q <= {row_valid_q[2:0], ref_rd_valid};
     end
   end
 
   always_ff @(posedge clk) begin
-    shift_q[0] <= column[4:0];
-    left_q[0] <= left_edge;
-    right_q[0] <= right_edge;
-    edge_bank_q[0] <= !cfg_pic_w[0];
-    shift_q[1] <= shift_q[0];
-    left_q[1] <= left_q[0];
-    right_q[1] <= right_q[0];
-    edge_bank_q[1] <= edge_bank_q[0];
+    shift_q <= {shift_q[1:0], column[4:0]};
+    left_q <= {left_q[1:0], left_edge};
+    right_q <= {right_q[1:0], right_edge};
+    edge_bank_q <= {edge_bank_q[1:0], !cfg_pic_w[0]};
   end
 
   // bank outputs registered before the rotator
@@ -228,19 +224,19 @@ module tnr_wcache (
     end
     for (int k = 0; k < 5; k++) begin
       for (int i = 0; i < 32; i++) begin
-        rotate[k + 1][i] = shift_q[1][k] ? rotate[k][(i + (1 << k)) & 31] : rotate[k][i];
+        rotate[k + 1][i] = shift_q[2][k] ? rotate[k][(i + (1 << k)) & 31] : rotate[k][i];
       end
     end
   end
 
   assign left_sample = word_q[0][9:0];
-  assign right_sample = edge_bank_q[1] ? word_q[7][39:30] : word_q[3][39:30];
+  assign right_sample = edge_bank_q[2] ? word_q[7][39:30] : word_q[3][39:30];
 
   always_ff @(posedge clk) begin
     for (int j = 0; j < 18; j++) begin
-      if (left_q[1][j]) begin
+      if (left_q[2][j]) begin
         row_q[10 * j +: 10] <= left_sample;
-      end else if (right_q[1][j]) begin
+      end else if (right_q[2][j]) begin
         row_q[10 * j +: 10] <= right_sample;
       end else begin
         row_q[10 * j +: 10] <= rotate[5][j];
@@ -248,7 +244,7 @@ module tnr_wcache (
     end
   end
 
-  assign ref_row_valid = row_valid_q[2];
+  assign ref_row_valid = row_valid_q[3];
   assign ref_row = row_q;
 
 endmodule

@@ -1,0 +1,29 @@
+# fill path unit tests: window cache, scheduler, tags, fetch and both decoders
+FILL_DIR := build/unit/fill
+FILL_RTL := rtl/tnr_wcache.sv rtl/tnr_wcache_queue.sv rtl/tnr_sched.sv rtl/tnr_tags.sv rtl/tnr_fetch.sv \
+	rtl/tnr_clock_gate.sv rtl/tnr_sram_256x64.sv rtl/tnr_sram_64x256.sv
+FILL_MODELS := tests/models/icg_model.sv tb/models/fakeram_256x64.sv tb/models/fakeram7_64x256.sv
+FILL_BENCHES := tb_wcache
+
+.PHONY: unit-fill
+
+$(FILL_DIR)/%/sim: tests/unit/fill/%.sv $(FILL_RTL) $(FILL_MODELS) mk/fill.mk
+	@mkdir -p $(FILL_DIR)/$*
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module $* --Mdir $(FILL_DIR)/$* -o sim \
+		$(FILL_RTL) $(FILL_MODELS) $<
+
+# every bench ends with its own count line, and a bench that ends without one counts as failed
+unit-fill: $(foreach b,$(FILL_BENCHES),$(FILL_DIR)/$(b)/sim)
+	@passed=0; failed=0; \
+	for bench in $(FILL_BENCHES); do \
+		$(FILL_DIR)/$$bench/sim > $(FILL_DIR)/$$bench.log 2>&1; code=$$?; \
+		grep -E '^(FAIL|FIGURE|aligner latency)' $(FILL_DIR)/$$bench.log | head -n 20; \
+		line=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(FILL_DIR)/$$bench.log | tail -n 1); \
+		if [ -z "$$line" ]; then echo "$$bench: no result line (exit $$code)"; failed=$$((failed + 1)); continue; fi; \
+		echo "$$bench: $$line"; \
+		passed=$$((passed + $$(echo $$line | cut -d' ' -f1))); \
+		failed=$$((failed + $$(echo $$line | cut -d' ' -f3))); \
+		if [ $$code -ne 0 ] && [ $$(echo $$line | cut -d' ' -f3) -eq 0 ]; then echo "$$bench: exit $$code"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
