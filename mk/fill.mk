@@ -1,16 +1,17 @@
 # fill path unit tests: window cache, scheduler, tags, fetch and both decoders
 FILL_DIR := build/unit/fill
-FILL_RTL := rtl/tnr_wcache.sv rtl/tnr_wcache_queue.sv rtl/tnr_sched.sv rtl/tnr_tags.sv rtl/tnr_fetch.sv \
-	rtl/tnr_clock_gate.sv rtl/tnr_sram_256x64.sv rtl/tnr_sram_64x256.sv
-FILL_MODELS := tests/models/icg_model.sv tb/models/fakeram_256x64.sv tb/models/fakeram7_64x256.sv
+FILL_COMMON := rtl/tnr_clock_gate.sv rtl/tnr_sram_256x64.sv rtl/tnr_sram_64x256.sv \
+	tests/models/icg_model.sv tb/models/fakeram_256x64.sv tb/models/fakeram7_64x256.sv
 FILL_BENCHES := tb_wcache
+FILL_RTL_tb_wcache := rtl/tnr_wcache.sv rtl/tnr_wcache_queue.sv
 
 .PHONY: unit-fill
 
-$(FILL_DIR)/%/sim: tests/unit/fill/%.sv $(FILL_RTL) $(FILL_MODELS) mk/fill.mk
+.SECONDEXPANSION:
+$(FILL_DIR)/%/sim: tests/unit/fill/%.sv $$(FILL_RTL_$$*) $(FILL_COMMON) mk/fill.mk
 	@mkdir -p $(FILL_DIR)/$*
 	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module $* --Mdir $(FILL_DIR)/$* -o sim \
-		$(FILL_RTL) $(FILL_MODELS) $<
+		$(FILL_RTL_$*) $(FILL_COMMON) $<
 
 # every bench ends with its own count line, and a bench that ends without one counts as failed
 unit-fill: $(foreach b,$(FILL_BENCHES),$(FILL_DIR)/$(b)/sim)
