@@ -7,11 +7,14 @@ FILL_RTL_tb_wcache := rtl/tnr_wcache.sv rtl/tnr_wcache_queue.sv
 
 .PHONY: unit-fill
 
-.SECONDEXPANSION:
-$(FILL_DIR)/%/sim: tests/unit/fill/%.sv $$(FILL_RTL_$$*) $(FILL_COMMON) mk/fill.mk
-	@mkdir -p $(FILL_DIR)/$*
-	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module $* --Mdir $(FILL_DIR)/$* -o sim \
-		$(FILL_RTL_$*) $(FILL_COMMON) $<
+define fill_bench
+$(FILL_DIR)/$(1)/sim: tests/unit/fill/$(1).sv $(FILL_RTL_$(1)) $(FILL_COMMON) mk/fill.mk
+	@mkdir -p $(FILL_DIR)/$(1)
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module $(1) --Mdir $(FILL_DIR)/$(1) -o sim \
+		$(FILL_RTL_$(1)) $(FILL_COMMON) tests/unit/fill/$(1).sv
+endef
+
+$(foreach b,$(FILL_BENCHES),$(eval $(call fill_bench,$(b))))
 
 # every bench ends with its own count line, and a bench that ends without one counts as failed
 unit-fill: $(foreach b,$(FILL_BENCHES),$(FILL_DIR)/$(b)/sim)
