@@ -2,7 +2,7 @@
 
 BACK_RTL ?= rtl
 BACK_BUILD ?= build/unit/back
-BACK_TESTS ?= lane regs
+BACK_TESTS ?= lane regs cur_in
 
 back_files_lane := tnr_lane.sv tnr_clock_gate.sv
 back_files_regs := tnr_regs.sv tnr_cfg_port.sv tnr_sync.sv tnr_reset_sync.sv tnr_clock_gate.sv
