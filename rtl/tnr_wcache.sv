@@ -53,7 +53,8 @@ module tnr_wcache (
   for (genvar b = 0; b < 8; b++) begin : g_queue
     localparam int Owner = (b >> 1) & 1;
 
-    assign queue_push[b] = wr_valid[Owner] && (wr_bank[Owner] == b[2:0]);
+    // a word offered during a stall stays with the decoder
+    assign queue_push[b] = wr_valid[Owner] && !wr_stall_q[Owner] && (wr_bank[Owner] == b[2:0]);
     assign queue_pop[b] = !read_enable_q[b];
 
     tnr_wcache_queue u_queue (
