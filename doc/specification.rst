@@ -242,7 +242,10 @@ Decoder interface
 ~~~~~~~~~~~~~~~~~
 
 ``tnr_fetch`` hands a tile to decoder ``tx[0]`` once its beat 0 is written, or with beat 0 itself when the beat is
-at the port register and the decoder is idle. All signals are core domain; "registered" means driven straight from a
+at the port register. ``tile_ready`` means that the decoder's waiting register is empty, so a tile can be handed
+over while the previous one is still decoding. A bypassed beat 0 goes straight into the window only when the
+decoder is idle or its last group advances in that cycle; otherwise the decoder reads it back from the staging
+buffer, so beat 0 is always written there too. All signals are core domain; "registered" means driven straight from a
 flop.
 
 .. list-table::
@@ -284,6 +287,9 @@ flop.
    * - ``width_error``, ``overrun_error``
      - out
      - pulses, once for each tile that has the error
+   * - ``idle``
+     - out
+     - registered: no tile held or waiting and no word left in the pipeline
 
 The decoder counts nibbles with its pointer register ``pointer_q``. The loop reads the width at the pointer from a
 two-word window and adds ``1 + w`` in one cycle. Its stall input is computed from registered state only.
