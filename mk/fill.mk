@@ -1,9 +1,14 @@
 # fill path unit tests: window cache, scheduler, tags, fetch and both decoders
-FILL_DIR := build/unit/fill
-FILL_COMMON := rtl/tnr_clock_gate.sv rtl/tnr_sram_256x64.sv rtl/tnr_sram_64x256.sv \
+# FILL_RTL_DIR and FILL_DIR may point at a modified copy of the design and its own build folder
+FILL_RTL_DIR ?= rtl
+FILL_DIR ?= build/unit/fill
+FILL_COMMON := $(FILL_RTL_DIR)/tnr_clock_gate.sv $(FILL_RTL_DIR)/tnr_sram_256x64.sv $(FILL_RTL_DIR)/tnr_sram_64x256.sv \
 	tests/models/icg_model.sv tb/models/fakeram_256x64.sv tb/models/fakeram7_64x256.sv
-FILL_BENCHES := tb_wcache
-FILL_RTL_tb_wcache := rtl/tnr_wcache.sv rtl/tnr_wcache_queue.sv
+FILL_BENCHES := tb_wcache tb_fill tb_sched
+FILL_RTL_tb_wcache := $(addprefix $(FILL_RTL_DIR)/,tnr_wcache.sv tnr_wcache_queue.sv)
+FILL_RTL_tb_fill := $(addprefix $(FILL_RTL_DIR)/,tnr_fetch.sv tnr_decoder.sv tnr_wcache.sv tnr_wcache_queue.sv)
+FILL_RTL_tb_sched := $(addprefix $(FILL_RTL_DIR)/,tnr_sched.sv tnr_tags.sv tnr_fetch.sv tnr_decoder.sv \
+	tnr_wcache.sv tnr_wcache_queue.sv)
 
 .PHONY: unit-fill
 
