@@ -1,0 +1,37 @@
+# both clocks come from the tester at the shift rate, in phase
+create_clock -name core_clk -period 5000 [get_ports core_clk]
+set_clock_uncertainty -setup 30 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+create_clock -name cfg_clk -period 5000 [get_ports cfg_clk]
+set_clock_uncertainty -setup 120 [get_clocks cfg_clk]
+set_clock_uncertainty -hold 8 [get_clocks cfg_clk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# test mode takes both resets from their pins
+set_case_analysis 1 [get_ports scan_mode]
+# shift moves every chain by one flop per edge
+set_case_analysis 1 [get_ports scan_en]
+
+source [file join [file dirname [info script]] tnr_common.sdc]
+
+set core_outside [at_mean_arrival core_clk]
+set cfg_outside [at_mean_arrival cfg_clk]
+
+# tester ports on the core clock, at 40 percent of the period
+set core_in [get_ports * -filter "direction == input && name != core_clk && name !~ cfg_*"]
+set core_out [get_ports * -filter "direction == output && name !~ cfg_*"]
+set_input_delay {*}$core_outside -max 2000 $core_in
+set_input_delay {*}$core_outside -min 0 $core_in
+set_output_delay {*}$core_outside -max 2000 $core_out
+set_output_delay {*}$core_outside -min 0 $core_out
+
+# tester ports on the register port clock
+set cfg_in [get_ports cfg_* -filter "direction == input && name != cfg_clk"]
+set cfg_out [get_ports cfg_* -filter "direction == output"]
+set_input_delay {*}$cfg_outside -max 2000 $cfg_in
+set_input_delay {*}$cfg_outside -min 0 $cfg_in
+set_output_delay {*}$cfg_outside -max 2000 $cfg_out
+set_output_delay {*}$cfg_outside -min 0 $cfg_out

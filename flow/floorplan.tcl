@@ -1,0 +1,93 @@
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/checks.tcl
+
+load_design synth
+set_parasitics
+read_constraints func
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# outline from the synthesized area
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set row_height 0.270
+set site_width 0.054
+set aspect [dict get $plan aspect]
+set core_area [expr {($cell_area + $macro_area) / [dict get $plan utilization]}]
+set rows [expr {round(sqrt($core_area / $aspect) / $row_height)}]
+set core_height [expr {$rows * $row_height}]
+set sites [expr {round($core_area / $core_height / $site_width)}]
+set core_width [expr {$sites * $site_width}]
+
+# margins in the same ratio keep the die at the core's aspect
+set margin_y [expr {4 * $row_height}]
+set margin_x [expr {28 * $site_width}]
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+source $platform_dir/openRoad/make_tracks.tcl
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, utilization %.2f%%" \
+  $cell_area $macro_area $core_width $core_height \
+  [expr {100.0 * ($cell_area + $macro_area) / $core_width / $core_height}]]
+
+source $flow_dir/macros.tcl
+
+# monitor keep-out
+set keepout [dict get $plan keepout]
+set keepout_x1 [expr {[dict get $keepout across] * $die_width - [dict get $keepout width] / 2}]
+set keepout_y1 [expr {[dict get $keepout up] * $die_height - [dict get $keepout height] / 2}]
+set keepout_x2 [expr {$keepout_x1 + [dict get $keepout width]}]
+set keepout_y2 [expr {$keepout_y1 + [dict get $keepout height]}]
+set keepout_box [list \
+  [expr {round($keepout_x1 * $dbu)}] [expr {round($keepout_y1 * $dbu)}] \
+  [expr {round($keepout_x2 * $dbu)}] [expr {round($keepout_y2 * $dbu)}]]
+set blockage [odb::dbBlockage_create $block {*}$keepout_box]
+foreach name [dict get $keepout layers] {
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $name] {*}$keepout_box
+}
+
+# rows end at the keep-out, so no cell, tap or rail lands inside it
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= [lindex $keepout_box 1] || [$box yMin] >= [lindex $keepout_box 3]} continue
+  set name [$row getName]
+  set site [$row getSite]
+  set orient [$row getOrient]
+  set origin_x [$box xMin]
+  set origin_y [$box yMin]
+  set end_x [$box xMax]
+  set pitch [$site getWidth]
+  odb::dbRow_destroy $row
+  set left_sites [expr {([lindex $keepout_box 0] - $origin_x) / $pitch}]
+  if {$left_sites > 0} {
+    odb::dbRow_create $block ${name}_west $site $origin_x $origin_y $orient HORIZONTAL $left_sites $pitch
+  }
+  set right_x [expr {$origin_x + (([lindex $keepout_box 2] - $origin_x + $pitch - 1) / $pitch) * $pitch}]
+  set right_sites [expr {($end_x - $right_x) / $pitch}]
+  if {$right_sites > 0} {
+    odb::dbRow_create $block ${name}_east $site $right_x $origin_y $orient HORIZONTAL $right_sites $pitch
+  }
+}
+
+# taps, cut back from the macros
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x 1.0 -halo_width_y 1.0
+
+source $flow_dir/pdn.tcl
+source $flow_dir/pins.tcl
+
+check_macros
+check_supplies
+check_constraints func
+write_db $build_dir/2_floorplan.odb

@@ -1,0 +1,65 @@
+yosys -import
+package require json
+
+set flow_dir [file dirname [info script]]
+source $flow_dir/kit.tcl
+
+set build_dir $::env(BUILD_DIR)
+set channel [open $::env(DESIGN_JSON)]
+set design [json::json2dict [read $channel]]
+close $channel
+set top [dict get $design top]
+
+# kit cells and macros as black boxes
+set libs [concat [kit_libs SS LVT] $macro_libs]
+foreach lib $libs {
+  read_liberty -overwrite -setattr liberty_cell -lib $lib
+}
+
+# elaboration
+set blackboxes {}
+foreach master $macro_masters {
+  lappend blackboxes --blackboxed-module $master
+}
+read_slang -D SYNTHESIS --top $top {*}$blackboxes {*}[dict get $design files]
+setattr -unset init
+hierarchy -check -top $top
+
+# generic synthesis, without the adder map and without the early abc
+synth -top $top -flatten -noabc
+opt -purge
+
+# register names follow their RTL wires
+splitnets
+yosys rename -wire -suffix _reg t:*DFF*
+
+# flops
+set dont_use_args {}
+foreach pattern $dont_use {
+  lappend dont_use_args -dont_use $pattern
+}
+dfflibmap -liberty [lindex [kit_libs SS LVT] end] {*}$dont_use_args
+opt
+setundef -zero
+
+# logic, mapped for delay at the core clock period
+set constraints [open $build_dir/abc.constr w]
+puts $constraints "set_driving_cell BUFx2_ASAP7_75t_L"
+puts $constraints "set_load 3.9"
+close $constraints
+set lib_args {}
+foreach lib [kit_libs SS LVT] {
+  lappend lib_args -liberty $lib
+}
+abc -D 1000 -script $flow_dir/abc.script {*}$lib_args {*}$dont_use_args -constr $build_dir/abc.constr
+
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
+opt_clean -purge
+
+# reports and netlist
+tee -o $build_dir/synth_check.txt check -mapped
+tee -o $build_dir/synth_stat.txt stat {*}$lib_args -liberty [lindex $macro_libs 0] -liberty [lindex $macro_libs 1]
+check -assert -mapped
+write_verilog -noattr -noexpr -nohex -nodec $build_dir/synth.v

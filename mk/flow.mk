@@ -1,0 +1,72 @@
+FLOW_BUILD ?= build/flow
+THREADS ?= 8
+DESIGN_JSON ?= design.json
+YOSYS ?= yosys
+OPENROAD ?= openroad
+PYTHON ?= python3
+
+RTL_FILES = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+TOP_MODULE = $(shell $(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["top"])' $(DESIGN_JSON))
+
+SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl flow/kit.tcl flow/abc.script
+FLOORPLAN_INPUTS = $(FLOW_BUILD)/synth.v flow/setup.tcl flow/kit.tcl flow/checks.tcl flow/floorplan.json \
+  flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl $(wildcard constraints/*.sdc)
+PLACE_INPUTS = $(FLOW_BUILD)/2_floorplan.odb flow/setup.tcl flow/kit.tcl flow/checks.tcl flow/floorplan.json \
+  flow/place.tcl flow/pins.tcl $(wildcard constraints/*.sdc)
+
+FLOW_ENV = BUILD_DIR=$(FLOW_BUILD) PROJECT_DIR=$(CURDIR) TOP=$(TOP_MODULE) THREADS=$(THREADS) DESIGN_JSON=$(DESIGN_JSON)
+RUN_OPENROAD = $(FLOW_ENV) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
+
+.PHONY: synth floorplan place ci-flow check-floorplan check-floorplan-bad
+
+synth: $(FLOW_BUILD)/synth.v
+floorplan: $(FLOW_BUILD)/2_floorplan.odb
+place: $(FLOW_BUILD)/3_place.odb
+
+# a stage reruns only when the digest of its inputs changes, so a rebuilt file with the same content
+# stops the chain there
+$(FLOW_BUILD)/%.digest: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(FLOW_BUILD)/synth.digest: INPUTS = $(SYNTH_INPUTS)
+$(FLOW_BUILD)/floorplan.digest: INPUTS = $(FLOORPLAN_INPUTS)
+$(FLOW_BUILD)/place.digest: INPUTS = $(PLACE_INPUTS)
+
+$(FLOW_BUILD)/synth.v: $(FLOW_BUILD)/synth.digest
+	$(FLOW_ENV) $(YOSYS) -q -l $(FLOW_BUILD)/synth.log -c flow/synth.tcl
+
+$(FLOW_BUILD)/2_floorplan.odb: $(FLOW_BUILD)/floorplan.digest
+	$(RUN_OPENROAD) -log $(FLOW_BUILD)/2_floorplan.log flow/floorplan.tcl
+
+$(FLOW_BUILD)/3_gpl.odb: $(FLOW_BUILD)/place.digest
+	STOP_AFTER=global $(RUN_OPENROAD) -log $(FLOW_BUILD)/3_gpl.log flow/place.tcl
+
+$(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/place.digest
+	$(RUN_OPENROAD) -log $(FLOW_BUILD)/3_place.log flow/place.tcl
+
+ci-flow: $(FLOW_BUILD)/3_gpl.odb
+
+CHECK_DB ?= $(FLOW_BUILD)/3_gpl.odb
+check-floorplan: $(CHECK_DB)
+	$(OPENROAD) -python -exit scripts/check_floorplan.py --floorplan $(FLOW_BUILD)/2_floorplan.odb \
+	  --placed $(CHECK_DB) --settings flow/floorplan.json
+
+# each bad case overrides part of the settings and must fail with the message in its .expect file
+check-floorplan-bad: $(FLOW_BUILD)/3_gpl.odb
+	@for case in tests/cases/floorplan/*.json; do \
+	  expected=$$(cat $${case%.json}.expect); \
+	  if $(OPENROAD) -python -exit scripts/check_floorplan.py --floorplan $(FLOW_BUILD)/2_floorplan.odb \
+	      --placed $(FLOW_BUILD)/3_gpl.odb --settings flow/floorplan.json --override $$case \
+	      > $(FLOW_BUILD)/bad_case.log 2>&1; then \
+	    echo "$$case: passed, but it must fail"; exit 1; \
+	  fi; \
+	  if ! grep -qF "$$expected" $(FLOW_BUILD)/bad_case.log; then \
+	    cat $(FLOW_BUILD)/bad_case.log; echo "$$case: failed without '$$expected'"; exit 1; \
+	  fi; \
+	  echo "$$case: failed as expected ($$expected)"; \
+	done
+
+.PHONY: FORCE
+FORCE:

@@ -1,0 +1,300 @@
+#!/usr/bin/env python3
+import argparse
+import fnmatch
+import json
+import os
+import re
+import sys
+
+import odb
+
+PHYSICAL_ONLY = {"CORE_WELLTAP", "CORE_SPACER", "CORE_ANTENNACELL", "ENDCAP", "ENDCAP_PRE", "ENDCAP_POST",
+                 "ENDCAP_TOPLEFT", "ENDCAP_TOPRIGHT", "ENDCAP_BOTTOMLEFT", "ENDCAP_BOTTOMRIGHT"}
+PLACEMENT_TOLERANCE = 0.3
+
+
+class Misses:
+    def __init__(self):
+        self.items = []
+        self.checked = 0
+
+    def expect(self, condition, message):
+        self.checked += 1
+        if not condition:
+            self.items.append(message)
+
+
+def read_block(path):
+    if not os.path.isfile(path):
+        sys.exit(f"check_floorplan: cannot read {path}")
+    db = odb.dbDatabase.create()
+    odb.read_db(db, path)
+    chip = db.getChip()
+    if chip is None or chip.getBlock() is None:
+        sys.exit(f"check_floorplan: {path} holds no design")
+    return chip.getBlock()
+
+
+def microns(block, value):
+    return value / block.getDbUnitsPerMicron()
+
+
+def box_microns(block, box):
+    return tuple(microns(block, v) for v in (box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+
+
+def overlaps(first, second):
+    return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
+
+
+def covers(outer, inner):
+    return outer[0] <= inner[0] and outer[1] <= inner[1] and outer[2] >= inner[2] and outer[3] >= inner[3]
+
+
+def check_outline(block, settings, misses):
+    die = box_microns(block, block.getDieArea())
+    core = box_microns(block, block.getCoreArea())
+    aspect = settings["aspect"]
+    for name, box in (("die", die), ("core", core)):
+        ratio = (box[2] - box[0]) / (box[3] - box[1])
+        misses.expect(abs(ratio / aspect - 1) < 0.01, f"{name} aspect is {ratio:.3f}, target {aspect}")
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    used = 0.0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.getType() in PHYSICAL_ONLY:
+            continue
+        used += microns(block, master.getWidth()) * microns(block, master.getHeight())
+    utilization = used / core_area
+    target = settings["utilization"]
+    misses.expect(abs(utilization - target) < 0.005,
+                  f"utilization at floorplan is {100 * utilization:.2f}%, target {100 * target:.0f}%")
+    return utilization
+
+
+def keepout_box(block, settings):
+    die = box_microns(block, block.getDieArea())
+    keepout = settings["keepout"]
+    centre_x = keepout["across"] * (die[2] - die[0])
+    centre_y = keepout["up"] * (die[3] - die[1])
+    return (centre_x - keepout["width"] / 2, centre_y - keepout["height"] / 2,
+            centre_x + keepout["width"] / 2, centre_y + keepout["height"] / 2)
+
+
+def via_layers(via):
+    return [via.getBottomLayer().getName(), via.getTopLayer().getName()]
+
+
+def swire_layers(shape):
+    if not shape.isVia():
+        return [shape.getTechLayer().getName()]
+    via = shape.getTechVia() or shape.getBlockVia()
+    return via_layers(via)
+
+
+def wire_shapes(wire):
+    iterator = odb.dbWireShapeItr()
+    iterator.begin(wire)
+    shape = odb.dbShape()
+    while iterator.next(shape):
+        if shape.isVia():
+            via = shape.getTechVia() if shape.isViaTech() else shape.getVia()
+            yield via_layers(via), shape
+        else:
+            yield [shape.getTechLayer().getName()], shape
+
+
+def layer_shapes(block):
+    for net in block.getNets():
+        for swire in net.getSWires():
+            for shape in swire.getWires():
+                for layer in swire_layers(shape):
+                    yield net, layer, shape
+        wire = net.getWire()
+        if wire is not None:
+            for layers, shape in wire_shapes(wire):
+                for layer in layers:
+                    yield net, layer, shape
+    for bterm in block.getBTerms():
+        for bpin in bterm.getBPins():
+            for pin_box in bpin.getBoxes():
+                yield bterm, pin_box.getTechLayer().getName(), pin_box
+
+
+def check_keepout(block, settings, misses):
+    target = keepout_box(block, settings)
+    layers = set(settings["keepout"]["layers"])
+    hard = [box_microns(block, b.getBBox()) for b in block.getBlockages()
+            if not b.isSoft() and b.getMaxDensity() in (0, 100)]
+    tolerance = 0.01
+    grown = (target[0] + tolerance, target[1] + tolerance, target[2] - tolerance, target[3] - tolerance)
+    misses.expect(any(covers(box, grown) for box in hard), "no hard placement blockage covers the keep-out")
+    for layer in sorted(layers):
+        obstructions = [box_microns(block, o.getBBox()) for o in block.getObstructions()
+                        if o.getBBox().getTechLayer() is not None
+                        and o.getBBox().getTechLayer().getName() == layer]
+        misses.expect(any(covers(box, grown) for box in obstructions), f"no {layer} obstruction covers the keep-out")
+    inside = [inst.getName() for inst in block.getInsts()
+              if overlaps(box_microns(block, inst.getBBox()), grown)]
+    misses.expect(not inside, f"{len(inside)} instances lie in the keep-out, first {inside[:3]}")
+    rows = [row.getName() for row in block.getRows() if overlaps(box_microns(block, row.getBBox()), grown)]
+    misses.expect(not rows, f"{len(rows)} rows cross the keep-out, first {rows[:3]}")
+    shapes = [f"{owner.getName()} on {layer}" for owner, layer, shape in layer_shapes(block)
+              if layer in layers and overlaps(box_microns(block, shape), grown)]
+    misses.expect(not shapes, f"{len(shapes)} shapes on {'/'.join(sorted(layers))} in the keep-out, first {shapes[:3]}")
+
+
+def macro_index(name):
+    found = re.search(r"bank[^0-9]*([0-9]+)", name)
+    return int(found.group(1)) if found else None
+
+
+def find_macros(block, entry):
+    return [inst for inst in block.getInsts()
+            if inst.getMaster().getName() == entry["master"] and fnmatch.fnmatchcase(inst.getName(), entry["instance"])]
+
+
+def check_macros(block, settings, misses):
+    core = box_microns(block, block.getCoreArea())
+    planned = set()
+    places = {}
+    for entry in settings["macros"]:
+        found = find_macros(block, entry)
+        count = entry.get("count", 1)
+        misses.expect(len(found) == count,
+                      f"{len(found)} macros match {entry['master']} {entry['instance']}, {count} planned")
+        places[entry["name"]] = found
+        for inst in found:
+            planned.add(inst.getName())
+            orientation = inst.getOrient()
+            if "orientation" in entry:
+                expected = entry["orientation"]
+            else:
+                index = macro_index(inst.getName())
+                expected = entry["orientation_even"] if index is not None and index % 2 == 0 else entry["orientation_odd"]
+            misses.expect(orientation == expected, f"{inst.getName()} is {orientation}, planned {expected}")
+    for inst in block.getInsts():
+        if inst.getMaster().isBlock():
+            misses.expect(inst.getName() in planned, f"macro {inst.getName()} is in no row of the plan")
+
+    for inst in places.get("staging", []):
+        box = box_microns(block, inst.getBBox())
+        misses.expect(box[0] - core[0] < PLACEMENT_TOLERANCE and core[3] - box[3] < PLACEMENT_TOLERANCE,
+                      f"{inst.getName()} is not flush in the north-west corner")
+    for inst in places.get("current", []):
+        box = box_microns(block, inst.getBBox())
+        misses.expect(box[0] - core[0] < PLACEMENT_TOLERANCE, f"{inst.getName()} is not on the west edge")
+    banks = sorted(places.get("bank", []), key=lambda inst: macro_index(inst.getName()) or 0)
+    for inst in banks:
+        box = box_microns(block, inst.getBBox())
+        misses.expect(box[1] - core[1] < PLACEMENT_TOLERANCE, f"{inst.getName()} is not on the south edge")
+    for west, east in zip(banks[0::2], banks[1::2]):
+        gap = box_microns(block, east.getBBox())[0] - box_microns(block, west.getBBox())[2]
+        misses.expect(abs(gap - settings["channel"]) < PLACEMENT_TOLERANCE,
+                      f"channel between {west.getName()} and {east.getName()} is {gap:.2f} um, planned {settings['channel']}")
+    return places
+
+
+def pin_edge(die, box):
+    if box[0] <= die[0]:
+        return "west"
+    if box[2] >= die[2]:
+        return "east"
+    if box[1] <= die[1]:
+        return "south"
+    if box[3] >= die[3]:
+        return "north"
+    return "inside"
+
+
+def check_pins(block, settings, places, misses):
+    die = box_microns(block, block.getDieArea())
+    width = die[2] - die[0]
+    height = die[3] - die[1]
+    layers = settings["pin_layers"]
+    bank_boxes = sorted(box_microns(block, inst.getBBox()) for inst in places.get("bank", []))
+    gaps = [(bank_boxes[2 * pair + 1][2], bank_boxes[2 * pair + 2][0]) for pair in range(len(bank_boxes) // 2 - 1)]
+    current = [box_microns(block, inst.getBBox()) for inst in places.get("current", [])]
+    for bterm in block.getBTerms():
+        name = bterm.getName()
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        entry = next((e for e in settings["pins"] if fnmatch.fnmatchcase(name, e["ports"])), None)
+        misses.expect(entry is not None, f"port {name} is in no pin group")
+        boxes = [pin_box for bpin in bterm.getBPins() for pin_box in bpin.getBoxes()]
+        misses.expect(bool(boxes), f"port {name} has no pin")
+        if entry is None or not boxes:
+            continue
+        box = box_microns(block, boxes[0])
+        layer = boxes[0].getTechLayer().getName()
+        edge = pin_edge(die, box)
+        misses.expect(edge == entry["edge"], f"{name} is on the {edge} edge, planned {entry['edge']}")
+        wanted = layers["vertical"] if entry["edge"] in ("north", "south") else layers["horizontal"]
+        misses.expect(layer == wanted, f"{name} is on {layer}, planned {wanted}")
+        along = (box[0] + box[2]) / 2 if entry["edge"] in ("north", "south") else (box[1] + box[3]) / 2
+        if "from" in entry:
+            length = width if entry["edge"] in ("north", "south") else height
+            fraction = along / length
+            misses.expect(entry["from"] <= fraction <= entry["to"],
+                          f"{name} lies at {100 * fraction:.1f}% of its edge, planned {100 * entry['from']:.0f} to {100 * entry['to']:.0f}%")
+        if "beside" in entry:
+            misses.expect(any(c[1] <= along <= c[3] for c in current), f"{name} is not beside the current buffer")
+        if "between" in entry:
+            pair = entry["between"][0]
+            inside = pair < len(gaps) and gaps[pair][0] <= along <= gaps[pair][1]
+            misses.expect(inside, f"{name} is not between bank pairs {entry['between']}")
+
+
+def check_layers(block, settings, misses):
+    signal = set(settings["signal_layers"])
+    supply = set(settings["supply_layers"])
+    wrong = []
+    for owner, layer, shape in layer_shapes(block):
+        allowed = supply if owner.getSigType() in ("POWER", "GROUND") else signal
+        if layer not in allowed:
+            wrong.append(f"{owner.getName()} on {layer}")
+    misses.expect(not wrong, f"{len(wrong)} shapes above their layers, first {wrong[:3]}")
+
+
+def read_settings(path):
+    try:
+        with open(path) as handle:
+            return json.load(handle)
+    except (OSError, ValueError) as error:
+        sys.exit(f"check_floorplan: cannot read {path}: {error}")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--floorplan", required=True)
+    parser.add_argument("--placed", required=True)
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--override", help="settings that replace those of the same name")
+    arguments = parser.parse_args()
+    settings = read_settings(arguments.settings)
+    if arguments.override:
+        for key, value in read_settings(arguments.override).items():
+            if isinstance(value, dict) and isinstance(settings.get(key), dict):
+                settings[key].update(value)
+            else:
+                settings[key] = value
+
+    misses = Misses()
+    try:
+        utilization = check_outline(read_block(arguments.floorplan), settings, misses)
+        block = read_block(arguments.placed)
+        check_keepout(block, settings, misses)
+        places = check_macros(block, settings, misses)
+        check_pins(block, settings, places, misses)
+        check_layers(block, settings, misses)
+    except KeyError as error:
+        sys.exit(f"check_floorplan: settings lack {error}")
+
+    for item in misses.items:
+        print(f"MISS {item}")
+    print(f"check_floorplan: {misses.checked} checks, {len(misses.items)} missed, utilization {100 * utilization:.2f}%")
+    sys.exit(1 if misses.items else 0)
+
+
+if __name__ == "__main__":
+    main()
