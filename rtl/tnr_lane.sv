@@ -127,9 +127,10 @@ module tnr_lane (
     d_x_q <= c_x_q;
   end
 
-  // stage e: weighted difference
+  // stage e: two partial products of the weighted difference
   logic               e_valid_q;
-  logic signed [17:0] e_product_q;
+  logic signed [14:0] e_low_q;
+  logic signed [14:0] e_high_q;
   logic [9:0]         e_x_q;
   logic               e_clk;
 
@@ -142,20 +143,15 @@ module tnr_lane (
   );
 
   always_ff @(posedge e_clk) begin
-    e_product_q <= $signed({1'b0, d_weight_q}) * $signed(d_delta_q);
+    e_low_q <= $signed({1'b0, d_weight_q[3:0]}) * $signed(d_delta_q);
+    e_high_q <= $signed({1'b0, d_weight_q[6:4]}) * $signed(d_delta_q);
     e_x_q <= d_x_q;
   end
 
-  // stage f: blend and clamp
-  logic signed [11:0] step;
-  logic signed [12:0] blend;
-  logic [9:0]         f_sample_q;
+  // stage f: x + (g (s - x) + 32) / 64, summed as 64 x + g (s - x) + 32 before the shift
+  logic               f_valid_q;
+  logic signed [13:0] f_blend_q;
   logic               f_clk;
-
-  always_comb begin
-    step = 12'((e_product_q + 18'sd32) >>> 6);
-    blend = $signed({3'b000, e_x_q}) + 13'(step);
-  end
 
   tnr_clock_gate u_gate_f (
     .clk       (clk),
@@ -165,19 +161,33 @@ module tnr_lane (
     .gated_clk (f_clk)
   );
 
-  // clamp without branches; the blend lies between x and s, so it never acts
-  logic negative;
-  logic overflow;
-
-  assign negative = blend[12];
-  assign overflow = !blend[12] && (blend[11:10] != 2'b00);
-
   always_ff @(posedge f_clk) begin
-    f_sample_q <= (blend[9:0] | {10{overflow}}) & {10{!negative}};
+    f_blend_q <= 14'((20'(e_low_q) + (20'(e_high_q) <<< 4) + $signed({4'b0000, e_x_q, 6'b100000})) >>> 6);
+  end
+
+  // stage g: clamp without branches; the blend lies between x and s, so it never acts
+  logic [9:0] g_sample_q;
+  logic       g_clk;
+  logic       negative;
+  logic       overflow;
+
+  assign negative = f_blend_q[13];
+  assign overflow = !f_blend_q[13] && (f_blend_q[12:10] != 3'b000);
+
+  tnr_clock_gate u_gate_g (
+    .clk       (clk),
+    .enable    (f_valid_q),
+    .force_open(rst),
+    .scan_en   (scan_en),
+    .gated_clk (g_clk)
+  );
+
+  always_ff @(posedge g_clk) begin
+    g_sample_q <= (f_blend_q[9:0] | {10{overflow}}) & {10{!negative}};
   end
 
   // valid chain
-  logic f_valid_q;
+  logic g_valid_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -187,6 +197,7 @@ module tnr_lane (
       d_valid_q <= 1'b0;
       e_valid_q <= 1'b0;
       f_valid_q <= 1'b0;
+      g_valid_q <= 1'b0;
     end else begin
       a_valid_q <= in_valid;
       b_valid_q <= a_valid_q;
@@ -194,10 +205,11 @@ module tnr_lane (
       d_valid_q <= c_valid_q;
       e_valid_q <= d_valid_q;
       f_valid_q <= e_valid_q;
+      g_valid_q <= f_valid_q;
     end
   end
 
-  assign out_valid = f_valid_q;
-  assign out_sample = f_sample_q;
+  assign out_valid = g_valid_q;
+  assign out_sample = g_sample_q;
 
 endmodule

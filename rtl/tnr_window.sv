@@ -57,7 +57,6 @@ module tnr_window #(
   // block being read
   logic               active_q;
   logic               retire_q;
-  logic signed [14:0] y_first_q;
   logic [13:0]        x_first_q;
   logic [9:0]         tx0_q;
   // the footprint row needs only the low bits of the first tile row
@@ -81,7 +80,6 @@ module tnr_window #(
 
   // first reference row and column of the block, 16 b - 1 + v
   always_ff @(posedge block_clk) begin
-    y_first_q <= $signed({2'b00, blk_y, 4'b0000}) - 15'sd1 + 15'($signed(blk_vy));
     x_first_q <= {1'b0, blk_x, 4'b0000} - 14'd1 + 14'($signed(blk_vx));
     tx0_q <= blk_tx0;
     ty0_q <= blk_ty0;
@@ -155,24 +153,45 @@ module tnr_window #(
   assign blk_retire = retire_q;
 
   // reference read, rows clamped to the picture
-  logic signed [14:0] y_row;
+  logic signed [14:0] y_row_q;
+  logic [12:0]        y_last_q;
   logic [12:0]        y_clamped;
-  logic [12:0]        y_last;
   logic [1:0]         footprint_row;
   logic               ref_valid_q;
   logic [12:0]        ref_y_q;
   logic [7:0]         ref_ways_q;
   logic               request_clk;
 
-  always_comb begin
-    y_row = y_first_q + 15'(ref_next_q);
-    y_last = {cfg_pic_h, 4'b0000} - 13'd1;
-    if (y_row < 0) begin
-      y_clamped = 13'd0;
-    end else if (y_row > $signed({2'b00, y_last})) begin
-      y_clamped = y_last;
+  // the picture row follows the request count, so no adder sits before the clamp
+  logic row_clk;
+
+  tnr_clock_gate u_gate_row (
+    .clk       (clk),
+    .enable    (take || ref_request),
+    .force_open(rst),
+    .scan_en   (scan_en),
+    .gated_clk (row_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    y_last_q <= {cfg_pic_h, 4'b0000} - 13'd1;
+  end
+
+  always_ff @(posedge row_clk) begin
+    if (take) begin
+      y_row_q <= $signed({2'b00, blk_y, 4'b0000}) - 15'sd1 + 15'($signed(blk_vy));
     end else begin
-      y_clamped = y_row[12:0];
+      y_row_q <= y_row_q + 15'sd1;
+    end
+  end
+
+  always_comb begin
+    if (y_row_q < 0) begin
+      y_clamped = 13'd0;
+    end else if (y_row_q > $signed({2'b00, y_last_q})) begin
+      y_clamped = y_last_q;
+    end else begin
+      y_clamped = y_row_q[12:0];
     end
     footprint_row = y_clamped[4:3] - ty0_q[1:0];
   end

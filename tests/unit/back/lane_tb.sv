@@ -1,6 +1,6 @@
 module lane_tb;
 
-  localparam int LATENCY = 6;
+  localparam int LATENCY = 7;
   localparam int COUNT = 20000;
 
   logic         clk = 1'b0;
