@@ -46,6 +46,7 @@ module tnr_tags (
   logic [1:0]             fill_way_q;
   logic [9:0]             fill_tx_q;
   logic [9:0]             fill_ty_q;
+  logic [2:0]             lru_update_q;
 
   // lookup
   logic [4:0]  set;
@@ -157,6 +158,7 @@ module tnr_tags (
     fill_way_q <= victim;
     fill_tx_q <= lookup_tx;
     fill_ty_q <= lookup_ty;
+    lru_update_q <= lru_next;
   end
 
   assign reply_valid = reply_valid_q;
@@ -184,7 +186,12 @@ module tnr_tags (
     end
   end
 
-  // sets
+  // sets, written a cycle after the lookup from the reply registers; the next lookup always names another set,
+  // because the tiles of one footprint lie in different sets and admission leaves idle cycles between blocks
+  logic [14:0] update_tag;
+
+  assign update_tag = {fill_ty_q[9:2], fill_tx_q[9:3]};
+
   for (genvar s = 0; s < 32; s++) begin : g_set
     logic            set_clk;
     logic            set_enable;
@@ -196,7 +203,7 @@ module tnr_tags (
     logic            unpin_here;
     logic [1:0][3:0] half_here;
 
-    assign lookup_here = (do_hit || do_fill) && (set == 5'(s));
+    assign lookup_here = reply_valid_q && (fill_set_q == 5'(s));
     assign unpin_here = unpin_valid && unpin_sets[s];
 
     // the bank pair of a set is fixed by its column bits
@@ -227,15 +234,15 @@ module tnr_tags (
         lru_q <= 3'd0;
       end else begin
         if (lookup_here) begin
-          lru_q <= lru_next;
+          lru_q <= lru_update_q;
         end
         for (int w = 0; w < 4; w++) begin
           logic fill_here;
           logic pin_up;
           logic pin_down;
 
-          fill_here = do_fill && (set == 5'(s)) && (victim == 2'(w));
-          pin_up = lookup_here && (touch_way == 2'(w));
+          fill_here = fill_valid_q && (fill_set_q == 5'(s)) && (reply_way_q == 2'(w));
+          pin_up = lookup_here && (reply_way_q == 2'(w));
           pin_down = unpin_here && (unpin_ways[s] == 2'(w));
           if (fill_here) begin
             valid_q[w] <= 1'b1;
@@ -258,7 +265,7 @@ module tnr_tags (
       logic        tag_enable;
       logic [14:0] tag_q;
 
-      assign tag_enable = do_fill && (set == 5'(s)) && (victim == 2'(w));
+      assign tag_enable = fill_valid_q && (fill_set_q == 5'(s)) && (reply_way_q == 2'(w));
 
       tnr_clock_gate u_gate_tag (
         .clk       (clk),
@@ -269,7 +276,7 @@ module tnr_tags (
       );
 
       always_ff @(posedge tag_clk) begin
-        tag_q <= tag;
+        tag_q <= update_tag;
       end
 
       assign line_tag[s][w] = tag_q;

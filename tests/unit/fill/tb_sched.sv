@@ -593,6 +593,19 @@ module tb_sched;
   int hits = 0;
   int misses = 0;
 
+  // the tags write a lookup's result a cycle late, so two lookups in a row must name different sets
+  logic       last_lookup = 1'b0;
+  logic [4:0] last_set = '0;
+  int         same_set = 0;
+
+  always @(posedge clk) begin
+    if (lookup_valid && last_lookup && ({lookup_ty[1:0], lookup_tx[2:0]} == last_set) && !reply_stall) begin
+      same_set++;
+    end
+    last_lookup <= lookup_valid && !reply_stall;
+    last_set <= {lookup_ty[1:0], lookup_tx[2:0]};
+  end
+
   always @(posedge clk) begin
     stalls += int'(reply_stall);
     misses += int'(fill_valid);
@@ -780,6 +793,7 @@ module tb_sched;
 
     $display("lookups: %0d hits, %0d misses, %0d stalls", hits, misses, stalls);
     check((hits > 0) && (misses > 0) && (stalls > 0), "a lookup outcome was never reached");
+    check(same_set == 0, $sformatf("%0d lookups followed one to the same set", same_set));
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
