@@ -1,4 +1,3 @@
-# fill path unit tests: window cache, scheduler, tags, fetch and both decoders
 # FILL_RTL_DIR and FILL_DIR may point at a modified copy of the design and its own build folder
 FILL_RTL_DIR ?= rtl
 FILL_DIR ?= build/unit/fill

@@ -352,7 +352,7 @@ module tnr_fetch (
 
   assign stage_rd_grant = grant;
 
-  // hand-off, in the order beat 0 arrives, or straight from the port into an idle decoder
+  // hand-off in the order beat 0 arrives, with beat 0 offered from the port when no tile waits
   logic             port_first;
   logic             port_decoder;
   logic [1:0]       handoff;

@@ -186,8 +186,8 @@ module tnr_tags (
     end
   end
 
-  // sets, written a cycle after the lookup from the reply registers; the next lookup always names another set,
-  // because the tiles of one footprint lie in different sets and admission leaves idle cycles between blocks
+  // a set is written from the reply registers a cycle after its lookup. The next lookup always names another set,
+  // because the tiles of one footprint lie in different sets and admission leaves idle cycles between blocks.
   logic [14:0] update_tag;
 
   assign update_tag = {fill_ty_q[9:2], fill_tx_q[9:3]};

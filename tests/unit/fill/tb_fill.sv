@@ -1,4 +1,3 @@
-// fetch, both decoders and the window cache; the bench takes the part of the tags and of memory
 module tb_fill;
 
   localparam int LatencyLimit = 26;
@@ -188,7 +187,7 @@ module tb_fill;
     end
   endtask
 
-  // tiles, coded as the specification's section Reference tiles gives
+  // tiles coded as the Staffa-TNR specification, section Reference tiles, gives
   logic [9:0]    tile_sample [int][8][8];
   logic [1023:0] tile_code [int];
 
@@ -408,7 +407,7 @@ module tb_fill;
     end
   end
 
-  // a tile is complete when both halves report row 7; then its 16 words are compared
+  // a tile is complete when both halves report row 7, and its 16 words are then compared
   always @(negedge clk) begin
     if (!rst) begin
       for (int b = 0; b < 8; b++) begin
@@ -555,7 +554,7 @@ module tb_fill;
     pass_start = 1'b0;
     repeat (4) @(negedge clk);
 
-    // latency without contention, widest tiles, one for each decoder
+    // latency without contention, with the widest tiles, one for each decoder
     make_tile(3 * Stride + 6, 511);
     make_tile(3 * Stride + 7, 511);
     measure(6, 3, "decoder0");

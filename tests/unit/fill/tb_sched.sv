@@ -1,4 +1,3 @@
-// scheduler, tags, fetch, both decoders and the window cache; the bench takes the part of the window and of memory
 module tb_sched;
 
   localparam int Stride = 128;
@@ -293,7 +292,7 @@ module tb_sched;
     end
   endtask
 
-  // tiles, coded as the specification's section Reference tiles gives
+  // tiles coded as the Staffa-TNR specification, section Reference tiles, gives
   logic [9:0]    tile_sample [int][8][8];
   logic [1023:0] tile_code [int];
 
@@ -742,8 +741,8 @@ module tb_sched;
     rst = 1'b0;
     repeat (4) @(negedge clk);
 
-    // horizontal pan with a vertical vector of 0 at 80 cycles of read latency: eight new tiles a block; the window
-    // holds each block for about 68 cycles of fill and lane steps before it takes the next
+    // a horizontal pan with a vertical vector of 0 needs eight new tiles a block, here at 80 cycles of read latency.
+    // The window holds each block for about 68 cycles of fill and lane steps before it takes the next.
     read_latency = 80;
     serial_window = 1'b1;
     retire_delay = 45;

@@ -1,4 +1,3 @@
-// window cache: aligner against a reference, read priority over queued writes, tile-half events
 module tb_wcache;
 
   localparam int Latency = 4;
