@@ -297,7 +297,7 @@ module tnr_window #(
   logic [179:0] cur_line_q [3];
   logic [1:0]   lines_q;
   logic [3:0]   out_row_q;
-  logic [$clog2(STEPS+1)-1:0] step_q;
+  logic [$clog2(STEPS)-1:0] step_q;
   logic [5:0]   credit_q;
   logic         issue;
   logic         row_end;
@@ -371,13 +371,28 @@ module tnr_window #(
     .gated_clk (step_clk)
   );
 
-  always_ff @(posedge step_clk) begin
-    for (int i = 0; i < 3; i++) begin
-      for (int j = 0; j < COLUMNS; j++) begin
-        step_cur_q[10*(COLUMNS*i+j) +: 10] <= cur_line_q[i][10*(LANES*int'(step_q)+j) +: 10];
-        step_ref_q[10*(COLUMNS*i+j) +: 10] <= ref_line_q[i][10*(LANES*int'(step_q)+j) +: 10];
+  // the columns of each step, selected with constant indices
+  logic [30*COLUMNS-1:0] step_cur_next;
+  logic [30*COLUMNS-1:0] step_ref_next;
+
+  always_comb begin
+    step_cur_next = '0;
+    step_ref_next = '0;
+    for (int s = 0; s < STEPS; s++) begin
+      if (int'(step_q) == s) begin
+        for (int i = 0; i < 3; i++) begin
+          for (int j = 0; j < COLUMNS; j++) begin
+            step_cur_next[10*(COLUMNS*i+j) +: 10] = cur_line_q[i][10*(LANES*s+j) +: 10];
+            step_ref_next[10*(COLUMNS*i+j) +: 10] = ref_line_q[i][10*(LANES*s+j) +: 10];
+          end
+        end
       end
     end
+  end
+
+  always_ff @(posedge step_clk) begin
+    step_cur_q <= step_cur_next;
+    step_ref_q <= step_ref_next;
   end
 
   always_ff @(posedge clk) begin
