@@ -134,8 +134,10 @@ The AXI4 and AXI4-Stream ports follow their standards: a valid, once high, stays
 until the transfer, and a transfer happens in a cycle in which valid and ready are both high.
 
 Receiving ports (``mv_``, ``cur_``, ``axi_r``) drive their ready from a flop and keep a two-entry skid buffer, so
-a ready may fall one cycle late and a beat that arrives then is kept. ``cur_tready`` falls only while the current
-buffer holds three blocks, and while no pass is running. ``mv_ready`` is low while no pass is running, while four
+a ready may fall one cycle late and a beat that arrives then is kept. ``cur_tready`` is low while no pass is running,
+while the current buffer holds three blocks, after the last block of the pass has been received, for up to 18
+cycles while a block that ended early is padded, and for one cycle ahead of a beat that could be the pass's last,
+so no beat past the pass is taken. ``mv_ready`` is low while no pass is running, while four
 blocks are in flight, and once every vector of the pass has been taken.
 
 Read requests carry the staging slot as ``axi_arid``, so responses of different bursts may return in any order and
