@@ -13,9 +13,9 @@ BENCH_DIR ?= build/tb
 BENCH_TOP := tnr_tb
 BENCH_SOURCES := tb/tnr_tb.sv
 
-# design files as design.json lists them, and the SRAM models the wrappers instantiate
+# design files as design.json lists them, the SRAM models the wrappers instantiate and the clock gate cell model
 BENCH_RTL ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
-BENCH_MODELS ?= $(wildcard tb/models/*.sv)
+BENCH_MODELS ?= $(wildcard tb/models/*.sv) tests/models/icg_model.sv
 BENCH_BIN := $(BENCH_DIR)/obj/V$(BENCH_TOP)
 
 .PHONY: bench bench-all bench-build

@@ -683,6 +683,8 @@ module tnr_tb;
   endtask
 
   // resets
+  // The delays in the reset tests place every reset edge between clock edges at the default period, because a
+  // reset that falls on a core edge leaves it open whether that edge already sees it.
   task automatic core_reset_assert();
     core_rst_n = 1'b0;
     sources_on = 1'b0;
@@ -1257,7 +1259,7 @@ module tnr_tb;
         @(posedge cfg_req);
         #1.7;
         core_reset_assert();
-        #30.3;
+        #30.4;
         core_reset_release();
       end
     join
@@ -1312,7 +1314,7 @@ module tnr_tb;
       cfg_access(1'b1, ADDR_MODE, 32'h61, data, done);
       begin
         @(posedge cfg_req);
-        #3.2;
+        #3.4;
         core_reset_assert();
         #25.1;
         core_reset_release();
@@ -1359,7 +1361,7 @@ module tnr_tb;
       begin
         @(posedge cfg_req);
         #2.9;
-        cfg_reset_pulse(9.3);
+        cfg_reset_pulse(9.4);
       end
     join
     reg_expect(ADDR_MODE, 32'h21, "MODE read just after a cfg reset");
@@ -1370,7 +1372,7 @@ module tnr_tb;
       begin
         @(posedge cfg_req);
         #2.9;
-        cfg_reset_pulse(9.3);
+        cfg_reset_pulse(9.4);
       end
     join
     reg_read(ADDR_MODE, data);
@@ -1404,7 +1406,7 @@ module tnr_tb;
         wait_outputs(2 * out_count / 3);
         @(posedge cfg_req);
         #2.3;
-        cfg_reset_pulse(8.9);
+        cfg_reset_pulse(8.8);
         pulses_done = 1'b1;
       end
       begin
