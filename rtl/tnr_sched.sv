@@ -196,22 +196,47 @@ module tnr_sched (
   end
 
   // vector ready, assuming a transfer in every cycle that ready is high
-  logic [17:0] vectors_left_q;
-  logic [17:0] vectors_left_d;
+  logic [8:0] taken_column_q;
+  logic [8:0] taken_row_q;
+  logic       all_taken_q;
+  logic [8:0] taken_column_d;
+  logic [8:0] taken_row_d;
+  logic       all_taken_d;
+  logic       one_left_d;
 
-  assign vectors_left_d = vectors_left_q - 18'(arrived);
+  always_comb begin
+    taken_column_d = taken_column_q;
+    taken_row_d = taken_row_q;
+    all_taken_d = all_taken_q;
+    if (arrived && !all_taken_q) begin
+      if (taken_column_q == cfg_rect_w - 9'd1) begin
+        taken_column_d = 9'd0;
+        taken_row_d = taken_row_q + 9'd1;
+        all_taken_d = (taken_row_q == cfg_rect_h - 9'd1);
+      end else begin
+        taken_column_d = taken_column_q + 9'd1;
+      end
+    end
+  end
+
+  assign one_left_d = (taken_column_d == cfg_rect_w - 9'd1) && (taken_row_d == cfg_rect_h - 9'd1);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      vectors_left_q <= 18'd0;
+      taken_column_q <= 9'd0;
+      taken_row_q <= 9'd0;
+      all_taken_q <= 1'b1;
       mv_ready_q <= 1'b0;
     end else if (pass_start) begin
-      vectors_left_q <= cfg_rect_w * cfg_rect_h;
+      taken_column_q <= 9'd0;
+      taken_row_q <= 9'd0;
+      all_taken_q <= (cfg_rect_w == 9'd0) || (cfg_rect_h == 9'd0);
       mv_ready_q <= 1'b0;
     end else begin
-      vectors_left_q <= vectors_left_d;
-      mv_ready_q <= pass_busy && !stop
-                    && (vectors_left_d > 18'(mv_ready_q))
+      taken_column_q <= taken_column_d;
+      taken_row_q <= taken_row_d;
+      all_taken_q <= all_taken_d;
+      mv_ready_q <= pass_busy && !stop && !all_taken_d && !(one_left_d && mv_ready_q)
                     && ((3'(skid_count_d) + 3'(mv_ready_q)) <= 3'd1)
                     && ((ring_count_d + 3'(skid_count_d) + 3'(mv_ready_q)) <= 3'd3);
     end
@@ -415,12 +440,52 @@ module tnr_sched (
   assign lookup_tx = issue_tx_q;
   assign lookup_ty = issue_ty_q;
 
-  // entry storage
+  // ways of the block under admission, copied into its entry when the walk ends
+  logic             build_clk;
+  logic             build_enable;
+  logic [31:0]      build_ways_q;
+  logic [31:0]      build_need_q;
+  logic [31:0][1:0] build_set_ways_q;
+  logic [31:0]      build_ways_d;
+  logic [31:0]      build_need_d;
+  logic [31:0][1:0] build_set_ways_d;
+
+  always_comb begin
+    build_ways_d = build_ways_q;
+    build_need_d = build_need_q;
+    build_set_ways_d = build_set_ways_q;
+    if (stage1_valid_q) begin
+      build_ways_d = 32'd0;
+      build_need_d = 32'd0;
+    end else if (record) begin
+      build_ways_d[2 * {sent_row_q, sent_column_q} +: 2] = reply_way;
+      build_need_d[sent_set_q] = 1'b1;
+      build_set_ways_d[sent_set_q] = reply_way;
+    end
+  end
+
+  assign build_enable = stage1_valid_q || record;
+
+  tnr_clock_gate u_gate_build (
+    .clk       (clk),
+    .enable    (build_enable),
+    .force_open(rst),
+    .scan_en   (scan_en),
+    .gated_clk (build_clk)
+  );
+
+  always_ff @(posedge build_clk) begin
+    build_ways_q <= build_ways_d;
+    build_need_q <= build_need_d;
+    build_set_ways_q <= build_set_ways_d;
+  end
+
+  // entry storage, the block's position when it is allocated and its ways when the walk ends
   for (genvar e = 0; e < 4; e++) begin : g_entry
-    logic             entry_clk;
-    logic             entry_enable;
-    logic             fill_entry;
-    logic             record_entry;
+    logic             place_clk;
+    logic             ways_clk;
+    logic             place_enable;
+    logic             ways_enable;
     logic [8:0]       x_q;
     logic [8:0]       y_q;
     logic [6:0]       vx_q;
@@ -431,33 +496,38 @@ module tnr_sched (
     logic [31:0]      need_q;
     logic [31:0][1:0] set_ways_q;
 
-    assign fill_entry = stage1_valid_q && (stage1_entry_q == 2'(e));
-    assign record_entry = record && (walk_entry_q == 2'(e));
-    assign entry_enable = fill_entry || record_entry;
+    assign place_enable = stage1_valid_q && (stage1_entry_q == 2'(e));
+    assign ways_enable = walk_done && (walk_entry_q == 2'(e));
 
-    tnr_clock_gate u_gate_entry (
+    tnr_clock_gate u_gate_place (
       .clk       (clk),
-      .enable    (entry_enable),
+      .enable    (place_enable),
       .force_open(rst),
       .scan_en   (scan_en),
-      .gated_clk (entry_clk)
+      .gated_clk (place_clk)
     );
 
-    always_ff @(posedge entry_clk) begin
-      if (fill_entry) begin
-        x_q <= stage1_x_q;
-        y_q <= stage1_y_q;
-        vx_q <= stage1_vx_q;
-        vy_q <= stage1_vy_q;
-        tx0_q <= left_tile;
-        ty0_q <= top_tile;
-        ways_q <= 32'd0;
-        need_q <= 32'd0;
-      end else if (record_entry) begin
-        ways_q[2 * {sent_row_q, sent_column_q} +: 2] <= reply_way;
-        need_q[sent_set_q] <= 1'b1;
-        set_ways_q[sent_set_q] <= reply_way;
-      end
+    tnr_clock_gate u_gate_ways (
+      .clk       (clk),
+      .enable    (ways_enable),
+      .force_open(rst),
+      .scan_en   (scan_en),
+      .gated_clk (ways_clk)
+    );
+
+    always_ff @(posedge place_clk) begin
+      x_q <= stage1_x_q;
+      y_q <= stage1_y_q;
+      vx_q <= stage1_vx_q;
+      vy_q <= stage1_vy_q;
+      tx0_q <= left_tile;
+      ty0_q <= top_tile;
+    end
+
+    always_ff @(posedge ways_clk) begin
+      ways_q <= build_ways_d;
+      need_q <= build_need_d;
+      set_ways_q <= build_set_ways_d;
     end
 
     assign entry_x[e] = x_q;
