@@ -546,7 +546,7 @@ module tnr_sched (
       entry_admitted_q <= 4'd0;
     end else begin
       for (int e = 0; e < 4; e++) begin
-        if (stage1_valid_q && (stage1_entry_q == 2'(e))) begin
+        if (allocate && (tail_q == 2'(e))) begin
           entry_admitted_q[e] <= 1'b0;
         end else if (walk_done && (walk_entry_q == 2'(e))) begin
           entry_admitted_q[e] <= 1'b1;

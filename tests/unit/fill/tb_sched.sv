@@ -466,9 +466,11 @@ module tb_sched;
     return int'($signed(value));
   endfunction
 
-  // vectors of the pass, in order
+  // vectors of the pass, in order, random unless a preset list is given
   int vector_x [$];
   int vector_y [$];
+  int preset_x [$];
+  int preset_y [$];
   int vectors_sent = 0;
   int vector_gap = 0;
 
@@ -605,6 +607,23 @@ module tb_sched;
     last_set <= {lookup_ty[1:0], lookup_tx[2:0]};
   end
 
+  // a victim was neither pinned nor pending when it was chosen; its line is written in the cycle fill_valid shows
+  int bad_victims = 0;
+  int victims_skipped = 0;
+
+  always @(posedge clk) begin
+    if (fill_valid) begin
+      if ((u_tags.line_pin[fill_set][fill_way] != 3'd0)
+          || (u_tags.line_valid[fill_set][fill_way] && (u_tags.line_half[fill_set][fill_way] != 2'b11))) begin
+        bad_victims++;
+      end
+      if ((u_tags.line_valid[fill_set] == 4'hf)
+          && (fill_way != {u_tags.set_lru[fill_set][0], u_tags.set_lru[fill_set][0] ? u_tags.set_lru[fill_set][2] : u_tags.set_lru[fill_set][1]})) begin
+        victims_skipped++;
+      end
+    end
+  end
+
   always @(posedge clk) begin
     stalls += int'(reply_stall);
     misses += int'(fill_valid);
@@ -668,6 +687,10 @@ module tb_sched;
       vector_y[1] = 63;
       vector_x[2] = 63;
       vector_y[2] = -64;
+    end
+    if (preset_x.size() == blocks) begin
+      vector_x = preset_x;
+      vector_y = preset_y;
     end
     if (spread < 0) begin
       for (int i = 0; i < blocks; i++) begin
@@ -781,6 +804,26 @@ module tb_sched;
     run_pass("inner", 9, 7, 2, 2, 5, 4, 1'b0, 20, -1);
     run_pass("small", 1, 1, 0, 0, 1, 1, 1'b0, 64, -1);
 
+    // four blocks in flight whose footprints meet in the same sets with other tiles
+    retire_delay = 150;
+    take_gap = 0;
+    run_pass("contention", 40, 8, 0, 2, 40, 2, 1'b0, 64, -1);
+    run_pass("crowded", 8, 8, 0, 0, 8, 8, 1'b0, 64, -1);
+
+    // six blocks put six tiles into one set (tile rows 1, 5 and 9 with tile columns 0 and 8). When the sixth is
+    // admitted, the pseudo-LRU way is still pinned by the third, so the victim must be another way.
+    preset_x = '{0, 48, -33, 16, -64, -16};
+    preset_y = '{0, 0, 25, 25, 60, 60};
+    serial_window = 1'b1;
+    retire_delay = 100;
+    run_pass("victim", 8, 8, 0, 1, 6, 1, 1'b0, 64, -1);
+    serial_window = 1'b0;
+    retire_delay = 40;
+    preset_x.delete();
+    preset_y.delete();
+    check(victims_skipped > 0, "no victim passed over a pinned pseudo-LRU way");
+    retire_delay = 40;
+
     read_latency = 110;
     gap_percent = 0;
     arready_percent = 100;
@@ -790,8 +833,9 @@ module tb_sched;
     run_pass("abort", 8, 4, 0, 0, 8, 4, 1'b0, 10, 5);
     run_pass("after", 8, 4, 0, 0, 8, 3, 1'b0, 10, -1);
 
-    $display("lookups: %0d hits, %0d misses, %0d stalls", hits, misses, stalls);
+    $display("lookups: %0d hits, %0d misses, %0d stalls, %0d victims passed over the pseudo-LRU way", hits, misses, stalls, victims_skipped);
     check((hits > 0) && (misses > 0) && (stalls > 0), "a lookup outcome was never reached");
+    check(bad_victims == 0, $sformatf("%0d victims were pinned or pending", bad_victims));
     check(same_set == 0, $sformatf("%0d lookups followed one to the same set", same_set));
 
     $display("%0d passed, %0d failed", passed, failed);
