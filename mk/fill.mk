@@ -35,3 +35,16 @@ unit-fill: $(foreach b,$(FILL_BENCHES),$(FILL_DIR)/$(b)/sim)
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+FILL_UNITS := tnr_wcache tnr_sched tnr_tags tnr_fetch
+FILL_LINT_FILES := $(addprefix $(FILL_RTL_DIR)/,tnr_wcache.sv tnr_wcache_queue.sv tnr_sched.sv tnr_tags.sv tnr_fetch.sv tnr_clock_gate.sv \
+	tnr_sram_256x64.sv tnr_sram_64x256.sv) tests/models/icg_model.sv tb/models/fakeram_256x64.sv tb/models/fakeram7_64x256.sv
+
+.PHONY: lint-fill
+
+lint-fill:
+	@for unit in $(FILL_UNITS); do \
+		verilator --lint-only -Wall --top-module $$unit $(FILL_LINT_FILES) || exit 1; \
+		yosys -q -p "read_slang $(FILL_LINT_FILES) --top $$unit; hierarchy -top $$unit; proc; opt; stat" > /dev/null || exit 1; \
+		echo "$$unit: lint and read clean"; \
+	done
