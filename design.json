@@ -22,24 +22,71 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "cfg_clk", "period_ns": 4.0, "target_ns": 4.0}
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "tnr_tb",
-    "files": ["tb/tnr_tb.sv"],
+    "files": [
+      "tb/tnr_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=chroma",
+      "+test=edges",
+      "+test=tiles",
+      "+test=reorder",
+      "+test=framing",
+      "+test=regs",
+      "+test=reset_core",
+      "+test=reset_cfg"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/tnr_model.py",
-  "macros": ["fakeram7_64x256", "fakeram_256x64"],
+  "macros": [
+    "fakeram7_64x256",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": null, "sdc": ["constraints/tnr_func.sdc"]},
-  "goal": {"figure": "stripe_samples_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/tnr_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "stripe_samples_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
