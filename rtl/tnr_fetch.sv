@@ -94,7 +94,6 @@ module tnr_fetch (
   logic [15:0][36:0] queue_entry;
   logic [32:0] queue_address;
   logic        queue_push;
-  logic        queue_pop;
   logic        queue_ready;
 
   assign queue_address = cfg_ref_base + 33'(product_q) + 33'(product_tx_q);
@@ -123,31 +122,41 @@ module tnr_fetch (
     assign queue_entry[e] = entry_q;
   end
 
-  // address register, held by the ready in the same cycle
+  // address register, held by the ready in the same cycle. Every flop that follows the ready gets both of its
+  // next values from registered state and only a 2:1 multiplexer after the port.
   logic        ar_valid_q;
   logic [32:0] ar_address_q;
   logic [3:0]  ar_id_q;
-  logic        ar_load;
-  logic        ar_fire;
+  logic        load_if_ready;
+  logic        load_if_busy;
+  logic [32:0] address_if_busy;
+  logic [3:0]  id_if_busy;
+  logic [3:0]  read_if_ready;
+  logic [3:0]  read_if_busy;
+  logic [4:0]  count_if_ready;
+  logic [4:0]  count_if_busy;
 
-  assign ar_load = axi_arready ? queue_ready : (!ar_valid_q && queue_ready);
-  assign ar_fire = ar_valid_q && axi_arready;
-  assign queue_pop = ar_load;
+  assign load_if_ready = queue_ready;
+  assign load_if_busy = !ar_valid_q && queue_ready;
+  assign address_if_busy = load_if_busy ? queue_entry[queue_read_q][32:0] : ar_address_q;
+  assign id_if_busy = load_if_busy ? queue_entry[queue_read_q][36:33] : ar_id_q;
+  assign read_if_ready = queue_read_q + 4'(load_if_ready);
+  assign read_if_busy = queue_read_q + 4'(load_if_busy);
+  assign count_if_ready = queue_count_q + 5'(queue_push) - 5'(load_if_ready);
+  assign count_if_busy = queue_count_q + 5'(queue_push) - 5'(load_if_busy);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       ar_valid_q <= 1'b0;
     end else begin
-      ar_valid_q <= axi_arready ? queue_ready : (ar_valid_q || queue_ready);
+      ar_valid_q <= axi_arready ? load_if_ready : (ar_valid_q || load_if_busy);
     end
   end
 
   // a hold multiplexer rather than a clock gate, because the ready selects it late in the cycle
   always_ff @(posedge clk) begin
-    if (ar_load) begin
-      ar_address_q <= queue_entry[queue_read_q][32:0];
-      ar_id_q <= queue_entry[queue_read_q][36:33];
-    end
+    ar_address_q <= axi_arready ? (load_if_ready ? queue_entry[queue_read_q][32:0] : ar_address_q) : address_if_busy;
+    ar_id_q <= axi_arready ? (load_if_ready ? queue_entry[queue_read_q][36:33] : ar_id_q) : id_if_busy;
   end
 
   always_ff @(posedge clk) begin
@@ -159,10 +168,8 @@ module tnr_fetch (
       if (queue_push) begin
         queue_write_q <= queue_write_q + 4'd1;
       end
-      if (queue_pop) begin
-        queue_read_q <= queue_read_q + 4'd1;
-      end
-      queue_count_q <= queue_count_q + 5'(queue_push) - 5'(queue_pop);
+      queue_read_q <= axi_arready ? read_if_ready : read_if_busy;
+      queue_count_q <= axi_arready ? count_if_ready : count_if_busy;
     end
   end
 
@@ -422,9 +429,14 @@ module tnr_fetch (
   logic [15:0] slot_free_q;
   logic [15:0] free_now;
 
+  logic [15:0] open_if_ready;
+  logic [15:0] open_if_busy;
+
   always_comb begin
     for (int i = 0; i < 16; i++) begin
       free_now[i] = released_q[i] && (written_q[4 * i +: 4] == 4'hf);
+      open_if_busy[i] = burst_open_q[i] && !(write_go && (write_slot == 4'(i)) && (write_beat == 2'd3));
+      open_if_ready[i] = open_if_busy[i] || (ar_valid_q && (ar_id_q == 4'(i)));
     end
   end
 
@@ -455,11 +467,7 @@ module tnr_fetch (
             released_q[i] <= 1'b1;
           end
         end
-        if (ar_fire && (ar_id_q == 4'(i))) begin
-          burst_open_q[i] <= 1'b1;
-        end else if (write_go && (write_slot == 4'(i)) && (write_beat == 2'd3)) begin
-          burst_open_q[i] <= 1'b0;
-        end
+        burst_open_q[i] <= axi_arready ? open_if_ready[i] : open_if_busy[i];
       end
     end
   end
