@@ -1,6 +1,7 @@
 # FILL_RTL_DIR and FILL_DIR may point at a modified copy of the design and its own build folder
 FILL_RTL_DIR ?= rtl
 FILL_DIR ?= build/unit/fill
+FILL_SEED ?= 1
 FILL_COMMON := $(FILL_RTL_DIR)/tnr_clock_gate.sv $(FILL_RTL_DIR)/tnr_sram_256x64.sv $(FILL_RTL_DIR)/tnr_sram_64x256.sv \
 	tests/models/icg_model.sv tb/models/fakeram_256x64.sv tb/models/fakeram7_64x256.sv
 FILL_BENCHES := tb_wcache tb_fill tb_sched
@@ -24,7 +25,7 @@ $(foreach b,$(FILL_BENCHES),$(eval $(call fill_bench,$(b))))
 unit-fill: $(foreach b,$(FILL_BENCHES),$(FILL_DIR)/$(b)/sim)
 	@passed=0; failed=0; \
 	for bench in $(FILL_BENCHES); do \
-		$(FILL_DIR)/$$bench/sim > $(FILL_DIR)/$$bench.log 2>&1; code=$$?; \
+		$(FILL_DIR)/$$bench/sim +verilator+seed+$(FILL_SEED) > $(FILL_DIR)/$$bench.log 2>&1; code=$$?; \
 		grep -E '^(FAIL|FIGURE|aligner latency)' $(FILL_DIR)/$$bench.log | head -n 20; \
 		line=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(FILL_DIR)/$$bench.log | tail -n 1); \
 		if [ -z "$$line" ]; then echo "$$bench: no result line (exit $$code)"; failed=$$((failed + 1)); continue; fi; \
