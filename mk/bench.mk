@@ -1,12 +1,9 @@
-# testbench build and runs, from the project root
-#   make bench TEST=workload
-#   make bench-all
-
 PYTHON ?= python3
 VERILATOR ?= verilator
 TEST ?= workload
 BENCH_TESTS := workload latency chroma edges tiles reorder framing regs reset_core reset_cfg
 BENCH_PERIOD ?= 1.0
+BENCH_SEED ?= 1
 BENCH_THREADS ?= 4
 BENCH_PLUSARGS ?=
 BENCH_DIR ?= build/tb
@@ -25,14 +22,16 @@ bench-build: $(BENCH_BIN)
 $(BENCH_BIN): $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_SOURCES) mk/bench.mk
 	@test -n "$(BENCH_RTL)" || { echo "no design files: design.json is missing or lists none"; exit 1; }
 	@mkdir -p $(BENCH_DIR)/obj
-	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(BENCH_THREADS) --top-module $(BENCH_TOP) \
-		--Mdir $(BENCH_DIR)/obj -o V$(BENCH_TOP) $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_SOURCES)
+	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique \
+		-j $(BENCH_THREADS) --top-module $(BENCH_TOP) --Mdir $(BENCH_DIR)/obj -o V$(BENCH_TOP) \
+		$(BENCH_RTL) $(BENCH_MODELS) $(BENCH_SOURCES)
 
 # a run passes when its last line before Verilator's own report is BENCH PASS
 bench: $(BENCH_BIN)
 	@mkdir -p $(BENCH_DIR)/logs
 	@start=$$(date +%s.%N); \
-	$(BENCH_BIN) +test=$(TEST) $(BENCH_PLUSARGS) +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/logs/$(TEST).log 2>&1; \
+	$(BENCH_BIN) +verilator+seed+$(BENCH_SEED) +test=$(TEST) $(BENCH_PLUSARGS) +period_ns=$(BENCH_PERIOD) \
+		> $(BENCH_DIR)/logs/$(TEST).log 2>&1; \
 	code=$$?; \
 	seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	grep -E '^(FIGURE|BENCH FAIL)' $(BENCH_DIR)/logs/$(TEST).log; \
