@@ -4,8 +4,9 @@ FILL_DIR ?= build/unit/fill
 FILL_SEED ?= 1
 FILL_COMMON := $(FILL_RTL_DIR)/tnr_clock_gate.sv $(FILL_RTL_DIR)/tnr_sram_256x64.sv $(FILL_RTL_DIR)/tnr_sram_64x256.sv \
 	tests/models/icg_model.sv tb/models/fakeram_256x64.sv tb/models/fakeram7_64x256.sv
-FILL_BENCHES := tb_wcache tb_fill tb_sched
+FILL_BENCHES := tb_wcache tb_tags tb_fill tb_sched
 FILL_RTL_tb_wcache := $(addprefix $(FILL_RTL_DIR)/,tnr_wcache.sv tnr_wcache_queue.sv)
+FILL_RTL_tb_tags := $(FILL_RTL_DIR)/tnr_tags.sv
 FILL_RTL_tb_fill := $(addprefix $(FILL_RTL_DIR)/,tnr_fetch.sv tnr_decoder.sv tnr_wcache.sv tnr_wcache_queue.sv)
 FILL_RTL_tb_sched := $(addprefix $(FILL_RTL_DIR)/,tnr_sched.sv tnr_tags.sv tnr_fetch.sv tnr_decoder.sv \
 	tnr_wcache.sv tnr_wcache_queue.sv)

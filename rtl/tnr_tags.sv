@@ -121,9 +121,13 @@ module tnr_tags (
     end
   end
 
-  assign do_hit = active && hit;
-  assign do_fill = active && !hit && any_eligible && slot_found;
-  assign do_stall = active && !hit && !(any_eligible && slot_found);
+  // a lookup of the set that the previous lookup is still writing stalls and comes again
+  logic set_busy;
+
+  assign set_busy = reply_valid_q && (fill_set_q == set);
+  assign do_hit = active && !set_busy && hit;
+  assign do_fill = active && !set_busy && !hit && any_eligible && slot_found;
+  assign do_stall = active && (set_busy || (!hit && !(any_eligible && slot_found)));
   assign touch_way = hit ? hit_way : victim;
 
   // point the tree away from the way just used
@@ -186,8 +190,7 @@ module tnr_tags (
     end
   end
 
-  // a set is written from the reply registers a cycle after its lookup. The next lookup always names another set,
-  // because the tiles of one footprint lie in different sets and admission leaves idle cycles between blocks.
+  // a set is written from the reply registers a cycle after its lookup
   logic [14:0] update_tag;
 
   assign update_tag = {fill_ty_q[9:2], fill_tx_q[9:3]};
