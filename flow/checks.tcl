@@ -41,8 +41,8 @@ proc check_macros {} {
   puts "check: [llength $macros] macros legal"
 }
 
-# every supply pin on its net, and both nets whole
-proc check_supplies {} {
+# every supply pin on its net, and both nets whole; before legal placement only the grid itself is judged
+proc check_supplies {{legal 1}} {
   set block [ord::get_db_block]
   set open 0
   foreach inst [$block getInsts] {
@@ -59,8 +59,9 @@ proc check_supplies {} {
   if {$open} {
     fail "$open supply pins are unconnected"
   }
+  set options [expr {$legal ? {} : {-floorplanning}}]
   foreach net {VDD VSS} {
-    if {[catch {check_power_grid -net $net} message]} {
+    if {[catch {check_power_grid -net $net {*}$options} message]} {
       fail "$net grid: $message"
     }
   }

@@ -25,6 +25,11 @@ read_slang -D SYNTHESIS --top $top {*}$blackboxes {*}[dict get $design files]
 setattr -unset init
 hierarchy -check -top $top
 
+# flop outputs outrank other names of their net after flattening, so each flop keeps the name of its
+# own register rather than that of the wire it feeds in the module above
+yosys proc
+setattr -set register_output 1 t:\$*dff* %x:+\[Q\] t:\$*dff* %d
+
 # generic synthesis, without the adder map and without the early abc
 synth -top $top -flatten -noabc
 opt -purge

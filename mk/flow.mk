@@ -33,6 +33,8 @@ $(FLOW_BUILD)/%.digest: FORCE
 $(FLOW_BUILD)/synth.digest: INPUTS = $(SYNTH_INPUTS)
 $(FLOW_BUILD)/floorplan.digest: INPUTS = $(FLOORPLAN_INPUTS)
 $(FLOW_BUILD)/place.digest: INPUTS = $(PLACE_INPUTS)
+$(FLOW_BUILD)/floorplan.digest: $(FLOW_BUILD)/synth.v
+$(FLOW_BUILD)/place.digest: $(FLOW_BUILD)/2_floorplan.odb
 
 $(FLOW_BUILD)/synth.v: $(FLOW_BUILD)/synth.digest
 	$(FLOW_ENV) $(YOSYS) -q -l $(FLOW_BUILD)/synth.log -c flow/synth.tcl
@@ -41,10 +43,10 @@ $(FLOW_BUILD)/2_floorplan.odb: $(FLOW_BUILD)/floorplan.digest
 	$(RUN_OPENROAD) -log $(FLOW_BUILD)/2_floorplan.log flow/floorplan.tcl
 
 $(FLOW_BUILD)/3_gpl.odb: $(FLOW_BUILD)/place.digest
-	STOP_AFTER=global $(RUN_OPENROAD) -log $(FLOW_BUILD)/3_gpl.log flow/place.tcl
+	PLACE_STEP=global $(RUN_OPENROAD) -log $(FLOW_BUILD)/3_gpl.log flow/place.tcl
 
-$(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/place.digest
-	$(RUN_OPENROAD) -log $(FLOW_BUILD)/3_place.log flow/place.tcl
+$(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/3_gpl.odb
+	PLACE_STEP=detail $(RUN_OPENROAD) -log $(FLOW_BUILD)/3_place.log flow/place.tcl
 
 ci-flow: $(FLOW_BUILD)/3_gpl.odb
 
