@@ -242,7 +242,9 @@ module tb_fill;
           width = needed_width(residual[q]);
         end
       end
-      width += $urandom_range(0, 1);
+      if (spread != 0) begin
+        width += $urandom_range(0, 1);
+      end
       code[4 * pointer +: 4] = 4'(width);
       for (int q = 0; q < 4; q++) begin
         for (int k = 0; k < width; k++) begin
@@ -256,6 +258,8 @@ module tb_fill;
 
   // read port: latency from the request, reordered and interleaved by ID, gaps on rvalid
   int          read_latency = 10;
+  int          hold_slot = -1;
+  int          hold_cycles = 0;
   int          gap_percent = 0;
   int          arready_percent = 100;
   int          error_percent = 0;
@@ -316,6 +320,9 @@ module tb_fill;
           first_beat_cycle = cycle;
         end
         burst_beat[rid_q]++;
+        if ((burst_beat[rid_q] == 1) && (int'(rid_q) == hold_slot)) begin
+          burst_due[rid_q] = cycle + hold_cycles;
+        end
         if (burst_beat[rid_q] == 4) begin
           burst_active[rid_q] = 1'b0;
         end
@@ -375,9 +382,26 @@ module tb_fill;
             failed++;
             $display("FAIL slot %0d freed while free", i);
           end
+          if (burst_active[i]) begin
+            failed++;
+            $display("FAIL slot %0d freed while its burst is open", i);
+          end
           slot_busy[i] = 1'b0;
         end
       end
+    end
+  end
+
+  // the ready falls in the cycle after the skid buffer takes a beat while the ready is high
+  logic skid_took_q = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst) begin
+      if (skid_took_q && axi_rready) begin
+        failed++;
+        $display("FAIL axi_rready high after the skid buffer took a beat");
+      end
+      skid_took_q <= u_fetch.skid_push && axi_rready;
     end
   end
 
@@ -626,6 +650,30 @@ module tb_fill;
         busy += int'(slot_busy[i]);
       end
       check(busy == 0, $sformatf("%0d slots never freed", busy));
+    end
+
+    // a tile with every width zero needs only word 0, so its decoder is done early, while beats 1 to 3 of the
+    // burst are held for 100 cycles and every other slot is busy; the slot must stay allocated until rlast
+    begin
+      int zero_tile;
+      int released_at;
+
+      read_latency = 10;
+      gap_percent = 0;
+      arready_percent = 100;
+      error_percent = 0;
+      zero_tile = 9 * Stride + 2;
+      make_tile(zero_tile, 0);
+      hold_slot = 0;
+      hold_cycles = 100;
+      tiles_done = 0;
+      send_fill(2, 9, 0, 0);
+      for (int i = 1; i < 16; i++) begin
+        send_fill(16 + i, 10, 1 + i / 8, i);
+      end
+      wait_idle(3000);
+      hold_slot = -1;
+      check(tiles_done == 16, $sformatf("zero-width tile with held beats: %0d of 16 tiles complete", tiles_done));
     end
 
     // abort with bursts outstanding: every burst is still received, and the next pass starts clean
