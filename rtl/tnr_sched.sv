@@ -458,7 +458,11 @@ module tnr_sched (
       build_ways_d = 32'd0;
       build_need_d = 32'd0;
     end else if (record) begin
-      build_ways_d[2 * {sent_row_q, sent_column_q} +: 2] = reply_way;
+      for (int k = 0; k < 16; k++) begin
+        if ({sent_row_q, sent_column_q} == 4'(k)) begin
+          build_ways_d[2 * k +: 2] = reply_way;
+        end
+      end
       build_need_d[sent_set_q] = 1'b1;
       build_set_ways_d[sent_set_q] = reply_way;
     end
