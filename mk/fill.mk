@@ -50,3 +50,39 @@ lint-fill:
 		yosys -q -p "read_slang $(FILL_LINT_FILES) --top $$unit; hierarchy -top $$unit; proc; opt; stat" > /dev/null || exit 1; \
 		echo "$$unit: lint and read clean"; \
 	done
+
+# the same benches, each on its own unit as Yosys reads it, so that a construct the two tools read differently
+# shows up before synthesis
+FILL_READ_UNIT_tb_wcache := tnr_wcache
+FILL_READ_UNIT_tb_tags := tnr_tags
+FILL_READ_UNIT_tb_fill := tnr_fetch
+FILL_READ_UNIT_tb_sched := tnr_sched
+FILL_READ_KEEP_tb_wcache :=
+FILL_READ_KEEP_tb_tags :=
+FILL_READ_KEEP_tb_fill := $(addprefix $(FILL_RTL_DIR)/,tnr_decoder.sv tnr_wcache.sv tnr_wcache_queue.sv)
+FILL_READ_KEEP_tb_sched := $(addprefix $(FILL_RTL_DIR)/,tnr_tags.sv tnr_fetch.sv tnr_decoder.sv tnr_wcache.sv \
+	tnr_wcache_queue.sv)
+
+.PHONY: unit-fill-read
+
+define fill_read_bench
+$(FILL_DIR)/read/$(1)/sim: tests/unit/fill/$(1).sv $(FILL_RTL_$(1)) $(FILL_COMMON) mk/fill.mk
+	@mkdir -p $(FILL_DIR)/read/$(1)
+	yosys -q -p "read_slang $(FILL_RTL_$(1)) $(FILL_COMMON) --top $(FILL_READ_UNIT_$(1)); \
+		hierarchy -top $(FILL_READ_UNIT_$(1)); proc; opt_clean; bwmuxmap; demuxmap; opt_clean; \
+		write_verilog -noattr $(FILL_DIR)/read/$(1)/unit.v"
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module $(1) --Mdir $(FILL_DIR)/read/$(1) \
+		-o sim $(FILL_DIR)/read/$(1)/unit.v $(FILL_READ_KEEP_$(1)) $(FILL_COMMON) tests/unit/fill/$(1).sv
+endef
+
+$(foreach b,$(FILL_BENCHES),$(eval $(call fill_read_bench,$(b))))
+
+unit-fill-read: $(foreach b,$(FILL_BENCHES),$(FILL_DIR)/read/$(b)/sim)
+	@failed=0; \
+	for bench in $(FILL_BENCHES); do \
+		$(FILL_DIR)/read/$$bench/sim +verilator+seed+$(FILL_SEED) > $(FILL_DIR)/read/$$bench.log 2>&1; code=$$?; \
+		line=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(FILL_DIR)/read/$$bench.log | tail -n 1); \
+		echo "$$bench as read: $${line:-no result line (exit $$code)}"; \
+		case "$$line" in *" 0 failed") test $$code -eq 0 || failed=1 ;; *) failed=1 ;; esac; \
+	done; \
+	test $$failed -eq 0

@@ -159,7 +159,12 @@ module tnr_wcache (
       offset = 3'(b) - first_word[2:0];
       wrap = (3'(b) < first_word[2:0]);
       footprint_column = 2'(b >> 1) - ref_rd_tx0[1:0];
-      way = ref_rd_ways[2 * footprint_column +: 2];
+      case (footprint_column)
+        2'd0: way = ref_rd_ways[1:0];
+        2'd1: way = ref_rd_ways[3:2];
+        2'd2: way = ref_rd_ways[5:4];
+        default: way = ref_rd_ways[7:6];
+      endcase
       read_enable_d[b] = ref_rd_valid && (offset < 3'd6);
       read_address_d[b] = {ref_rd_y[4:3], first_word[3] ^ wrap, way, ref_rd_y[2:0]};
     end
