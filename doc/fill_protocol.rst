@@ -356,3 +356,39 @@ covers it.
    waits behind the read. Use reference data that differs from the victim's
    old tile. Check that the block's output matches the reference model, which
    it does not if its lanes start on the old words.
+
+Differences between the RTL and the models
+------------------------------------------
+
+The tag and fetch RTL was written alongside the models rather than after them, and it differs from the protocol
+above in the points below. The models were not rerun on these rules, so the points are checked only by the unit
+benches of the fill path and the top-level bench. They are listed here as an open weakness of the proof.
+
+.. list-table::
+   :header-rows: 1
+
+   * - point
+     - models
+     - RTL
+   * - tag update
+     - a lookup reads, decides and writes its set in one cycle
+     - the set is written one cycle after its lookup, and a lookup of the same set in that cycle stalls and is
+       sent again; no tile takes two ways and no two misses share a victim, which the tag unit bench checks
+       against a cycle-by-cycle reference
+   * - unpin
+     - one tile a cycle through the lookup port
+     - every way of a retiring block at once, on a port of its own
+   * - read request order
+     - lowest-numbered pending slot first
+     - allocation order
+   * - staging port
+     - decoder reads always win
+     - decoder reads win, except over a beat that has already lost the port once, so a decoder that asks for the
+       word of its waiting tile in every cycle cannot hold off a skid-buffer beat forever
+   * - beat 0 bypass
+     - only into an idle decoder with an empty queue
+     - whenever beat 0 is in the port register and the decoder's waiting register is empty; the decoder reads the
+       beat back from staging if it is still busy
+   * - slot return
+     - a released slot can be allocated in the next cycle
+     - two cycles later
