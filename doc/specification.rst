@@ -331,6 +331,30 @@ Aligner read, from ``tnr_window`` to ``tnr_wcache``:
      - the 18 samples, edge-replicated, sample ``j`` at bits ``10 j + 9`` to ``10 j``, a fixed number of cycles
        after the read
 
+Within the fill path, the scheduler, tags, fetch and window cache are joined as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - link
+     - signals
+     - meaning
+   * - scheduler to tags
+     - ``lookup_valid``, ``lookup_tx``, ``lookup_ty``; back ``reply_valid``, ``reply_stall``, ``reply_way``
+     - one footprint tile a cycle; the reply is registered, and a stalled tile is sent again
+   * - scheduler to tags
+     - ``unpin_valid``, ``unpin_sets[32]``, ``unpin_ways[32]``; back ``line_ready[32][4]``
+     - a retiring block unpins all its ways in one cycle
+   * - tags to fetch
+     - ``fill_valid``, ``fill_slot``, ``fill_set``, ``fill_way``, ``fill_tx``, ``fill_ty``; back ``slot_free[16]``
+     - a miss with its staging slot; a slot returns once its decoder is done and all four beats are written
+   * - window cache to tags
+     - ``half_done[8]``, ``half_set``, ``half_way``
+     - one for each bank, raised when a row 7 word is written
+
+The aligner takes ``ref_rd_x`` as negative only when bits 13 to 7 are all set. The column ranges from -65 to 8222
+for the widest picture (``PIC_W`` = 511), so any other value is read as unsigned.
+
 Block interface
 ~~~~~~~~~~~~~~~
 
