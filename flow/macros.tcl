@@ -68,23 +68,24 @@ set current_y [snap_down [expr {($current_floor + $staging_y - $buffer_height) /
 place_macro -macro_name [$current getName] -location [list $core_x1 $current_y] \
   -orientation [dict get $macro_plan current orientation]
 
-# bands in front of the pins keep room for the hold buffers of every macro input
+# soft blockages keep the global placer out of the channels and out of a band in front of the other
+# pin edges, which leaves room there for the hold buffers of every macro input; the legalizer and
+# later repair may still use them
 set band [dict get $plan hold_band]
-set band_density [expr {100.0 * [dict get $plan hold_band_density]}]
-proc partial_blockage {x1 y1 x2 y2 density} {
+proc soft_blockage {x1 y1 x2 y2} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set blockage [odb::dbBlockage_create $block \
     [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]]
-  $blockage setMaxDensity $density
+  $blockage setSoft
 }
-foreach buffer [list $staging $current] y [list $staging_y $current_y] {
+foreach y [list $staging_y $current_y] {
   set x [expr {$core_x1 + $buffer_width}]
-  partial_blockage $x $y [expr {$x + $band}] [expr {$y + $buffer_height}] $band_density
+  soft_blockage $x $y [expr {$x + $band}] [expr {$y + $buffer_height}]
 }
 foreach x $pair_x {
-  partial_blockage [expr {$x + $bank_width}] $core_y1 [expr {$x + $bank_width + $channel_width}] \
-    [expr {$core_y1 + $bank_height}] $band_density
+  soft_blockage [expr {$x + $bank_width}] $core_y1 [expr {$x + $bank_width + $channel_width}] \
+    [expr {$core_y1 + $bank_height}]
 }
 
 foreach inst [concat $staging $current $banks] {

@@ -60,10 +60,13 @@ proc load_design {stage} {
     link_design $::env(TOP)
   } else {
     read_db $build_dir/$stage.odb
+    # signals stay on M7 and below, M8 and M9 carry only the grid
+    set_routing_layers -signal M2-M7 -clock M4-M7
   }
 
   # the RVT buffer is read only as the port driver that the constraints name, and has no LEF here
   set_dont_use $dont_use
+
 }
 
 proc set_parasitics {} {

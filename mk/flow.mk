@@ -11,8 +11,10 @@ TOP_MODULE = $(shell $(PYTHON) -c 'import json, sys; print(json.load(open(sys.ar
 SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl flow/kit.tcl flow/abc.script
 FLOORPLAN_INPUTS = $(FLOW_BUILD)/synth.v flow/setup.tcl flow/kit.tcl flow/checks.tcl flow/floorplan.json \
   flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl $(wildcard constraints/*.sdc)
-PLACE_INPUTS = $(FLOW_BUILD)/2_floorplan.odb flow/setup.tcl flow/kit.tcl flow/checks.tcl flow/floorplan.json \
-  flow/place.tcl flow/pins.tcl $(wildcard constraints/*.sdc)
+GLOBAL_INPUTS = $(FLOW_BUILD)/2_floorplan.odb flow/setup.tcl flow/kit.tcl flow/checks.tcl flow/floorplan.json \
+  flow/global_place.tcl flow/pins.tcl $(wildcard constraints/*.sdc)
+PLACE_INPUTS = $(FLOW_BUILD)/3_gpl.odb flow/setup.tcl flow/kit.tcl flow/checks.tcl flow/place.tcl \
+  $(wildcard constraints/*.sdc)
 
 FLOW_ENV = BUILD_DIR=$(FLOW_BUILD) PROJECT_DIR=$(CURDIR) TOP=$(TOP_MODULE) THREADS=$(THREADS) DESIGN_JSON=$(DESIGN_JSON)
 RUN_OPENROAD = $(FLOW_ENV) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
@@ -32,9 +34,11 @@ $(FLOW_BUILD)/%.digest: FORCE
 
 $(FLOW_BUILD)/synth.digest: INPUTS = $(SYNTH_INPUTS)
 $(FLOW_BUILD)/floorplan.digest: INPUTS = $(FLOORPLAN_INPUTS)
+$(FLOW_BUILD)/global.digest: INPUTS = $(GLOBAL_INPUTS)
 $(FLOW_BUILD)/place.digest: INPUTS = $(PLACE_INPUTS)
 $(FLOW_BUILD)/floorplan.digest: $(FLOW_BUILD)/synth.v
-$(FLOW_BUILD)/place.digest: $(FLOW_BUILD)/2_floorplan.odb
+$(FLOW_BUILD)/global.digest: $(FLOW_BUILD)/2_floorplan.odb
+$(FLOW_BUILD)/place.digest: $(FLOW_BUILD)/3_gpl.odb
 
 $(FLOW_BUILD)/synth.v: $(FLOW_BUILD)/synth.digest
 	$(FLOW_ENV) $(YOSYS) -q -l $(FLOW_BUILD)/synth.log -c flow/synth.tcl
@@ -42,25 +46,27 @@ $(FLOW_BUILD)/synth.v: $(FLOW_BUILD)/synth.digest
 $(FLOW_BUILD)/2_floorplan.odb: $(FLOW_BUILD)/floorplan.digest
 	$(RUN_OPENROAD) -log $(FLOW_BUILD)/2_floorplan.log flow/floorplan.tcl
 
-$(FLOW_BUILD)/3_gpl.odb: $(FLOW_BUILD)/place.digest
-	PLACE_STEP=global $(RUN_OPENROAD) -log $(FLOW_BUILD)/3_gpl.log flow/place.tcl
+$(FLOW_BUILD)/3_gpl.odb: $(FLOW_BUILD)/global.digest
+	$(RUN_OPENROAD) -log $(FLOW_BUILD)/3_gpl.log flow/global_place.tcl
 
-$(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/3_gpl.odb
-	PLACE_STEP=detail $(RUN_OPENROAD) -log $(FLOW_BUILD)/3_place.log flow/place.tcl
+$(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/place.digest
+	$(RUN_OPENROAD) -log $(FLOW_BUILD)/3_place.log flow/place.tcl
 
 ci-flow: $(FLOW_BUILD)/3_gpl.odb
 
+# the legal database is judged with CHECK_DB=$(FLOW_BUILD)/3_place.odb CHECK_OPTIONS=
 CHECK_DB ?= $(FLOW_BUILD)/3_gpl.odb
+CHECK_OPTIONS ?= --global-placement
 check-floorplan: $(CHECK_DB)
 	$(OPENROAD) -python -exit scripts/check_floorplan.py --floorplan $(FLOW_BUILD)/2_floorplan.odb \
-	  --placed $(CHECK_DB) --settings flow/floorplan.json
+	  --placed $(CHECK_DB) --settings flow/floorplan.json $(CHECK_OPTIONS)
 
 # each bad case overrides part of the settings and must fail with the message in its .expect file
 check-floorplan-bad: $(FLOW_BUILD)/3_gpl.odb
 	@for case in tests/cases/floorplan/*.json; do \
 	  expected=$$(cat $${case%.json}.expect); \
 	  if $(OPENROAD) -python -exit scripts/check_floorplan.py --floorplan $(FLOW_BUILD)/2_floorplan.odb \
-	      --placed $(FLOW_BUILD)/3_gpl.odb --settings flow/floorplan.json --override $$case \
+	      --placed $(FLOW_BUILD)/3_gpl.odb --settings flow/floorplan.json --global-placement --override $$case \
 	      > $(FLOW_BUILD)/bad_case.log 2>&1; then \
 	    echo "$$case: passed, but it must fail"; exit 1; \
 	  fi; \

@@ -121,7 +121,7 @@ def layer_shapes(block):
                 yield bterm, pin_box.getTechLayer().getName(), pin_box
 
 
-def check_keepout(block, settings, misses):
+def check_keepout(block, settings, legal, misses):
     target = keepout_box(block, settings)
     layers = set(settings["keepout"]["layers"])
     hard = [box_microns(block, b.getBBox()) for b in block.getBlockages()
@@ -134,9 +134,9 @@ def check_keepout(block, settings, misses):
                         if o.getBBox().getTechLayer() is not None
                         and o.getBBox().getTechLayer().getName() == layer]
         misses.expect(any(covers(box, grown) for box in obstructions), f"no {layer} obstruction covers the keep-out")
-    inside = [inst.getName() for inst in block.getInsts()
-              if overlaps(box_microns(block, inst.getBBox()), grown)]
-    misses.expect(not inside, f"{len(inside)} instances lie in the keep-out, first {inside[:3]}")
+    if legal:
+        inside = [inst.getName() for inst in block.getInsts() if overlaps(box_microns(block, inst.getBBox()), grown)]
+        misses.expect(not inside, f"{len(inside)} instances lie in the keep-out, first {inside[:3]}")
     rows = [row.getName() for row in block.getRows() if overlaps(box_microns(block, row.getBBox()), grown)]
     misses.expect(not rows, f"{len(rows)} rows cross the keep-out, first {rows[:3]}")
     shapes = [f"{owner.getName()} on {layer}" for owner, layer, shape in layer_shapes(block)
@@ -270,6 +270,8 @@ def main():
     parser.add_argument("--placed", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--override", help="settings that replace those of the same name")
+    parser.add_argument("--global-placement", action="store_true",
+                        help="cells are not legalized yet: the keep-out is judged by its rows and blockages alone")
     arguments = parser.parse_args()
     settings = read_settings(arguments.settings)
     if arguments.override:
@@ -283,7 +285,7 @@ def main():
     try:
         utilization = check_outline(read_block(arguments.floorplan), settings, misses)
         block = read_block(arguments.placed)
-        check_keepout(block, settings, misses)
+        check_keepout(block, settings, not arguments.global_placement, misses)
         places = check_macros(block, settings, misses)
         check_pins(block, settings, places, misses)
         check_layers(block, settings, misses)
