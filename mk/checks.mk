@@ -75,7 +75,7 @@ pointer-loop:
 	test $$code -eq 0 && grep -q '^POINTER-LOOP DONE' $(POINTER_BUILD)/pointer_loop.log \
 		|| { echo "POINTER-LOOP FAIL: see $(POINTER_BUILD)/pointer_loop.log (code $$code)"; exit 1; }
 
-# the report must stop on a missing database, corner or register; run it with DB= a database that exists
+# the report must stop on a missing database, corner or register, so DB must name one that exists
 pointer-loop-bad:
 	@mkdir -p $(POINTER_BUILD)
 	@failed=0; \
