@@ -38,8 +38,10 @@ status column says whether that test or run exists and passes at the commit give
        at power-up, or keep stale values after a core reset in mid-pass.
      - high
      - Every clock gate is forced open while its domain's synchronized reset is asserted.
-     - four-state reset simulation in Icarus (not yet written), and bench run ``test=reset_core``, which resets the
-       core in mid-pass and then runs a pass over different reference data
+     - four-state reset simulation in Icarus (``make check-reset-x``, on Yosys's reading of the RTL, since Icarus
+       cannot elaborate the RTL itself), seen to fail on a clock gate that ignores reset
+       (``make check-reset-x-bad``); bench run ``test=reset_core``, which resets the core in mid-pass and then runs
+       a pass over different reference data
    * - 4
      - ``cur_tlast`` on beat 80 makes beat 0 of the next block the last of this one, every later block is shifted
        and the last never completes, so busy stays set and every write is dropped.

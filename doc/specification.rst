@@ -206,7 +206,8 @@ the macros, the ICG cells and the synchronizer flops. A wrapper's macro or cell 
 ``u_icg`` or ``stage_q``.
 
 Every register group with an enable is clocked through ``tnr_clock_gate``, whose test enable is ``scan_en`` and
-which is forced open while its domain's synchronized reset is asserted. Datapath registers use the synchronous
+which is forced open while its domain's synchronized reset is asserted, with one exception given under Clocks,
+resets and test. Datapath registers use the synchronous
 reset of their domain (``core_rst`` or ``cfg_rst``, active high, from the reset synchronizers). Wide data registers
 that no control decision reads before they are written have no reset.
 
@@ -576,7 +577,9 @@ synchronizers, the address, write data and read data held under them, the interr
 Each reset is asserted asynchronously and released through a two-flop synchronizer in its own domain. Datapath
 flops use the synchronous reset from the synchronizer, because no ASAP7 scan flop has an asynchronous reset. Every
 clock gate is forced open while its domain's synchronized reset is asserted, so the reset reaches groups whose
-enable is low.
+enable is low. The two gates of the register port's held address, write data and read data are the exception:
+those registers have no reset, and opening their gates in reset would reload them while the other domain samples
+them.
 
 Scan is full, in 16 chains balanced within one flop, built from ASAP7 SDFH flops, whose output is inverted. A chain
 that passes from ``cfg_clk`` to ``core_clk`` flops has a lockup latch there, and no chain ends on a synchronizer's
