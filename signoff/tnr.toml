@@ -42,10 +42,10 @@ reason = "in scan_mode each synchronized reset comes from its pin through a mult
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cfg_port.launch_q", "u_cfg_port.core_idle_q", "u_regs.irq_q"]
+from = ["u_cfg_port.launch_q*", "u_cfg_port.core_idle_q*", "u_regs.irq_q*"]
 reason = "register port request, the core's idle answer that acknowledges it, and the interrupt, each a single registered bit"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_cfg_port.write_hold_q", "u_cfg_port.addr_hold_q", "u_cfg_port.wdata_hold_q", "u_cfg_port.core_rdata_q"]
+from = ["u_cfg_port.write_hold_q*", "u_cfg_port.addr_hold_q*", "u_cfg_port.wdata_hold_q*", "u_cfg_port.core_rdata_q*"]
 reason = "held under the four-phase handshake: the core samples the request fields only after the synchronized request, and the register port loads read data only after the synchronized idle answer"
