@@ -8,7 +8,7 @@ CONFIG := signoff/tnr.toml
 
 include $(sort $(wildcard mk/*.mk))
 
-.PHONY: help ci check-function check-early test-model
+.PHONY: help ci unit image check-function check-early test-model
 
 help:
 	@echo "make ci          what CI runs: function checks, unit tests, flow through global placement, early sign-off"
@@ -17,7 +17,7 @@ help:
 	@echo "make place       synthesis, floorplan and placement"
 
 check-function:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants
 
 test-model:
 	$(PYTHON) -m pytest -q tests/test_model.py
@@ -25,4 +25,15 @@ test-model:
 check-early: build/flow/3_gpl.odb
 	$(SIGNOFF) run $(CONFIG) --early build/flow/3_gpl.odb
 
-ci: check-cases test-model unit-decoder unit-fill unit-back check-function ci-flow check-early check-floorplan check-floorplan-bad
+unit: unit-decoder unit-fill unit-fill-read unit-back
+
+ci: check-cases test-model unit check-reset-x check-reset-x-bad check-function ci-flow check-early check-floorplan \
+  check-floorplan-bad
+
+# layout picture of a database: make image DB=build/flow/3_place.odb PNG=runs/images/NAME.png
+DB ?= build/flow/3_place.odb
+PNG ?= build/image/layout.png
+image: $(DB)
+	@mkdir -p build/image $(dir $(PNG))
+	DB=$(DB) OUT=build/image/boxes.txt openroad -no_init -no_splash -exit scripts/layout_boxes.tcl > build/image/boxes.log
+	klayout -zz -r scripts/layout_image.py -rd boxes=build/image/boxes.txt -rd out=$(PNG)
