@@ -421,6 +421,10 @@ Each ``tnr_lane`` takes its 3x3 current and reference neighbourhoods, the weight
 its result a fixed number of cycles later. ``tnr_out`` packs four lane results a beat into the output FIFO, which
 holds 32 beats.
 
+``LANES`` is 4. The first synthesis (run trial-1) gave 67,333 cells at 4 lanes, each lane about 2,600 cells, so
+8 lanes would give about 78,000. Four lanes come nearest the planned 50,000 cells and meet the rate, since a block
+takes 64 lane steps in 81 cycles.
+
 Rates and budgets
 -----------------
 
@@ -529,8 +533,9 @@ Floorplan
 ---------
 
 The outline is a rectangle 1.4 times as wide as it is high, sized for 53% utilization (standard cells and macros
-over the core area) at floorplan. The first synthesis replaces the plan's estimate of 6,500 um2 of cells, and the
-outline is fixed at RTL freeze.
+over the core area) at floorplan. The first synthesis (run trial-1) gave 17,716 um2 of cells and macros, of which
+8,730 um2 are macros, so the core is 17,716 / 0.53 = 33,430 um2, or 217.6 x 155.3 um, and the die with its margin
+is 220.6 x 157.4 um. The outline is fixed at RTL freeze.
 
 The floorplan follows the data flow from north-west to east. The AXI pins, the staging buffer, the fetch unit and
 the decoders lie west of the monitor keep-out, so the path from the port to the decoders never crosses it, and only

@@ -1,0 +1,31 @@
+Runs
+====
+
+Each row is one run of the flow on the full-size design. Slack is at SS for setup and at FF for hold, in ps, with
+5% OCV derates and the specification's uncertainty. Overflow is global routing overflow and DRC the detailed
+router's count; a dash means the stage was not reached. Records of the runs that decided something are beside this
+table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold WNS
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - trial-1
+     - d4dd5ab
+     - detailed placement, ideal clocks
+     - +51.2
+     - 0
+     - -17.0
+     - \-
+     - \-
+     - 10,310
+     - trial_placement.rst
