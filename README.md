@@ -1,0 +1,68 @@
+# Staffa-TNR
+
+Staffa-TNR is the temporal noise reduction engine of a camera SoC. It filters 10-bit 4:2:0 video one plane per pass
+in 16x16 blocks, blending each current sample toward a motion-aligned, 1-2-1 smoothed reference sample by a weight
+that the local 3x3 SAD selects. Reference tiles are fetched compressed over a 256-bit AXI4 read port, decoded by two
+tile decoders and held in an eight-bank window cache. The block is one flat ASAP7 level, `tnr`, with ten SRAM
+macros, closed at 1.0 GHz at SS (0.63 V, 100 C).
+
+![placed block, registers coloured by unit](runs/images/trial_place.png)
+
+The block is **not signed off**. The design is at the trial netlist stage: RTL and testbench at full size,
+placed on the designed floorplan. Clock tree, routing and GDS come next.
+
+## Targets and results
+
+Figures come from the runs named, at the commit given. Placed timing is with ideal clocks, before the clock tree.
+
+| target | required | measured | run, commit |
+|---|---|---|---|
+| stripe rate, 1,920 x 16 luma, 80 cycles of read latency | >= 3.0 samples a cycle (<= 10,240 cycles) | 3.114 (9,865 cycles) | bench `test=workload`, 0505246 |
+| stripe at the tolerated read latency (110 cycles) | >= 3.0 samples a cycle | 3.105 (9,895 cycles) | bench `test=latency`, 0505246 |
+| decoder latency, first read beat to last row written | <= 26 cycles | 21 | `make unit-fill`, c2e7cdb |
+| decoder rate | one group a cycle, 16 cycles a tile | 16 cycles a tile back to back | `make unit-decoder`, 2c0e42e |
+| core clock at SS, setup | >= 0 ps | +51.2 ps placed, ideal clocks | trial-1, d4dd5ab |
+| pointer loop at SS, setup | one cycle | +142.8 ps worst (`u_dec1`), placed | trial-1, `make pointer-loop` |
+| hold at FF | >= 0 ps | -17.0 ps placed, no hold repair yet | trial-1, d4dd5ab |
+| cells | about 50,000 (limit 100,000) | 67,333 synthesized, `LANES` = 4 | trial-1, d4dd5ab |
+| outline | 1.4:1, 53% at floorplan | 220.6 x 157.4 um die, 53.0% | trial-1, d4dd5ab |
+| SLVT share | <= 32% | 0% | trial-1, d4dd5ab |
+| bench, coverage | every run passes, 90% lines and branches | 10 of 10 runs, coverage check passes | signoff `--only bench,coverage` |
+| mutants | 26 of 30, 14 of 20 | see signoff/pending | signoff `--only mutants` |
+| IR drop, DRC, LVS, routed timing | sign-off | not run: no routed database yet | |
+
+What is open is listed in `signoff/pending`, each row with its figure and reason.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `doc/` | specification, interface, fill protocol, design review |
+| `rtl/` | SystemVerilog RTL, one module per file |
+| `model/` | Python reference model, case generator, Murphi models of the tile fill protocol |
+| `tb/`, `tests/` | top-level testbench, SRAM models, unit benches, generated test cases |
+| `constraints/` | SDC by mode (`func`, `shift`) |
+| `flow/` | Yosys synthesis script and the OpenROAD Tcl flow |
+| `scripts/` | the project's own checks |
+| `signoff/` | sign-off configuration, locked limits, open items |
+| `runs/` | table of runs and a record of each run that decided something |
+
+## Tools
+
+The project needs, on the PATH: `signoff` (the sign-off command, which judges the design; only `SIGNOFF PASS` is
+signed off), Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, Python 3 with pytest, and GNU make.
+`make model` also needs Debian's `rumur` and a C compiler. The ASAP7 platform files are read in place from
+`$FLOW_HOME/platforms/asap7`; none are copied into the repository.
+
+## Test command
+
+    make ci
+
+This is what `.ci/run` calls. It regenerates the test cases and compares them with the committed ones, runs the
+model tests and the unit benches, runs `signoff run signoff/tnr.toml --only lock,design,bench,coverage,mutants`,
+runs the flow through global placement (failing on an unconstrained endpoint, a constraint that matches nothing,
+an illegal macro or an unconnected supply), runs `signoff run --early` on the placed database, and holds the
+placed design to the floorplan targets.
+
+Other targets: `make place` (synthesis, floorplan, placement), `make cases`, `make model` (Murphi, outside CI),
+`make bench TEST=workload`.
