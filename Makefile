@@ -17,7 +17,7 @@ help:
 	@echo "make place       synthesis, floorplan and placement"
 
 check-function:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants,goals
 
 test-model:
 	$(PYTHON) -m pytest -q tests/test_model.py
