@@ -27,7 +27,8 @@ check-early: build/flow/3_gpl.odb
 
 unit: unit-decoder unit-fill unit-fill-read unit-back
 
-ci: check-cases test-model unit check-reset-x check-reset-x-bad check-function ci-flow check-early check-floorplan \
+# the flow comes first, so that with two jobs the other checks run beside it
+ci: ci-flow check-cases test-model unit check-reset-x check-reset-x-bad check-function check-early check-floorplan \
   check-floorplan-bad
 
 # layout picture of a database: make image DB=build/flow/3_place.odb PNG=runs/images/NAME.png
