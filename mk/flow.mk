@@ -15,15 +15,18 @@ GLOBAL_INPUTS = $(FLOW_BUILD)/2_floorplan.odb flow/setup.tcl flow/kit.tcl flow/c
   flow/global_place.tcl flow/pins.tcl $(wildcard constraints/*.sdc)
 PLACE_INPUTS = $(FLOW_BUILD)/3_gpl.odb flow/setup.tcl flow/kit.tcl flow/checks.tcl flow/place.tcl \
   $(wildcard constraints/*.sdc)
+CTS_INPUTS = $(FLOW_BUILD)/3_place.odb flow/setup.tcl flow/kit.tcl flow/checks.tcl flow/cts.tcl \
+  $(wildcard constraints/*.sdc)
 
 FLOW_ENV = BUILD_DIR=$(FLOW_BUILD) PROJECT_DIR=$(CURDIR) TOP=$(TOP_MODULE) THREADS=$(THREADS) DESIGN_JSON=$(DESIGN_JSON)
 RUN_OPENROAD = $(FLOW_ENV) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
 
-.PHONY: synth floorplan place ci-flow check-floorplan check-floorplan-bad
+.PHONY: synth floorplan place cts ci-flow check-floorplan check-floorplan-bad
 
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
 place: $(FLOW_BUILD)/3_place.odb
+cts: $(FLOW_BUILD)/4_cts.odb
 
 # a stage reruns only when the digest of its inputs changes, so a rebuilt file with the same content
 # stops the chain there
@@ -36,9 +39,11 @@ $(FLOW_BUILD)/synth.digest: INPUTS = $(SYNTH_INPUTS)
 $(FLOW_BUILD)/floorplan.digest: INPUTS = $(FLOORPLAN_INPUTS)
 $(FLOW_BUILD)/global.digest: INPUTS = $(GLOBAL_INPUTS)
 $(FLOW_BUILD)/place.digest: INPUTS = $(PLACE_INPUTS)
+$(FLOW_BUILD)/cts.digest: INPUTS = $(CTS_INPUTS)
 $(FLOW_BUILD)/floorplan.digest: $(FLOW_BUILD)/synth.v
 $(FLOW_BUILD)/global.digest: $(FLOW_BUILD)/2_floorplan.odb
 $(FLOW_BUILD)/place.digest: $(FLOW_BUILD)/3_gpl.odb
+$(FLOW_BUILD)/cts.digest: $(FLOW_BUILD)/3_place.odb
 
 $(FLOW_BUILD)/synth.v: $(FLOW_BUILD)/synth.digest
 	$(FLOW_ENV) $(YOSYS) -q -l $(FLOW_BUILD)/synth.log -c flow/synth.tcl
@@ -51,6 +56,9 @@ $(FLOW_BUILD)/3_gpl.odb: $(FLOW_BUILD)/global.digest
 
 $(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/place.digest
 	$(RUN_OPENROAD) -log $(FLOW_BUILD)/3_place.log flow/place.tcl
+
+$(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/cts.digest
+	$(RUN_OPENROAD) -log $(FLOW_BUILD)/4_cts.log flow/cts.tcl
 
 ci-flow: $(FLOW_BUILD)/3_gpl.odb
 

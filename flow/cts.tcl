@@ -1,0 +1,158 @@
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/checks.tcl
+
+load_design 3_place
+set_parasitics
+read_constraints func
+set block [ord::get_db_block]
+
+# scan enable and test mode trees
+# both ports are held by case analysis in every mode, so placement repair left each driving every scan
+# flop or test mux on its own; the holds are lifted while they are buffered
+unset_case_analysis [get_ports {scan_en scan_mode}]
+estimate_parasitics -placement
+repair_design
+read_constraints func
+
+# SRAM clock pins off the tree
+# the tree builder puts macros on a tree of their own and clocks them well ahead of the registers, so
+# their pins are taken off here and joined to the register tree's leaves once it is built
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pin [$inst findITerm clk]
+  lappend sram_clocks [list $pin [[$pin getNet] getName]]
+  $pin disconnect
+}
+
+# clock trees of core_clk and cfg_clk
+# the buffers are LVT like the flops, and the wire estimate is M5's (set_parasitics)
+set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx12f_ASAP7_75t_L -sink_clustering_enable \
+  -sink_clustering_size 20 -sink_clustering_max_diameter 40 -balance_levels
+set_propagated_clock [all_clocks]
+
+# SRAM clock pins on the register tree
+# each SRAM gets a buffer of its own beside its clock pin, driven from the net that feeds the nearest
+# leaf buffer, so the pin sees a leaf's arrival and slew without loading the leaf net
+proc clock_leaf_buffers {net} {
+  set found {}
+  set registers 0
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} continue
+    set inst [$pin getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      # dummy loads balance the tree and drive nothing
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend found {*}[clock_leaf_buffers $output]
+      }
+    } elseif {[string match SDF* [[$inst getMaster] getName]]} {
+      incr registers
+    }
+  }
+  if {$registers} {
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        lappend found [$pin getInst]
+      }
+    }
+  }
+  return $found
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set sram_index 0
+foreach entry $sram_clocks {
+  lassign $entry pin root_name
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set best {}
+  set best_distance 0
+  foreach leaf [clock_leaf_buffers [$block findNet $root_name]] {
+    lassign [$leaf getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq {} || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if {$best eq {}} {
+    fail "no register leaf of $root_name for [[$pin getInst] getName]"
+  }
+  set feed [[$best findITerm A] getNet]
+  set buffer [odb::dbInst_create $block [$best getMaster] clkbuf_sram_$sram_index]
+  set net [odb::dbNet_create $block clknet_sram_$sram_index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  puts [format "sram clock: %s from %s, beside %s (%.1f um away)" [[$pin getInst] getName] [$feed getName] \
+    [$best getName] [expr {double($best_distance) / $dbu}]]
+  incr sram_index
+}
+global_connect
+repair_clock_nets
+estimate_parasitics -placement
+detailed_placement
+
+# constraints again with the tree, so the port delays count from the registers' mean clock arrival
+set ::clock_tree_built 1
+read_constraints func
+estimate_parasitics -placement
+
+set reports $build_dir/reports
+file mkdir $reports
+report_clock_latency -digits 1 > $reports/4_cts_latency_pre_repair.txt
+report_tns -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# setup, then hold at both corners
+# the fakeram inputs need about 50 ps of hold, so the delay cells are allowed for this repair only
+unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -hold -hold_margin 10 -setup_margin 0
+set_dont_use {HB*xp67_ASAP7_75t_L}
+
+# legal placement
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+check_supplies
+estimate_parasitics -placement
+
+# reports
+report_clock_latency -digits 1 > $reports/4_cts_latency.txt
+report_clock_skew -setup -digits 1 > $reports/4_cts_skew.txt
+report_clock_skew -hold -digits 1 >> $reports/4_cts_skew.txt
+report_checks -path_delay max -corner ss -group_path_count 5 -fields {slew cap fanout} -digits 1 \
+  > $reports/4_cts_setup.txt
+report_checks -path_delay min -corner ff -group_path_count 5 -digits 1 > $reports/4_cts_hold.txt
+set cells 0
+set tree_cells 0
+set hold_cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE"} continue
+  incr cells
+  if {[string match clkbuf* [$inst getName]]} {
+    incr tree_cells
+  } elseif {[string match hold* [$inst getName]]} {
+    incr hold_cells
+  }
+}
+tee -quiet -variable area report_design_area
+set summary [open $reports/4_cts_summary.txt w]
+puts $summary [format "setup worst slack ss: %.1f ps" [worst_slack -corner ss -max]]
+puts $summary [format "setup total negative slack ss: %.1f ps" [total_negative_slack -corner ss -max]]
+puts $summary [format "hold worst slack ff: %.1f ps" [worst_slack -corner ff -min]]
+puts $summary [format "hold worst slack ss: %.1f ps" [worst_slack -corner ss -min]]
+puts $summary "cells: $cells, tree buffers $tree_cells, hold buffers $hold_cells"
+puts $summary [string trim $area]
+close $summary
+puts [exec cat $reports/4_cts_summary.txt $reports/4_cts_skew.txt]
+
+write_db $build_dir/4_cts.odb
