@@ -342,7 +342,69 @@ def second(root):
     return build_case(root, "second", rng, writes, vectors, slots, lambda n, i: (n + 2 * i) % 8)
 
 
-CASES = [workload, chroma, edges, tiles, mixed, framing, second]
+def split_widths(widths, rng):
+    """Pad the widths so that the last group starts at nibble 49 to 56 of a word and the group before it at
+    nibble 48 or lower.
+
+    The decoder steps a group that starts past nibble 48 only when the next word is present, so it can write the
+    left half of row 7 while the right half waits for the next beat. A flat tile (every width 0) is left as it is.
+    """
+    if not any(widths):
+        return None
+    first = 3 + sum(1 + width for width in widths[:14])
+    room = sum(model.MAX_WIDTH - width for width in widths[:14])
+    for word in range(first // 64, 3):
+        target = 64 * word + 49 + rng.below(8)
+        width = max(widths[14], target - 64 * word - 49, target - 1 - first - room)
+        start = target - 1 - width
+        if width <= model.MAX_WIDTH and start >= first:
+            padded = list(widths)
+            padded[14] = width
+            extra = start - first
+            for group in range(14):
+                step = min(model.MAX_WIDTH - padded[group], extra)
+                padded[group] += step
+                extra -= step
+            return padded
+    return None
+
+
+def churn(root):
+    rng = Random(0xC5A7)
+    weights = [64, 60, 54, 48, 42, 36, 30, 25, 20, 16, 12, 9, 6, 4, 2, 0]
+    base = 0x02_4000_3000
+    stride = 81
+    writes = register_writes(mode_value(0, 3), (40, 5), (2, 1), (36, 3), base, stride, weights)
+    config = model.configure(writes)
+    picture = smooth_picture(rng, 640, 80, cell=8, texture=5)
+
+    # flat tiles code every width as 0, so their decoder is done with beat 0
+    for ty in range(10):
+        for tx in range(80):
+            if rng.below(8) == 0:
+                level = rng.between(0, 1023)
+                for r in range(8):
+                    picture[8 * ty + r][8 * tx:8 * tx + 8] = [level] * 8
+    slots = picture_slots(config, picture, rng)
+    for address in list(slots):
+        tx, ty = ((address - base) // model.SLOT_BYTES) % stride, (address - base) // model.SLOT_BYTES // stride
+        rows = tile_rows(picture, tx, ty)
+        widths = split_widths(model.group_widths(rows), rng)
+        if widths:
+            slots[address] = model.encode_tile(rows, widths=widths, filler=rng.bits(1024))
+            assert model.decode_tile(slots[address]) == (rows, False, False)
+    fill_spare_slots(config, slots, rng, 1)
+
+    # Random vectors bring back tiles of older footprints. A vertical vector of 8 k + 7 makes the last reference
+    # row of a block row 7 of its bottom tiles.
+    vectors = []
+    for _ in range(config.rect_w * config.rect_h):
+        vy = 8 * rng.between(-5, 4) + 7 if rng.below(2) else rng.between(-64, 63)
+        vectors.append(model.pack_vector(rng.between(-64, 63), vy))
+    levels = [rng.between(0, 30) for _ in range(len(vectors))]
+    return build_case(root, "churn", rng, writes, vectors, slots, lambda n, i: levels[n] + i % 3)
+
+CASES = [workload, chroma, edges, tiles, mixed, framing, second, churn]
 
 
 def main():

@@ -213,6 +213,18 @@ def encode_tile(rows, widths=None, header=None, spare=0, filler=0):
     return slot & ((1 << 1024) - 1)
 
 
+def group_widths(rows, header=None):
+    """Smallest width of each group, as encode_tile chooses them."""
+    if header is None:
+        header = (min(rows[0]) + max(rows[0])) // 2
+    residuals = []
+    above = [header] * TILE
+    for r in range(TILE):
+        residuals += [signed(rows[r][c] - above[c], 10) for c in range(TILE)]
+        above = rows[r]
+    return [width_of(residuals[4 * group:4 * group + 4]) for group in range(16)]
+
+
 class Memory:
     """Memory image of 256-bit words from base; anything outside reads as zero."""
 
