@@ -65,7 +65,9 @@
       "+test=framing",
       "+test=regs",
       "+test=reset_core",
-      "+test=reset_cfg"
+      "+test=reset_cfg",
+      "+test=slow",
+      "+test=scan_reset"
     ]
   },
   "spec": "doc/specification.rst",

@@ -164,6 +164,9 @@ module tnr_tb;
   int unsigned arready_stall_pct = 0;
   int unsigned out_stall_pct = 0;
   int unsigned input_gap_pct = 0;
+  int unsigned flat_hold = 0;
+  int unsigned split_hold = 0;
+  int unsigned pair_pct = 0;
 
   // case images
   logic [31:0] sizes [0:7];
@@ -181,6 +184,7 @@ module tnr_tb;
   int err_count = 0;
   logic [31:0] expected_status = '0;
   logic [39:0] ref_base = '0;
+  int ref_stride = 1;
 
   // traffic counters
   int mv_index = 0;
@@ -193,6 +197,11 @@ module tnr_tb;
   int last_progress_cycle = 0;
   int read_count = 0;
   int beat_count = 0;
+  int held_bursts = 0;
+  int held_full = 0;
+  int held_splits = 0;
+  int pairs_played = 0;
+  int out_cycle [0:BEAT_DEPTH-1];
 
   task automatic fail(input string reason);
     if (!failed) begin
@@ -337,6 +346,7 @@ module tnr_tb;
                            out_index, out_index / 64, out_index % 64, out_words[out_index][64],
                            out_words[out_index][63:0], out_tlast, out_tdata));
           end
+          out_cycle[out_index] = core_cycle - first_input_cycle;
           out_index = out_index + 1;
           last_output_cycle = core_cycle;
           last_progress_cycle = core_cycle;
@@ -355,8 +365,15 @@ module tnr_tb;
   int burst_beat [16];
   bit burst_error [16];
   int burst_order [16];
+  bit burst_flat [16];
+  int burst_hold_beat [16];
+  int burst_hold_length [16];
+  int burst_hold [16];
   int burst_sequence = 0;
   int r_current = -1;
+  int script_id [8];
+  int script_length = 0;
+  int script_position = 0;
   bit ar_hold = 1'b0;
   logic [56:0] ar_hold_request = '0;
 
@@ -415,11 +432,79 @@ module tnr_tb;
     end
     burst_beat[id] = 0;
     burst_error[id] = in_error_list(axi_araddr);
+    burst_flat[id] = flat_tile(mem_words[int'(offset[39:5])]);
+    burst_hold_beat[id] = 0;
+    burst_hold_length[id] = 0;
+    burst_hold[id] = 0;
+    // Counterexample 1 of the fill protocol: beats 1 to 3 of a flat tile come late, so its decoder is done long
+    // before rlast, and its ARID must not come again meanwhile.
+    if (flat_hold != 0 && burst_flat[id]) begin
+      burst_hold_beat[id] = 1;
+      burst_hold_length[id] = int'(flat_hold);
+    end else if (split_hold != 0 && !burst_flat[id]) begin
+      burst_hold_beat[id] = split_beat(int'(offset[39:5]));
+      burst_hold_length[id] = int'($urandom_range(split_hold, split_hold / 2));
+    end
     burst_order[id] = burst_sequence;
     burst_sequence++;
     read_count++;
     last_progress_cycle = core_cycle;
   endtask
+
+  // every group width of a flat tile is 0, so nibbles 3 to 18 of its beat 0 are zero
+  function automatic bit flat_tile(input logic [255:0] beat0);
+    return beat0[75:12] == '0;
+  endfunction
+
+  function automatic logic [3:0] slot_nibble(input int first, input int index);
+    if (index >= 256) begin
+      return 4'd0;
+    end
+    return mem_words[first + index / 64][4 * (index % 64) +: 4];
+  endfunction
+
+  // The beat after the one in which the last group of a tile starts. Held back, it lets the decoder write the
+  // left half of row 7 while the right half waits, and the way must not turn ready in between.
+  function automatic int split_beat(input int first);
+    int pointer;
+    int last_start;
+    pointer = 3;
+    last_start = 3;
+    for (int group = 0; group < 16; group++) begin
+      last_start = pointer;
+      pointer += 1 + int'(slot_nibble(first, pointer));
+    end
+    if (last_start / 64 < 3) begin
+      return last_start / 64 + 1;
+    end
+    return 0;
+  endfunction
+
+  // A decoder serves its tiles in the order of their beat 0, so a tile started behind a held one would finish
+  // after it. The next tile of a decoder therefore starts only when its held tile has all its beats.
+  function automatic bit decoder_held(input int id);
+    for (int other = 0; other < 16; other++) begin
+      if (burst_active[other] && burst_beat[other] != 0 && !burst_flat[other] && burst_hold_beat[other] != 0
+          && tile_column(other) % 2 == tile_column(id) % 2) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic bit burst_available(input int id);
+    if (!burst_active[id] || burst_ready[id] > core_cycle) begin
+      return 1'b0;
+    end
+    if (burst_beat[id] == 0 && split_hold != 0 && decoder_held(id)) begin
+      return 1'b0;
+    end
+    return !(burst_hold_beat[id] != 0 && burst_beat[id] == burst_hold_beat[id] && core_cycle < burst_hold[id]);
+  endfunction
+
+  function automatic bit burst_running();
+    return !interleave && r_current >= 0 && burst_available(r_current) && burst_beat[r_current] != 0;
+  endfunction
 
   function automatic int pick_burst();
     int oldest = -1;
@@ -431,16 +516,16 @@ module tnr_tb;
           oldest = id;
         end
       end
-      if (oldest >= 0 && burst_ready[oldest] <= core_cycle) begin
+      if (oldest >= 0 && burst_available(oldest)) begin
         return oldest;
       end
       return -1;
     end
-    if (!interleave && r_current >= 0 && burst_active[r_current] && burst_beat[r_current] != 0) begin
+    if (burst_running()) begin
       return r_current;
     end
     for (int id = 0; id < 16; id++) begin
-      if (burst_active[id] && burst_ready[id] <= core_cycle) begin
+      if (burst_available(id)) begin
         eligible++;
       end
     end
@@ -449,7 +534,7 @@ module tnr_tb;
     end
     choice = int'($urandom_range(eligible - 1));
     for (int id = 0; id < 16; id++) begin
-      if (burst_active[id] && burst_ready[id] <= core_cycle) begin
+      if (burst_available(id)) begin
         if (choice == 0) begin
           return id;
         end
@@ -457,6 +542,63 @@ module tnr_tb;
       end
     end
     return -1;
+  endfunction
+
+  function automatic int tile_column(input int id);
+    logic [39:0] offset;
+    offset = burst_addr[id] - ref_base;
+    return int'(offset[39:7]) % ref_stride;
+  endfunction
+
+  // two fresh bursts for different decoders
+  function automatic bit find_pair(output int first, output int second);
+    int start;
+    first = -1;
+    second = -1;
+    start = int'($urandom_range(15));
+    for (int step = 0; step < 16; step++) begin
+      int id;
+      id = (start + step) % 16;
+      if (burst_available(id) && burst_beat[id] == 0 && !burst_flat[id]) begin
+        if (first < 0) begin
+          first = id;
+        end else if (second < 0 && tile_column(id) % 2 != tile_column(first) % 2) begin
+          second = id;
+        end
+      end
+    end
+    return second >= 0;
+  endfunction
+
+  // Counterexample 2 of the fill protocol: with rvalid high in every cycle, the beats of two bursts go
+  // A0 A1 B0 A2 B1 B2 B3 A3, so that both decoders read the staging buffer while beats keep arriving.
+  function automatic int next_burst();
+    int first;
+    int second;
+    if (script_position < script_length) begin
+      script_position++;
+      return script_id[script_position - 1];
+    end
+    if (chance(rvalid_gap_pct)) begin
+      return -1;
+    end
+    if (!burst_running() && chance(pair_pct) && find_pair(first, second)) begin
+      script_id[0] = first;
+      script_id[1] = first;
+      script_id[2] = second;
+      script_id[3] = first;
+      script_id[4] = second;
+      script_id[5] = second;
+      script_id[6] = second;
+      script_id[7] = first;
+      script_length = 8;
+      script_position = 1;
+      burst_hold_beat[first] = 0;
+      burst_hold_beat[second] = 0;
+      pairs_played++;
+      return first;
+    end
+    return pick_burst();
   endfunction
 
   always @(posedge core_clk or negedge core_rst_n) begin
@@ -468,6 +610,8 @@ module tnr_tb;
         burst_active[id] = 1'b0;
       end
       r_current = -1;
+      script_length = 0;
+      script_position = 0;
     end else begin
       if (bench_live && core_rst_seen) begin
         if (ar_hold
@@ -483,8 +627,17 @@ module tnr_tb;
           accept_read();
         end
 
-        // beat taken
+        // beat taken, and the hold of the next one starts
         if (axi_rvalid && axi_rready) begin
+          if (burst_hold_beat[axi_rid] != 0 && burst_beat[axi_rid] + 1 == burst_hold_beat[axi_rid]) begin
+            burst_hold[axi_rid] = core_cycle + burst_hold_length[axi_rid];
+            if (burst_flat[axi_rid]) begin
+              held_bursts++;
+              held_full += outstanding_reads() == 16 ? 1 : 0;
+            end else begin
+              held_splits++;
+            end
+          end
           burst_beat[axi_rid] += 1;
           if (burst_beat[axi_rid] == 4) begin
             burst_active[axi_rid] = 1'b0;
@@ -498,7 +651,7 @@ module tnr_tb;
           int id;
           int beat;
           logic [39:0] offset;
-          id = chance(rvalid_gap_pct) ? -1 : pick_burst();
+          id = next_burst();
           if (id >= 0) begin
             beat = burst_beat[id];
             offset = burst_addr[id] - ref_base;
@@ -767,7 +920,11 @@ module tnr_tb;
 
     // reference base from the register writes
     ref_base = '0;
+    ref_stride = 1;
     for (int index = 0; index < reg_count; index++) begin
+      if ({reg_words[index][39:34], 2'b00} == ADDR_REF_STRIDE && reg_words[index][10:0] != '0) begin
+        ref_stride = int'(reg_words[index][10:0]);
+      end
       if ({reg_words[index][39:34], 2'b00} == ADDR_REF_BASE_LO) begin
         ref_base[31:7] = reg_words[index][31:7];
       end
@@ -787,6 +944,9 @@ module tnr_tb;
     arready_stall_pct = 0;
     out_stall_pct = 0;
     input_gap_pct = 0;
+    flat_hold = 0;
+    split_hold = 0;
+    pair_pct = 0;
   endtask
 
   // passes
@@ -808,6 +968,10 @@ module tnr_tb;
     last_output_cycle = -1;
     read_count = 0;
     beat_count = 0;
+    held_bursts = 0;
+    held_full = 0;
+    held_splits = 0;
+    pairs_played = 0;
     last_progress_cycle = core_cycle;
 
     // inputs are offered a few cycles ahead of the start, when none may be taken yet
@@ -1428,10 +1592,107 @@ module tnr_tb;
     expect_irq(1'b0, "DONE cleared");
   endtask
 
+  // Churn case, reads answered after 300 to 400 cycles in random order, so the window waits on tiles still in
+  // fetch while every way of every set is retagged with tiles that differ from the victims' old ones. The first
+  // pass holds back the later beats of flat tiles (counterexample 1) and plays interleaved pairs (counterexample 2).
+  // The second pass, at 200 to 260 cycles, sends the beat that a tile's last group needs late, so the left half of
+  // row 7 is written well before the right half, and a way that turns ready early (counterexample 3) gives wrong
+  // output.
+  task automatic test_slow();
+    int flat_full;
+    int splits;
+    int pairs;
+    flat_full = 0;
+    splits = 0;
+    pairs = 0;
+    load_case("churn");
+    for (int pass = 0; pass < 2; pass++) begin
+      profile_plain(pass == 0 ? 300 : 200);
+      latency_spread = pass == 0 ? 100 : 60;
+      reorder = 1'b1;
+      flat_hold = 100;
+      split_hold = pass == 0 ? 0 : 100;
+      pair_pct = pass == 0 ? 50 : 0;
+      watchdog_cycles = core_cycle + 60000;
+      start_pass();
+      finish_pass();
+      $display("flat tiles held %0d times, %0d of them with 16 reads outstanding; %0d split tiles held; %0d interleaved pairs",
+               held_bursts, held_full, held_splits, pairs_played);
+      flat_full += held_full;
+      splits += held_splits;
+      pairs += pairs_played;
+    end
+    if (flat_full == 0) begin
+      fail("no flat tile was held back while all 16 reads were outstanding");
+    end
+    if (splits == 0) begin
+      fail("no tile was held between the two halves of its row 7");
+    end
+    if (pairs == 0) begin
+      fail("no interleaved pair of bursts was played");
+    end
+  endtask
+
+  // Functional operation in scan_mode with scan_en low, where both resets come straight from their pins. The last
+  // pass repeats with scan_mode low and must give every output beat in the same cycle.
+  task automatic test_scan_reset();
+    logic [31:0] data;
+    int scan_cycles [0:BEAT_DEPTH-1];
+    int scan_count;
+
+    // resets from the pins in mid-traffic
+    profile_plain(40);
+    reorder = 1'b1;
+    latency_spread = 30;
+    load_case("mixed");
+    start_pass();
+    wait_outputs(out_count / 4);
+    #0.9;
+    cfg_reset_pulse(9.7);
+    wait_outputs(out_count / 2);
+    #0.37;
+    core_reset_assert();
+    #3.2;
+    core_reset_release();
+    core_cycles(4);
+    reg_expect(ADDR_STATUS, '0, "STATUS after a core reset in scan_mode");
+    reg_expect(ADDR_MODE, '0, "MODE after a core reset in scan_mode");
+    reg_expect(ADDR_REF_STRIDE, '0, "REF_STRIDE after a core reset in scan_mode");
+
+    // a clean pass
+    profile_plain(40);
+    run_case("second");
+    scan_count = out_count;
+    for (int index = 0; index < scan_count; index++) begin
+      scan_cycles[index] = out_cycle[index];
+    end
+
+    // the same pass with scan_mode low, both resets held while the mode changes
+    #0.37;
+    core_reset_assert();
+    cfg_rst_n = 1'b0;
+    #5.0;
+    scan_mode = 1'b0;
+    #20.0;
+    cfg_rst_n = 1'b1;
+    #3.1;
+    core_reset_release();
+    core_cycles(4);
+    reg_expect(ADDR_ID, ID_VALUE, "ID after leaving scan_mode");
+    run_case("second");
+    for (int index = 0; index < scan_count; index++) begin
+      if (out_cycle[index] != scan_cycles[index]) begin
+        fail($sformatf("output beat %0d came %0d cycles after the first input with scan_mode low and %0d with scan_mode high",
+                       index, out_cycle[index], scan_cycles[index]));
+      end
+    end
+  endtask
+
   // main sequence
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("cases=%s", case_root));
+    scan_mode = test_name == "scan_reset";
 
     // both resets at once, released apart
     #0.2;
@@ -1457,6 +1718,8 @@ module tnr_tb;
       "regs": selected = 8;
       "reset_core": selected = 9;
       "reset_cfg": selected = 10;
+      "slow": selected = 11;
+      "scan_reset": selected = 12;
       default: fail({"unknown test ", test_name});
     endcase
   end
@@ -1525,6 +1788,18 @@ module tnr_tb;
   initial begin
     wait (selected == 10);
     test_reset_cfg();
+    pass_run();
+  end
+
+  initial begin
+    wait (selected == 11);
+    test_slow();
+    pass_run();
+  end
+
+  initial begin
+    wait (selected == 12);
+    test_scan_reset();
     pass_run();
   end
 
