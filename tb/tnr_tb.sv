@@ -1679,6 +1679,7 @@ module tnr_tb;
     core_reset_release();
     core_cycles(4);
     reg_expect(ADDR_ID, ID_VALUE, "ID after leaving scan_mode");
+    profile_plain(40);
     run_case("second");
     for (int index = 0; index < scan_count; index++) begin
       if (out_cycle[index] != scan_cycles[index]) begin
