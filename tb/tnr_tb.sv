@@ -904,7 +904,7 @@ module tnr_tb;
     mem_count = int'(sizes[4]);
     expected_status = sizes[5];
     err_count = int'(sizes[6]);
-    if (reg_count > REG_DEPTH || mv_count >= MV_DEPTH || cur_count >= BEAT_DEPTH || out_count > BEAT_DEPTH
+    if (reg_count > REG_DEPTH || mv_count + 4 > MV_DEPTH || cur_count + 4 > BEAT_DEPTH || out_count > BEAT_DEPTH
         || mem_count > MEM_DEPTH || err_count > ERR_DEPTH) begin
       fail($sformatf("case %s is larger than the bench holds", name));
     end
@@ -962,8 +962,13 @@ module tnr_tb;
     mv_index = 0;
     cur_index = 0;
     out_index = 0;
-    mv_limit = mv_count;
-    cur_limit = cur_count;
+    // a few more vectors and beats than the pass has, which it must leave on the ports
+    for (int index = 0; index < 4; index++) begin
+      mv_words[mv_count + index] = 14'($urandom);
+      cur_words[cur_count + index] = {1'($urandom), $urandom, $urandom};
+    end
+    mv_limit = mv_count + 4;
+    cur_limit = cur_count + 4;
     first_input_cycle = -1;
     last_output_cycle = -1;
     read_count = 0;
@@ -1028,6 +1033,7 @@ module tnr_tb;
 
   task automatic serve_finish();
     logic [31:0] status;
+    logic [31:0] enable;
     serve_outputs(out_count);
     serve_idle(status);
     if (status !== expected_status) begin
@@ -1037,6 +1043,14 @@ module tnr_tb;
       fail($sformatf("pass ended with vectors %0d of %0d and current beats %0d of %0d taken", mv_index, mv_count,
                      cur_index, cur_count));
     end
+
+    // each sticky bit drives cfg_irq exactly when it is enabled
+    reg_read(ADDR_IRQ_ENABLE, enable);
+    for (int bit_index = 1; bit_index < 8; bit_index++) begin
+      reg_write(ADDR_IRQ_ENABLE, 32'(1) << bit_index);
+      expect_irq(status[bit_index], $sformatf("STATUS %08h with only IRQ_ENABLE bit %0d", status, bit_index));
+    end
+    reg_write(ADDR_IRQ_ENABLE, enable);
     if (outstanding_reads() != 0 || beat_count != 4 * read_count) begin
       fail($sformatf("pass ended with %0d reads outstanding (%0d reads, %0d beats)", outstanding_reads(),
                      read_count, beat_count));
@@ -1124,6 +1138,9 @@ module tnr_tb;
     run_case("workload");
     cycles = last_output_cycle - first_input_cycle + 1;
     $display("FIGURE %s %0d", figure, cycles);
+    if (cycles > 10240) begin
+      fail($sformatf("the stripe took %0d cycles, more than 10,240", cycles));
+    end
     $display("read latency %0d: %0d samples in %0d cycles, %0.3f samples per cycle", latency, 4 * out_count, cycles,
              real'(4 * out_count) / real'(cycles));
   endtask
