@@ -27,8 +27,8 @@ Figures come from the runs named, at the commit given. Placed timing is with ide
 | cells | about 50,000 (limit 100,000) | 67,333 synthesized, `LANES` = 4 | trial-1, d4dd5ab |
 | outline | 1.4:1, 53% at floorplan | 220.6 x 157.4 um die, 53.0% | trial-1, d4dd5ab |
 | SLVT share | <= 32% | 0% | trial-1, d4dd5ab |
-| bench, coverage | every run passes, 90% lines and branches | 10 of 10 runs, coverage check passes | signoff `--only bench,coverage` |
-| mutants | 26 of 30, 14 of 20 | see signoff/pending | signoff `--only mutants` |
+| bench, coverage | every run passes, 90% lines and branches | 12 of 12 runs, coverage check passes | signoff `--only bench,coverage`, 88e6ad6 |
+| mutants | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 (seed 1); 27 of 30, 18 of 20 (seed 2) | signoff `--only mutants`, 88e6ad6 |
 | IR drop, DRC, LVS, routed timing | sign-off | not run: no routed database yet | |
 
 What is open is listed in `signoff/pending`, each row with its figure and reason.
