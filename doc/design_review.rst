@@ -72,8 +72,9 @@ status column says whether that test or run exists and passes at the commit give
        10,000 reset inputs go untested.
      - medium
      - In ``scan_mode`` each synchronized reset is taken from its pin through a multiplexer.
-     - scan shift simulation with a capture cycle that pulses each reset from its pin (not yet written; chains are
-       stitched in the first full pass)
+     - bench run ``test=scan_reset``, which holds ``scan_mode`` high in functional operation, pulses each reset at
+       its pin in mid-traffic and checks reset values and a following pass; the scan shift simulation with a capture
+       cycle that pulses each reset is not yet written, because the chains are stitched in the first full pass
    * - 8
      - SDFHx1 at SS costs 100 to 115 ps, not 60 ps with skew, so a path with 850 ps of logic fails by about 55 ps.
      - medium
