@@ -17,16 +17,19 @@ PLACE_INPUTS = $(FLOW_BUILD)/3_gpl.odb flow/setup.tcl flow/kit.tcl flow/checks.t
   $(wildcard constraints/*.sdc)
 CTS_INPUTS = $(FLOW_BUILD)/3_place.odb flow/setup.tcl flow/kit.tcl flow/checks.tcl flow/cts.tcl \
   $(wildcard constraints/*.sdc)
+ROUTE_INPUTS = $(FLOW_BUILD)/4_cts.odb flow/setup.tcl flow/kit.tcl flow/checks.tcl flow/route.tcl \
+  $(wildcard constraints/*.sdc)
 
 FLOW_ENV = BUILD_DIR=$(FLOW_BUILD) PROJECT_DIR=$(CURDIR) TOP=$(TOP_MODULE) THREADS=$(THREADS) DESIGN_JSON=$(DESIGN_JSON)
 RUN_OPENROAD = $(FLOW_ENV) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
 
-.PHONY: synth floorplan place cts ci-flow check-floorplan check-floorplan-bad
+.PHONY: synth floorplan place cts route ci-flow check-floorplan check-floorplan-bad
 
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
 place: $(FLOW_BUILD)/3_place.odb
 cts: $(FLOW_BUILD)/4_cts.odb
+route: $(FLOW_BUILD)/5_route.odb
 
 # a stage reruns only when the digest of its inputs changes, so a rebuilt file with the same content
 # stops the chain there
@@ -40,10 +43,12 @@ $(FLOW_BUILD)/floorplan.digest: INPUTS = $(FLOORPLAN_INPUTS)
 $(FLOW_BUILD)/global.digest: INPUTS = $(GLOBAL_INPUTS)
 $(FLOW_BUILD)/place.digest: INPUTS = $(PLACE_INPUTS)
 $(FLOW_BUILD)/cts.digest: INPUTS = $(CTS_INPUTS)
+$(FLOW_BUILD)/route.digest: INPUTS = $(ROUTE_INPUTS)
 $(FLOW_BUILD)/floorplan.digest: $(FLOW_BUILD)/synth.v
 $(FLOW_BUILD)/global.digest: $(FLOW_BUILD)/2_floorplan.odb
 $(FLOW_BUILD)/place.digest: $(FLOW_BUILD)/3_gpl.odb
 $(FLOW_BUILD)/cts.digest: $(FLOW_BUILD)/3_place.odb
+$(FLOW_BUILD)/route.digest: $(FLOW_BUILD)/4_cts.odb
 
 $(FLOW_BUILD)/synth.v: $(FLOW_BUILD)/synth.digest
 	$(FLOW_ENV) $(YOSYS) -q -l $(FLOW_BUILD)/synth.log -c flow/synth.tcl
@@ -59,6 +64,9 @@ $(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/place.digest
 
 $(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/cts.digest
 	$(RUN_OPENROAD) -log $(FLOW_BUILD)/4_cts.log flow/cts.tcl
+
+$(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/route.digest
+	$(RUN_OPENROAD) -log $(FLOW_BUILD)/5_route.log flow/route.tcl
 
 ci-flow: $(FLOW_BUILD)/3_gpl.odb
 

@@ -1,0 +1,58 @@
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/checks.tcl
+
+load_design 4_cts
+set_parasitics
+set ::clock_tree_built 1
+read_constraints func
+set block [ord::get_db_block]
+set reports $build_dir/reports
+file mkdir $reports
+
+# global routing
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -congestion_iterations 50 -congestion_report_file $reports/5_global_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+# repair on the routed estimate
+global_route -start_incremental
+repair_design
+unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -hold -hold_margin 5 -setup_margin 0
+set_dont_use {HB*xp67_ASAP7_75t_L}
+detailed_placement
+check_placement -verbose
+global_connect
+global_route -end_incremental -congestion_report_file $reports/5_global_congestion_repaired.rpt
+estimate_parasitics -global_routing
+report_checks -path_delay max -corner ss -group_path_count 5 -fields {slew cap fanout} -digits 1 \
+  > $reports/5_global_setup.txt
+report_checks -path_delay min -corner ff -group_path_count 5 -digits 1 > $reports/5_global_hold.txt
+set global_setup [worst_slack -corner ss -max]
+set global_tns [total_negative_slack -corner ss -max]
+set global_hold [worst_slack -corner ff -min]
+puts [format "global route: setup %.1f ps (tns %.1f ps) at ss, hold %.1f ps at ff" $global_setup $global_tns $global_hold]
+
+# antennas
+# the technology LEF states no antenna rule and the kit has no diode, so this only confirms that
+set antenna_nets [check_antennas -report_file $reports/5_global_antennas.txt]
+if {$antenna_nets} {
+  fail "$antenna_nets nets break the antenna rules after global routing"
+}
+
+# detailed routing
+# layers as set by load_design
+detailed_route -output_drc $reports/5_route_drc.rpt -save_guide_updates -verbose 1
+set violations [detailed_route_num_drvs]
+puts "detailed route: $violations violations"
+
+# a failed route is kept under its own name for a look, so make never takes it as done
+if {$violations || ![design_is_routed -verbose]} {
+  write_db $build_dir/5_route_failed.odb
+  fail "routing incomplete with $violations violations, see $reports/5_route_drc.rpt"
+}
+write_db $build_dir/5_route.odb
