@@ -19,17 +19,21 @@ CTS_INPUTS = $(FLOW_BUILD)/3_place.odb flow/setup.tcl flow/kit.tcl flow/checks.t
   $(wildcard constraints/*.sdc)
 ROUTE_INPUTS = $(FLOW_BUILD)/4_cts.odb flow/setup.tcl flow/kit.tcl flow/checks.tcl flow/route.tcl \
   $(wildcard constraints/*.sdc)
+FINISH_INPUTS = $(FLOW_BUILD)/5_route.odb flow/setup.tcl flow/kit.tcl flow/checks.tcl flow/finish.tcl \
+  $(wildcard constraints/*.sdc)
 
 FLOW_ENV = BUILD_DIR=$(FLOW_BUILD) PROJECT_DIR=$(CURDIR) TOP=$(TOP_MODULE) THREADS=$(THREADS) DESIGN_JSON=$(DESIGN_JSON)
 RUN_OPENROAD = $(FLOW_ENV) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
 
-.PHONY: synth floorplan place cts route ci-flow check-floorplan check-floorplan-bad
+.PHONY: synth floorplan place cts route final gds ci-flow check-floorplan check-floorplan-bad
 
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
 place: $(FLOW_BUILD)/3_place.odb
 cts: $(FLOW_BUILD)/4_cts.odb
 route: $(FLOW_BUILD)/5_route.odb
+final: $(FLOW_BUILD)/6_final.odb
+gds: $(FLOW_BUILD)/6_final.gds
 
 # a stage reruns only when the digest of its inputs changes, so a rebuilt file with the same content
 # stops the chain there
@@ -44,11 +48,13 @@ $(FLOW_BUILD)/global.digest: INPUTS = $(GLOBAL_INPUTS)
 $(FLOW_BUILD)/place.digest: INPUTS = $(PLACE_INPUTS)
 $(FLOW_BUILD)/cts.digest: INPUTS = $(CTS_INPUTS)
 $(FLOW_BUILD)/route.digest: INPUTS = $(ROUTE_INPUTS)
+$(FLOW_BUILD)/finish.digest: INPUTS = $(FINISH_INPUTS)
 $(FLOW_BUILD)/floorplan.digest: $(FLOW_BUILD)/synth.v
 $(FLOW_BUILD)/global.digest: $(FLOW_BUILD)/2_floorplan.odb
 $(FLOW_BUILD)/place.digest: $(FLOW_BUILD)/3_gpl.odb
 $(FLOW_BUILD)/cts.digest: $(FLOW_BUILD)/3_place.odb
 $(FLOW_BUILD)/route.digest: $(FLOW_BUILD)/4_cts.odb
+$(FLOW_BUILD)/finish.digest: $(FLOW_BUILD)/5_route.odb
 
 $(FLOW_BUILD)/synth.v: $(FLOW_BUILD)/synth.digest
 	$(FLOW_ENV) $(YOSYS) -q -l $(FLOW_BUILD)/synth.log -c flow/synth.tcl
@@ -67,6 +73,22 @@ $(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/cts.digest
 
 $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/route.digest
 	$(RUN_OPENROAD) -log $(FLOW_BUILD)/5_route.log flow/route.tcl
+
+# the final stage also writes the DEF that the GDS is streamed from, and the netlist
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/finish.digest
+	$(RUN_OPENROAD) -log $(FLOW_BUILD)/6_final.log flow/finish.tcl
+
+# the kit's cell layouts are read in place, and the SRAMs, which have none, stay empty cells
+KIT_DIR = $(FLOW_HOME)/platforms/asap7
+STREAM_LEFS = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(KIT_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(KIT_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(KIT_DIR)/lef/fakeram7_64x256.lef $(KIT_DIR)/lef/fakeram_256x64.lef
+STREAM_GDS = $(KIT_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb flow/stream.py
+	klayout -zz -r flow/stream.py -rd tech_file=$(KIT_DIR)/KLayout/asap7.lyt -rd def_file=$(FLOW_BUILD)/6_final.def \
+	  -rd top_name=$(TOP_MODULE) -rd "lef_files=$(STREAM_LEFS)" -rd "gds_files=$(STREAM_GDS)" \
+	  -rd "allow_empty=fakeram" -rd out_file=$@ > $(FLOW_BUILD)/6_final_gds.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/6_final_gds.log; exit 1; }
+	@tail -1 $(FLOW_BUILD)/6_final_gds.log
 
 ci-flow: $(FLOW_BUILD)/3_gpl.odb
 

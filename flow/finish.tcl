@@ -1,0 +1,61 @@
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/checks.tcl
+
+load_design 5_route
+set_parasitics
+set ::clock_tree_built 1
+read_constraints func
+set block [ord::get_db_block]
+set reports $build_dir/reports
+file mkdir $reports
+
+# fill
+# plain fillers only, since decap cells placed after routing can break spacing to the wires
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+global_connect
+check_placement -verbose
+check_supplies
+
+# the database and DEF go out before extraction, which drops the router's patches
+write_db $build_dir/6_final.odb
+write_def $build_dir/6_final.def
+write_verilog $build_dir/6_final.v
+
+# extracted timing at both corners
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/6_final.spef
+foreach corner {ss ff} {
+  read_spef -corner $corner $build_dir/6_final.spef
+}
+
+report_checks -path_delay max -corner ss -group_path_count 5 -fields {slew cap fanout} -digits 1 \
+  > $reports/6_final_setup.txt
+report_checks -path_delay min -corner ff -group_path_count 5 -digits 1 > $reports/6_final_hold.txt
+report_clock_latency -digits 1 > $reports/6_final_latency.txt
+report_clock_skew -setup -digits 1 > $reports/6_final_skew.txt
+report_clock_skew -hold -digits 1 >> $reports/6_final_skew.txt
+tee -quiet -variable area report_design_area
+set cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE"} continue
+  incr cells
+}
+set wire_length 0
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    incr wire_length [$wire getLength]
+  }
+}
+set summary [open $reports/6_final_summary.txt w]
+puts $summary [format "setup worst slack ss: %.1f ps" [worst_slack -corner ss -max]]
+puts $summary [format "setup total negative slack ss: %.1f ps" [total_negative_slack -corner ss -max]]
+puts $summary [format "hold worst slack ff: %.1f ps" [worst_slack -corner ff -min]]
+puts $summary [format "hold worst slack ss: %.1f ps" [worst_slack -corner ss -min]]
+puts $summary "cells: $cells (fill and taps aside)"
+puts $summary [format "signal and clock wire: %.0f um" [expr {double($wire_length) / [$block getDbUnitsPerMicron]}]]
+puts $summary [string trim $area]
+close $summary
+puts [exec cat $reports/6_final_summary.txt]
