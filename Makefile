@@ -34,7 +34,9 @@ ci: ci-flow check-cases test-model unit check-reset-x check-reset-x-bad check-fu
 # layout picture of a database: make image DB=build/flow/3_place.odb PNG=runs/images/NAME.png
 DB ?= build/flow/3_place.odb
 PNG ?= build/image/layout.png
-image: $(DB)
+# draws a database as it stands and never rebuilds it
+image:
+	@test -f $(DB) || { echo "image: no database $(DB)"; exit 1; }
 	@mkdir -p build/image $(dir $(PNG))
 	DB=$(DB) OUT=build/image/boxes.txt openroad -no_init -no_splash -exit scripts/layout_boxes.tcl > build/image/boxes.log
 	klayout -zz -r scripts/layout_image.py -rd boxes=build/image/boxes.txt -rd out=$(PNG)

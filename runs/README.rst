@@ -29,3 +29,23 @@ table.
      - \-
      - 10,310
      - trial_placement.rst
+   * - backend-1
+     - 13eb559
+     - detailed routing, stopped at 70% of the first pass
+     - -1.5
+     - -2.0
+     - +0.2
+     - 0
+     - 10,293 at 60% of the first pass
+     - 11,600
+     - clock_tree_route.rst
+   * - backend-2
+     - f04bbc8
+     - clock tree
+     - +14.1
+     - 0
+     - +7.4
+     - \-
+     - \-
+     - 11,603
+     - clock_tree_route.rst

@@ -8,8 +8,8 @@ macros, closed at 1.0 GHz at SS (0.63 V, 100 C).
 
 ![placed block, registers coloured by unit](runs/images/trial_place.png)
 
-The block is **not signed off**. The design is at the trial netlist stage: RTL and testbench at full size,
-placed on the designed floorplan. Clock tree, routing and GDS come next.
+The block is **not signed off**. RTL and testbench are at full size, and the block is placed on the designed
+floorplan with its clock tree built. Detailed routing, GDS and the first whole sign-off run come next.
 
 ## Targets and results
 
@@ -24,6 +24,8 @@ Figures come from the runs named, at the commit given. Placed timing is with ide
 | core clock at SS, setup | >= 0 ps | +51.2 ps placed, ideal clocks | trial-1, d4dd5ab |
 | pointer loop at SS, setup | one cycle | +142.8 ps worst (`u_dec1`), placed | trial-1, `make pointer-loop` |
 | hold at FF | >= 0 ps | -17.0 ps placed, no hold repair yet | trial-1, d4dd5ab |
+| setup and hold after the clock tree | >= 0 ps | +14.1 ps at SS, +7.4 ps at FF | backend-2, f04bbc8 |
+| after global routing | no overflow, timing met | overflow 0, -1.5 ps at SS, +0.2 ps at FF | backend-1, 13eb559 |
 | cells | about 50,000 (limit 100,000) | 67,333 synthesized, `LANES` = 4 | trial-1, d4dd5ab |
 | outline | 1.4:1, 53% at floorplan | 220.6 x 157.4 um die, 53.0% | trial-1, d4dd5ab |
 | SLVT share | <= 32% | 0% | trial-1, d4dd5ab |
