@@ -52,16 +52,16 @@ What is open is listed in `signoff/pending`, each row with its figure and reason
 ## Tools
 
 The project needs, on the PATH: `signoff` (the sign-off command, which judges the design; only `SIGNOFF PASS` is
-signed off), Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, Python 3 with pytest, and GNU make.
-`make model` also needs Debian's `rumur` and a C compiler. The ASAP7 platform files are read in place from
-`$FLOW_HOME/platforms/asap7`; none are copied into the repository.
+signed off), Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3 with pytest, and GNU
+make. `make model` also needs Debian's `rumur` and a C compiler. The ASAP7 platform files are read in place from
+`$FLOW_HOME/platforms/asap7`, and none are copied into the repository.
 
 ## Test command
 
     make ci
 
 This is what `.ci/run` calls. It regenerates the test cases and compares them with the committed ones, runs the
-model tests and the unit benches, runs `signoff run signoff/tnr.toml --only lock,design,bench,coverage,mutants`,
+model tests and the unit benches, runs `signoff run signoff/tnr.toml --only lock,design,bench,coverage,mutants,goals`,
 runs the flow through global placement (failing on an unconstrained endpoint, a constraint that matches nothing,
 an illegal macro or an unconnected supply), runs `signoff run --early` on the placed database, and holds the
 placed design to the floorplan targets.
