@@ -256,6 +256,256 @@ def check_layers(block, settings, misses):
     misses.expect(not wrong, f"{len(wrong)} shapes above their layers, first {wrong[:3]}")
 
 
+def matches(name, patterns):
+    return any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns)
+
+
+def signal_iterms(net, output):
+    return [iterm for iterm in net.getITerms()
+            if (iterm.isOutputSignal() if output else iterm.isInputSignal())]
+
+
+def inst_iterms(inst, output):
+    return [iterm for iterm in inst.getITerms()
+            if (iterm.isOutputSignal() if output else iterm.isInputSignal())]
+
+
+def output_nets(inst):
+    return [iterm.getNet() for iterm in inst_iterms(inst, output=True) if iterm.getNet() is not None]
+
+
+def pin_net(inst, pin):
+    iterm = inst.findITerm(pin)
+    return iterm.getNet() if iterm is not None else None
+
+
+class ScanNetlist:
+    def __init__(self, block, scan):
+        self.block = block
+        self.scan = scan
+        self.clock_ports = {}
+        self.enable_ports = {}
+        self.kinds = {}
+
+    def kind(self, inst):
+        master = inst.getMaster().getName()
+        if master not in self.kinds:
+            kinds = (("scan", [self.scan["scan_master"]]), ("latch", self.scan["latch_masters"]),
+                     ("link", self.scan["link_masters"]), ("flop", self.scan["flop_masters"]))
+            self.kinds[master] = next((kind for kind, patterns in kinds if matches(master, patterns)), "other")
+        return self.kinds[master]
+
+    def is_scan_flop(self, inst):
+        return self.kind(inst) == "scan"
+
+    def is_latch(self, inst):
+        return self.kind(inst) == "latch"
+
+    # chain elements that a net feeds through buffers and delay cells: scan inputs, latch inputs and ports
+    def link_sinks(self, net, seen=None):
+        seen = seen if seen is not None else set()
+        seen.add(net.getName())
+        sinks = [("port", bterm) for bterm in net.getBTerms() if bterm.getIoType() == "OUTPUT"]
+        for iterm in signal_iterms(net, output=False):
+            inst = iterm.getInst()
+            pin = iterm.getMTerm().getName()
+            if self.is_scan_flop(inst) and pin == "SI":
+                sinks.append(("flop", inst))
+            elif self.is_latch(inst) and pin == "D":
+                sinks.append(("latch", inst))
+            elif self.kind(inst) == "link":
+                for following in output_nets(inst):
+                    if following.getName() not in seen:
+                        sinks.extend(self.link_sinks(following, seen))
+        return sinks
+
+    def trace(self, index, misses):
+        scan_in = self.block.findBTerm(f"scan_in[{index}]")
+        scan_out = f"scan_out[{index}]"
+        if scan_in is None or scan_in.getNet() is None:
+            misses.expect(False, f"chain {index} has no scan_in[{index}] net")
+            return []
+        elements = []
+        visited = set()
+        net = scan_in.getNet()
+        while True:
+            sinks = self.link_sinks(net)
+            where = elements[-1].getName() if elements else f"scan_in[{index}]"
+            if len(sinks) != 1:
+                misses.expect(False, f"chain {index} has {len(sinks)} next elements after {where}")
+                return elements
+            kind, item = sinks[0]
+            if kind == "port":
+                misses.expect(item.getName() == scan_out, f"chain {index} leaves at {item.getName()}, planned {scan_out}")
+                return elements
+            if item.getName() in visited:
+                misses.expect(False, f"chain {index} loops back to {item.getName()}")
+                return elements
+            visited.add(item.getName())
+            elements.append(item)
+            following = output_nets(item)
+            if len(following) != 1:
+                misses.expect(False, f"chain {index} stops at {item.getName()}, which drives {len(following)} nets")
+                return elements
+            net = following[0]
+
+    # the clock port behind a clock pin, through clock buffers, inverters and clock gates
+    def clock_port(self, inst, pin="CLK"):
+        net = pin_net(inst, pin)
+        path = []
+        port = None
+        for _ in range(64):
+            if net is None:
+                break
+            if net.getName() in self.clock_ports:
+                port = self.clock_ports[net.getName()]
+                break
+            path.append(net.getName())
+            ports = [bterm.getName() for bterm in net.getBTerms()]
+            if ports:
+                port = ports[0]
+                break
+            drivers = signal_iterms(net, output=True)
+            if len(drivers) != 1:
+                break
+            driver = drivers[0].getInst()
+            master = driver.getMaster().getName()
+            if matches(master, self.scan["clock_gates"]):
+                net = pin_net(driver, "CLK")
+            elif matches(master, self.scan["clock_buffers"]):
+                inputs = inst_iterms(driver, output=False)
+                net = inputs[0].getNet() if len(inputs) == 1 else None
+            else:
+                break
+        for name in path:
+            self.clock_ports[name] = port
+        return port
+
+    # the port that drives a net through buffers
+    def enable_port(self, net):
+        path = []
+        port = None
+        for _ in range(64):
+            if net is None:
+                break
+            if net.getName() in self.enable_ports:
+                port = self.enable_ports[net.getName()]
+                break
+            path.append(net.getName())
+            ports = [bterm.getName() for bterm in net.getBTerms() if bterm.getIoType() == "INPUT"]
+            if ports:
+                port = ports[0]
+                break
+            drivers = signal_iterms(net, output=True)
+            if len(drivers) != 1 or self.kind(drivers[0].getInst()) != "link":
+                break
+            inputs = inst_iterms(drivers[0].getInst(), output=False)
+            net = inputs[0].getNet() if len(inputs) == 1 else None
+        for name in path:
+            self.enable_ports[name] = port
+        return port
+
+
+def first(names, count=3):
+    return sorted(names)[:count]
+
+
+def check_scan(block, settings, misses):
+    scan = settings["scan"]
+    netlist = ScanNetlist(block, scan)
+    chains = scan["chains"]
+    ports = [bterm.getName() for bterm in block.getBTerms() if re.fullmatch(r"scan_in\[[0-9]+\]", bterm.getName())]
+    misses.expect(len(ports) == chains, f"the block has {len(ports)} scan_in ports, {chains} chains planned")
+
+    # scan flops, and plain flops that must be synchronizers
+    scan_flops = set()
+    plain = []
+    scanned = []
+    for inst in block.getInsts():
+        name = inst.getName()
+        if netlist.is_scan_flop(inst):
+            scan_flops.add(name)
+            if matches(name, scan["unscanned"]):
+                scanned.append(name)
+        elif netlist.kind(inst) == "flop" and not matches(name, scan["unscanned"]):
+            plain.append(name)
+    misses.expect(bool(scan_flops), f"no {scan['scan_master']} flops")
+    misses.expect(not plain, f"{len(plain)} plain flops are not synchronizers, first {first(plain)}")
+    misses.expect(not scanned, f"{len(scanned)} synchronizer flops are scan flops, first {first(scanned)}")
+
+    # chains, with a lockup latch wherever one passes from the launch clock to the capture clock
+    launch = scan["lockup_from"]
+    capture = scan["lockup_to"]
+    lockup_master = scan["lockup_master"]
+    seen = {}
+    lengths = []
+    strangers = []
+    endings = []
+    unclocked = []
+    unlocked = []
+    misplaced = []
+    masters = []
+    latch_clocks = []
+    lockups = 0
+    for index in range(chains):
+        elements = netlist.trace(index, misses)
+        lengths.append(sum(1 for inst in elements if netlist.is_scan_flop(inst)))
+        for inst in elements:
+            seen[inst.getName()] = seen.get(inst.getName(), 0) + 1
+            if not netlist.is_scan_flop(inst) and not netlist.is_latch(inst):
+                strangers.append(inst.getName())
+        if elements and matches(elements[-1].getName(), scan["first_stages"]):
+            endings.append(elements[-1].getName())
+
+        previous = None
+        latch = None
+        for inst in elements:
+            if netlist.is_latch(inst):
+                if latch is not None or previous is None:
+                    misplaced.append(inst.getName())
+                latch = inst
+                continue
+            clock = netlist.clock_port(inst)
+            if clock is None:
+                unclocked.append(inst.getName())
+            passes = previous == launch and clock == capture
+            if passes and latch is None:
+                unlocked.append(f"chain {index} at {inst.getName()}")
+            if latch is not None:
+                lockups += 1
+                if not passes:
+                    misplaced.append(latch.getName())
+                if latch.getMaster().getName() != lockup_master:
+                    masters.append(f"{latch.getName()} is {latch.getMaster().getName()}")
+                if netlist.clock_port(latch) != launch:
+                    latch_clocks.append(latch.getName())
+            previous = clock
+            latch = None
+        if latch is not None:
+            misplaced.append(latch.getName())
+
+    misses.expect(not lengths or max(lengths) - min(lengths) <= 1,
+                  f"chain lengths range from {min(lengths, default=0)} to {max(lengths, default=0)} flops")
+    twice = [name for name, count in seen.items() if count > 1]
+    misses.expect(not twice, f"{len(twice)} elements are on more than one chain, first {first(twice)}")
+    unchained = [name for name in scan_flops if name not in seen]
+    misses.expect(not unchained, f"{len(unchained)} scan flops are on no chain, first {first(unchained)}")
+    misses.expect(not strangers, f"{len(strangers)} chain elements are neither scan flops nor latches, first {first(strangers)}")
+    misses.expect(not endings, f"{len(endings)} chains end on a synchronizer's first stage, first {first(endings)}")
+    misses.expect(not unclocked, f"{len(unclocked)} chain flops have no clock port behind them, first {first(unclocked)}")
+    misses.expect(not unlocked, f"{len(unlocked)} passes from {launch} to {capture} lack a lockup latch, first {first(unlocked)}")
+    misses.expect(not misplaced, f"{len(misplaced)} latches are not between {launch} and {capture} flops, first {first(misplaced)}")
+    misses.expect(not masters, f"{len(masters)} lockup latches are not {lockup_master}, first {first(masters)}")
+    misses.expect(not latch_clocks, f"{len(latch_clocks)} lockup latches are not clocked from {launch}, first {first(latch_clocks)}")
+
+    # scan enable
+    enable = scan["enable"]
+    wrong = [inst.getName() for inst in block.getInsts()
+             if netlist.is_scan_flop(inst) and netlist.enable_port(pin_net(inst, "SE")) != enable]
+    misses.expect(not wrong, f"{len(wrong)} scan flops have SE off {enable}, first {first(wrong)}")
+    return sum(lengths), lockups
+
+
 def read_settings(path):
     try:
         with open(path) as handle:
@@ -289,12 +539,14 @@ def main():
         places = check_macros(block, settings, misses)
         check_pins(block, settings, places, misses)
         check_layers(block, settings, misses)
+        chained, lockups = check_scan(block, settings, misses)
     except KeyError as error:
         sys.exit(f"check_floorplan: settings lack {error}")
 
     for item in misses.items:
         print(f"MISS {item}")
-    print(f"check_floorplan: {misses.checked} checks, {len(misses.items)} missed, utilization {100 * utilization:.2f}%")
+    print(f"check_floorplan: {misses.checked} checks, {len(misses.items)} missed, utilization {100 * utilization:.2f}%, "
+          f"{chained} flops in {settings['scan']['chains']} chains with {lockups} lockup latches")
     sys.exit(1 if misses.items else 0)
 
 
