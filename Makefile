@@ -8,13 +8,14 @@ CONFIG := signoff/tnr.toml
 
 include $(sort $(wildcard mk/*.mk))
 
-.PHONY: help ci unit image check-function check-early test-model
+.PHONY: help ci unit image check-function check-early test-model signoff
 
 help:
 	@echo "make ci          what CI runs: function checks, unit tests, flow through global placement, early sign-off"
 	@echo "make cases       regenerate the test cases from the reference model"
 	@echo "make model       run the Murphi models of the tile fill protocol"
 	@echo "make place       synthesis, floorplan and placement"
+	@echo "make signoff     the flow to GDS, then the whole sign-off and the project's own checks on its result"
 
 check-function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants,goals
@@ -40,3 +41,17 @@ image:
 	@mkdir -p build/image $(dir $(PNG))
 	DB=$(DB) OUT=build/image/boxes.txt openroad -no_init -no_splash -exit scripts/layout_boxes.tcl > build/image/boxes.log
 	klayout -zz -r scripts/layout_image.py -rd boxes=build/image/boxes.txt -rd out=$(PNG)
+
+# whole sign-off on the final database; every check runs even when one before it fails
+FINAL_SPEF = build/flow/6_final.spef
+SIGNOFF_OPTIONS ?=
+signoff: gds
+	@failed=; \
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_OPTIONS) || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory scan-sim NETLIST=build/flow/6_final.v || failed="$$failed scan-sim"; \
+	$(MAKE) --no-print-directory clock-report DB=build/flow/6_final.odb SPEF_SS=$(FINAL_SPEF) SPEF_FF=$(FINAL_SPEF) \
+	  || failed="$$failed clock-report"; \
+	$(MAKE) --no-print-directory pointer-loop DB=build/flow/6_final.odb SPEF_SS=$(FINAL_SPEF) SPEF_FF=$(FINAL_SPEF) \
+	  || failed="$$failed pointer-loop"; \
+	$(MAKE) --no-print-directory check-reset-x || failed="$$failed check-reset-x"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi

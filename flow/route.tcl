@@ -10,7 +10,12 @@ set reports $build_dir/reports
 file mkdir $reports
 
 # global routing
-set_global_routing_layer_adjustment M2-M7 0.25
+# M2 carries most pin access under the M1 pins of the cells, so the global router leaves it more room
+# than the layers above; a flat 0.25 crowded M2 and M3 and left M7 almost unused, which slowed detailed
+# routing (run backend-1)
+set_global_routing_layer_adjustment M2 0.65
+set_global_routing_layer_adjustment M3 0.5
+set_global_routing_layer_adjustment M4-M7 0.15
 global_route -congestion_iterations 50 -congestion_report_file $reports/5_global_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
@@ -22,7 +27,11 @@ global_route -start_incremental
 repair_design
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 repair_timing -setup -setup_margin 0 -repair_tns 100
+# scan_en is left free while hold is repaired, so the shift paths from each flop to the next one's scan
+# input get their hold buffers too; the functional constraints hold it low again afterwards
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 5 -setup_margin 0
+read_constraints func
 set_dont_use {HB*xp67_ASAP7_75t_L}
 detailed_placement
 check_placement -verbose

@@ -12,7 +12,7 @@ SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl flow/kit.tcl flow/abc.
 FLOORPLAN_INPUTS = $(FLOW_BUILD)/synth.v flow/setup.tcl flow/kit.tcl flow/checks.tcl flow/floorplan.json \
   flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl $(wildcard constraints/*.sdc)
 GLOBAL_INPUTS = $(FLOW_BUILD)/2_floorplan.odb flow/setup.tcl flow/kit.tcl flow/checks.tcl flow/floorplan.json \
-  flow/global_place.tcl flow/pins.tcl $(wildcard constraints/*.sdc)
+  flow/global_place.tcl flow/scan.tcl flow/pins.tcl $(wildcard constraints/*.sdc)
 PLACE_INPUTS = $(FLOW_BUILD)/3_gpl.odb flow/setup.tcl flow/kit.tcl flow/checks.tcl flow/place.tcl \
   $(wildcard constraints/*.sdc)
 CTS_INPUTS = $(FLOW_BUILD)/3_place.odb flow/setup.tcl flow/kit.tcl flow/checks.tcl flow/cts.tcl \

@@ -49,3 +49,8 @@ reason = "register port request, the core's idle answer that acknowledges it, an
 scheme = "qualified"
 from = ["u_cfg_port.write_hold_q*", "u_cfg_port.addr_hold_q*", "u_cfg_port.wdata_hold_q*", "u_cfg_port.core_rdata_q*"]
 reason = "held under the four-phase handshake: the core samples the request fields only after the synchronized request, and the register port loads read data only after the synchronized idle answer"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch where a scan chain passes from cfg_clk to core_clk flops, open while cfg_clk is low"
