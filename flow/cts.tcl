@@ -168,6 +168,11 @@ repair_clock_nets
 estimate_parasitics -placement
 detailed_placement
 
+# scan chains in leaf order, see scan_reorder.tcl
+source $flow_dir/scan.tcl
+source $flow_dir/scan_reorder.tcl
+scan_reorder
+
 # constraints again with the tree, so the port delays count from the registers' mean clock arrival
 set ::clock_tree_built 1
 read_constraints func

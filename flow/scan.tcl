@@ -1,11 +1,6 @@
-# Scan insertion: flop swap and chain stitching by placement.
-#
-# Every plain flop becomes the SDFH of its drive and Vt. The synchronizer flops (tnr_sync instances, named
-# u_sync_*) stay plain, as do the reset synchronizers, whose flops have an asynchronous reset that no scan
-# flop offers: these are the only flops that scan leaves untested. Chains are stitched after the first
-# global placement, in a serpentine through horizontal bands of the core, and cut into equal parts. The
-# register port flops on cfg_clk come first in the order, so one chain passes from cfg_clk to core_clk,
-# once, through a lockup latch.
+# The synchronizer flops (u_sync_*) stay plain DFFHQN, and the reset synchronizers keep their asynchronous
+# reset, which no scan flop has. The register port flops on cfg_clk come first in the chain order, so exactly one
+# chain passes from cfg_clk to core_clk, through a lockup latch.
 
 set scan_chains 16
 # band height of the serpentine, about twenty rows: consecutive flops stay a few microns apart
