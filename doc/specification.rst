@@ -592,5 +592,10 @@ first stage. In ``scan_mode`` each synchronized reset is taken from its pin thro
 holds it inactive during shift and can pulse it in capture, and only the synchronizer flops stay untested. The clock
 gates' test enable is ``scan_en``. In the ``shift`` mode both clocks run at 5.0 ns, in phase.
 
+The chains are stitched after the first global placement, in a serpentine through bands of the core, and are
+reordered by clock leaf once the tree is built, keeping their lengths. Most shift links then join two flops of one
+leaf, which need no hold delay between them. The ``cfg_clk`` flops come first in the order, so exactly one chain
+crosses to ``core_clk``.
+
 Vt: LVT for flops, the clock tree and most logic. SLVT is used only where timing repair needs it, at most 32% of
 cells, with the decoder pointer loops first in line.
