@@ -30,7 +30,7 @@ unit: unit-decoder unit-fill unit-fill-read unit-back
 
 # the flow comes first, so that with two jobs the other checks run beside it
 ci: ci-flow check-cases test-model unit check-reset-x check-reset-x-bad check-function check-early check-floorplan \
-  check-floorplan-bad
+  check-floorplan-bad scan-sim scan-sim-bad
 
 # layout picture of a database: make image DB=build/flow/3_place.odb PNG=runs/images/NAME.png
 DB ?= build/flow/3_place.odb
