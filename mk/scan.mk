@@ -19,8 +19,9 @@ scan-sim: $(NETLIST)
 		--threads $(SCAN_THREADS)
 
 # each case breaks a copy of the netlist or of the reset values and must fail with the message in its
-# .expect file
-scan-sim-bad: $(NETLIST)
+# .expect file; a case that leaves the netlist as it is shares the model build of scan-sim, so the two
+# never run side by side
+scan-sim-bad: $(NETLIST) | scan-sim
 	@test -n "$(SCAN_CASES)" || { echo "SCAN-SIM-BAD FAIL: no cases in tests/cases/scan"; exit 1; }
 	@mkdir -p $(SCAN_BUILD)/bad
 	@for case in $(SCAN_CASES); do \

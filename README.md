@@ -62,9 +62,21 @@ make. `make model` also needs Debian's `rumur` and a C compiler. The ASAP7 platf
 
 This is what `.ci/run` calls. It regenerates the test cases and compares them with the committed ones, runs the
 model tests and the unit benches, runs `signoff run signoff/tnr.toml --only lock,design,bench,coverage,mutants,goals`,
-runs the flow through global placement (failing on an unconstrained endpoint, a constraint that matches nothing,
-an illegal macro or an unconnected supply), runs `signoff run --early` on the placed database, and holds the
-placed design to the floorplan targets.
+runs the flow through global placement with the scan chains stitched (failing on an unconstrained endpoint, a
+constraint that matches nothing, an illegal macro or an unconnected supply), runs `signoff run --early` on the
+placed database, holds the placed design to the floorplan and scan targets, and shifts patterns through every scan
+chain of the placed netlist, with a capture cycle that pulses both resets from their pins. Each of the project's
+own checks also runs on broken inputs, which it must reject.
 
-Other targets: `make place` (synthesis, floorplan, placement), `make cases`, `make model` (Murphi, outside CI),
-`make bench TEST=workload`.
+## Other targets
+
+| target | what it does |
+|---|---|
+| `make signoff` | the flow to GDS, then `signoff run signoff/tnr.toml` in full and the project's own checks on the final database |
+| `make place`, `make cts`, `make route`, `make final`, `make gds` | the flow up to that stage; a stage reruns only when its inputs' content changes |
+| `make views` | hand-off views for integration: abstract LEF, Liberty at SS and FF, netlist, SPEF, SDC by mode, GDS |
+| `make scan-sim NETLIST=...` | scan shift and capture simulation of a netlist |
+| `make clock-report DB=...` | clock arrivals, port-register spread and SLVT share of a database |
+| `make pointer-loop DB=...` | slack of each decoder's pointer loop |
+| `make image DB=... PNG=...` | layout picture of a database |
+| `make cases`, `make model`, `make bench TEST=workload` | test cases, Murphi models (outside CI), one bench run |
