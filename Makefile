@@ -44,7 +44,7 @@ image:
 
 # whole sign-off on the final database; every check runs even when one before it fails
 FINAL_SPEF = build/flow/6_final.spef
-SIGNOFF_OPTIONS ?=
+SIGNOFF_OPTIONS ?= -j $(THREADS)
 signoff: gds
 	@failed=; \
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_OPTIONS) || failed="$$failed signoff"; \
