@@ -535,8 +535,8 @@ Floorplan
 The outline is a rectangle 1.4 times as wide as it is high, sized for 53% utilization (standard cells and macros
 over the core area) at floorplan. The first synthesis (run trial-1) gave 17,716 um2 of cells and macros, of which
 8,730 um2 are macros, so the core is 17,716 / 0.53 = 33,430 um2, or 217.6 x 155.3 um, and the die with its margin
-is 220.6 x 157.4 um. The RTL is frozen at commit c2e7cdb, and the outline with it. Placed with scan, the cells
-fill 56% of the core, and 60% once the clock tree and hold buffers are in (run backend-3).
+is 220.6 x 157.4 um. The outline is fixed at RTL freeze, which follows the first complete sign-off run. Placed with
+scan, the cells fill 56% of the core, and 60% once the clock tree and hold buffers are in (run backend-3).
 
 The floorplan follows the data flow from north-west to east. The AXI pins, the staging buffer, the fetch unit and
 the decoders lie west of the monitor keep-out, so the path from the port to the decoders never crosses it, and only
