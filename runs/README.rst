@@ -49,3 +49,13 @@ table.
      - \-
      - 11,603
      - clock_tree_route.rst
+   * - backend-3
+     - 5445d5c
+     - detailed routing with scan, in its second pass
+     - -4.8
+     - -14.5
+     - -2.0
+     - 0
+     - 22,249 after the first pass
+     - 11,554
+     - scan_route.rst

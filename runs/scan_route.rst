@@ -1,0 +1,87 @@
+Scan insertion, chain order and the first full route
+====================================================
+
+Run backend-3, at eight threads, from the floorplan through detailed routing with the scripts of 5445d5c. It is the
+first run with stitched scan chains. A pass that was started on the same placement with the chains in placement
+order only (04:34) was stopped after global routing, and its clock-tree figures are kept here as the reason for the
+change that followed.
+
+Scan chains
+-----------
+
+Every plain flop becomes an SDFH flop after the floorplan, except the synchronizer flops. The chains are stitched
+after the first global placement, in a serpentine through 5.4 um bands of the core, and cut into 16 chains of 932 or
+933 flops. The 75 ``cfg_clk`` flops come first, so chain 0 alone crosses to ``core_clk``, through one lockup latch.
+Hold repair runs with ``scan_en`` free, so the shift links get their hold delay in the flow.
+
+With the chains in placement order, hold repair after the clock tree added 10,292 delay cells, against 4,260 on the
+same design without scan (backend-2). The shift links had 15 to 20 ps of hold slack with ideal clocks, so any
+skew between the leaves of two neighbouring flops, plus the 10 ps repair margin, asked for a delay cell. The clock
+tree stage now reorders the chains by clock leaf: the leaves are visited in a serpentine of their centres and each
+leaf's flops in a row. The chains keep their lengths, and 13,558 of the 14,908 links join two flops of one leaf.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure after the clock tree
+     - placement order (04:34)
+     - leaf order (backend-3)
+   * - hold buffers
+     - 10,292
+     - 3,780
+   * - cells, utilization
+     - 79,772, 62%
+     - 73,244, 60%
+   * - setup WNS, TNS at SS
+     - -9.4 ps, -27.1 ps
+     - +8.9 ps, 0
+   * - hold WNS at FF
+     - +7.5 ps
+     - +7.7 ps
+
+Placement gave +41.5 ps of setup slack at SS with ideal clocks and the chains stitched (+51.2 ps without scan,
+trial-1).
+
+Local density after the clock tree
+----------------------------------
+
+Placement leaves no 10 x 10 um tile above 62.5% of cell area. After the clock tree and its repair, the densest
+tiles reach 89% (x 190 um, y 60 um), where 72 tree buffers of the gated ``u_tags`` clocks land among the tag flops,
+and 82% at x 40 um, y 130 um, where 206 hold buffers for the staging buffer inputs fill the band beside its pin edge
+and spill past it. These tiles were read from the database with a short script, not from the router.
+
+Global routing
+--------------
+
+Global routing leaves M2 and M3 more room than the layers above (adjustments 0.65, 0.5 and 0.15), because a flat
+0.25 in backend-1 crowded both and left M7 unused. Usage after repair is 52% on M2, 45% on M3 and 36% on M4, with
+no overflow and 665,893 um of wire. Repair on the global estimate left setup at -4.8 ps (TNS -14.5 ps) and hold at
+-2.0 ps at FF. The worst path runs from ``u_fetch.g_handoff[0].read_q[1]`` to ``u_dec0.current_set_q[0]``.
+
+Detailed routing
+----------------
+
+Detailed routing runs on M2 to M7 at eight threads and writes its database whatever the outcome, so that sign-off
+judges a route that is not clean. Its first pass took 85 minutes and up to 28 GB of memory::
+
+    [INFO DRT-0195] Start 0th optimization iteration.
+        Completing 30% with 5301 violations.     elapsed time = 00:08:28
+        Completing 60% with 9794 violations.     elapsed time = 00:29:28
+        Completing 90% with 12328 violations.    elapsed time = 01:05:02
+    [INFO DRT-0199]   Number of violations = 22249.
+    [INFO DRT-0195] Start 1st optimization iteration.
+        Completing 30% with 16268 violations.    elapsed time = 00:32:01
+
+The router was still in its second pass when this record was written, so there is no routed database, GDS or
+sign-off run from backend-3. The marker report that was asked for after each pass was not written by this build of
+the router, so the markers of the first pass were not read. Two causes are suspected and not yet shown: the dense
+tiles named above, and the pin fields of the two 64x256 buffers, whose 523 pins each lie on one 46.8 um edge on M4
+(pin density reaches 18 pins a square micron in the tiles beside the current buffer). The keep-out is not the
+cause: no global route guide on M1 to M4 crosses it.
+
+Unchecked
+---------
+
+Sign-off has not run on backend-3. The scan shift simulation passed on the placed and clock-tree netlists of this
+run, not on a routed one. Port-register spread and the pointer loops were read on the clock-tree database with
+placement estimates.
