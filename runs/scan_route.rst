@@ -50,6 +50,12 @@ tiles reach 89% (x 190 um, y 60 um), where 72 tree buffers of the gated ``u_tags
 and 82% at x 40 um, y 130 um, where 206 hold buffers for the staging buffer inputs fill the band beside its pin edge
 and spill past it. These tiles were read from the database with a short script, not from the router.
 
+Each tag way has its own clock gate with 15 registers, and those registers spread over about 40 x 25 um, so the tree
+builder gives each gated net a root and two branch buffers at the centre of its registers. The centres of the
+ways of all tag sets fall close together, and their buffers pile up there. Moving each clock gate over its
+registers before the tree (a trial on a copy of the backend-3 placement, not committed) left that tile at 89% and
+improved setup after the tree from +8.9 to +14.5 ps, so the gate positions are not the cause.
+
 Global routing
 --------------
 
