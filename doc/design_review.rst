@@ -73,8 +73,9 @@ status column says whether that test or run exists and passes at the commit give
      - medium
      - In ``scan_mode`` each synchronized reset is taken from its pin through a multiplexer.
      - bench run ``test=scan_reset``, which holds ``scan_mode`` high in functional operation, pulses each reset at
-       its pin in mid-traffic and checks reset values and a following pass; the scan shift simulation with a capture
-       cycle that pulses each reset is not yet written, because the chains are stitched in the first full pass
+       its pin in mid-traffic and checks reset values and a following pass; ``make scan-sim`` (in CI, on the placed
+       netlist) loads every chain, pulses both resets at their pins in one capture cycle and checks the reset value
+       of each of the 1,735 scanned flops that have one
    * - 8
      - SDFHx1 at SS costs 100 to 115 ps, not 60 ps with skew, so a path with 850 ps of logic fails by about 55 ps.
      - medium
