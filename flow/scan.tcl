@@ -99,13 +99,11 @@ proc scan_output_net {inst pin} {
   return $net
 }
 
-# stitches the chains; each chain starts at scan_in[k] and ends at scan_out[k]
-proc scan_stitch {} {
-  global scan_chains scan_lockup_master
-  set block [ord::get_db_block]
+# scan flops on cfg_clk and on core_clk
+proc scan_flops_by_clock {} {
   set cfg_flops {}
   set core_flops {}
-  foreach inst [$block getInsts] {
+  foreach inst [[ord::get_db_block] getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
     set port [scan_clock_port [[$inst findITerm CLK] getNet]]
     switch -- $port {
@@ -114,6 +112,14 @@ proc scan_stitch {} {
       default {fail "scan flop [$inst getName] has no clock port behind it"}
     }
   }
+  return [list $cfg_flops $core_flops]
+}
+
+# stitches the chains; each chain starts at scan_in[k] and ends at scan_out[k]
+proc scan_stitch {} {
+  global scan_chains scan_lockup_master
+  set block [ord::get_db_block]
+  lassign [scan_flops_by_clock] cfg_flops core_flops
   set order [concat [scan_serpentine $cfg_flops] [scan_serpentine $core_flops]]
   set total [llength $order]
   set base [expr {$total / $scan_chains}]

@@ -110,17 +110,7 @@ proc scan_leaf_order {flops} {
 proc scan_reorder {} {
   global scan_chains
   set block [ord::get_db_block]
-  set cfg_flops {}
-  set core_flops {}
-  foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
-    set port [scan_clock_port [[$inst findITerm CLK] getNet]]
-    switch -- $port {
-      cfg_clk {lappend cfg_flops $inst}
-      core_clk {lappend core_flops $inst}
-      default {fail "scan flop [$inst getName] has no clock port behind it"}
-    }
-  }
+  lassign [scan_flops_by_clock] cfg_flops core_flops
   set cfg_names [dict create]
   foreach flop $cfg_flops {
     dict set cfg_names [$flop getName] 1
