@@ -51,11 +51,11 @@ table.
      - clock_tree_route.rst
    * - backend-3
      - 5445d5c
-     - detailed routing with scan, in its second pass
+     - detailed routing with scan, in its third pass
      - -4.8
      - -14.5
      - -2.0
      - 0
-     - 22,249 after the first pass
+     - 3,150 after the second pass
      - 11,554
      - scan_route.rst

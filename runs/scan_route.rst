@@ -68,22 +68,41 @@ Detailed routing
 ----------------
 
 Detailed routing runs on M2 to M7 at eight threads and writes its database whatever the outcome, so that sign-off
-judges a route that is not clean. Its first pass took 85 minutes and up to 28 GB of memory::
+judges a route that is not clean. Its first two passes took 85 and 130 minutes, with up to 30 GB of memory::
 
     [INFO DRT-0195] Start 0th optimization iteration.
         Completing 30% with 5301 violations.     elapsed time = 00:08:28
-        Completing 60% with 9794 violations.     elapsed time = 00:29:28
         Completing 90% with 12328 violations.    elapsed time = 01:05:02
     [INFO DRT-0199]   Number of violations = 22249.
     [INFO DRT-0195] Start 1st optimization iteration.
-        Completing 30% with 16268 violations.    elapsed time = 00:32:01
+        Completing 60% with 11367 violations.    elapsed time = 01:15:23
+    [INFO DRT-0199]   Number of violations = 3150.
+    [INFO DRT-0195] Start 2nd optimization iteration.
 
-The router was still in its second pass when this record was written, so there is no routed database, GDS or
-sign-off run from backend-3. The marker report that was asked for after each pass was not written by this build of
-the router, so the markers of the first pass were not read. Two causes are suspected and not yet shown: the dense
-tiles named above, and the pin fields of the two 64x256 buffers, whose 523 pins each lie on one 46.8 um edge on M4
-(pin density reaches 18 pins a square micron in the tiles beside the current buffer). The keep-out is not the
+The router was in its third pass when this record was written, so there is no routed database, GDS or sign-off
+run from backend-3. The marker report of the second pass (``scripts/route_markers.py``, 10 um tiles) puts 860 of
+the 3,150 markers into the five tiles at x 180 to 210 um and y 50 to 70 um, the tiles where the tag-way tree
+buffers pile up::
+
+    3150 markers in build/flow/reports/5_route_drc.rpt-1.rpt
+         699  Lef58EolKeepOut on M2
+         468  Metal Spacing on M3
+         439  Recheck on M2
+         209  Lef58EolKeepOut on M4
+    densest 10 um tiles (lower left corner in um):
+         214  x  180.0  y   50.0
+         189  x  190.0  y   60.0
+         176  x  190.0  y   50.0
+         168  x  180.0  y   60.0
+         113  x  200.0  y   60.0
+          59  x   90.0  y   50.0
+
+No other tile holds more than 59. The router wrote no marker report after its first pass. The keep-out is not a
 cause: no global route guide on M1 to M4 crosses it.
+
+The next run has to keep the tree buffers of the small gated nets in the tag array from landing on one spot, for
+example by giving each tag-way net a single leaf buffer, and should then be judged by the density of those tiles
+after the clock tree before it is routed.
 
 Unchecked
 ---------

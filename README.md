@@ -30,7 +30,7 @@ Figures come from the runs named, at the commit given. Placed timing is with ide
 | pointer loop after the clock tree | one cycle | +124.6 ps (`u_dec0`), +219.6 ps (`u_dec1`) at SS | backend-3, `make pointer-loop` |
 | port registers after the clock tree | within 5% of the period or 30 ps of their mean | 28.9 ps at SS, 20.6 ps at FF | backend-3, `make clock-report` |
 | scan | 16 chains within one flop, lockup latch at the clock change | 16 chains of 932 or 933 flops, one lockup latch; shift and reset capture pass | backend-3, `make scan-sim` |
-| detailed routing | clean | not finished: 22,249 markers after the first pass | backend-3, 5445d5c |
+| detailed routing | clean | not finished: 22,249 markers after the first pass, 3,150 after the second | backend-3, 5445d5c |
 | cells | about 50,000 (limit 100,000) | 67,333 synthesized, `LANES` = 4 | trial-1, d4dd5ab |
 | outline | 1.4:1, 53% at floorplan | 220.6 x 157.4 um die, 53.0% | trial-1, d4dd5ab |
 | SLVT share | <= 32% | 0.35% after the clock tree | backend-3, `make clock-report` |
