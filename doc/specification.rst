@@ -580,6 +580,12 @@ macros' clock pins on the register tree, not on a separate macro tree. ``cfg_clk
 side, about 120 flops. The two clocks are asynchronous. The only crossings are the request and acknowledge
 synchronizers, the address, write data and read data held under them, the interrupt synchronizer and the resets.
 
+A clock gate whose registers number at most 20 and lie within 80 um (width plus height of their box) drives them
+through one leaf buffer at their centre, not through a tree of its own. The 128 tag-way gates are of this kind, and
+their own trees would put a root and branch buffers for every way on the few spots where the ways' centres meet.
+Such registers are clocked about one buffer delay earlier than the rest, which timing repair after the tree
+allows for.
+
 Each reset is asserted asynchronously and released through a two-flop synchronizer in its own domain. Datapath
 flops use the synchronous reset from the synchronizer, because no ASAP7 scan flop has an asynchronous reset. Every
 clock gate is forced open while its domain's synchronized reset is asserted, so the reset reaches groups whose

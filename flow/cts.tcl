@@ -32,6 +32,10 @@ clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx12f_ASAP7_75t_L -sink
   -sink_clustering_size 20 -sink_clustering_max_diameter 40 -balance_levels
 set_propagated_clock [all_clocks]
 
+# small gated nets on one leaf buffer, see gated_leaves.tcl
+source $flow_dir/gated_leaves.tcl
+collapse_gated_trees 20 80
+
 # SRAM clock pins on the register tree
 # each SRAM gets a buffer of its own beside its clock pin, driven from the net that feeds the nearest
 # leaf buffer, so the pin sees a leaf's arrival and slew without loading the leaf net
@@ -181,6 +185,9 @@ estimate_parasitics -placement
 set reports $build_dir/reports
 file mkdir $reports
 report_clock_latency -digits 1 > $reports/4_cts_latency_pre_repair.txt
+source $flow_dir/density.tcl
+puts [format "densest 10 um tile before repair: %.1f%%" \
+  [report_tile_density $reports/4_cts_density_pre_repair.txt 10 20]]
 report_tns -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -205,6 +212,7 @@ check_supplies
 estimate_parasitics -placement
 
 # reports
+set densest [report_tile_density $reports/4_cts_density.txt 10 20]
 report_clock_latency -digits 1 > $reports/4_cts_latency.txt
 report_clock_skew -setup -digits 1 > $reports/4_cts_skew.txt
 report_clock_skew -hold -digits 1 >> $reports/4_cts_skew.txt
@@ -231,6 +239,7 @@ puts $summary [format "setup total negative slack ss: %.1f ps" [total_negative_s
 puts $summary [format "hold worst slack ff: %.1f ps" [worst_slack -corner ff -min]]
 puts $summary [format "hold worst slack ss: %.1f ps" [worst_slack -corner ss -min]]
 puts $summary "cells: $cells, tree buffers $tree_cells, hold buffers $hold_cells"
+puts $summary [format "densest 10 um tile: %.1f%% (4_cts_density.txt)" $densest]
 puts $summary [string trim $area]
 close $summary
 puts [exec cat $reports/4_cts_summary.txt $reports/4_cts_skew.txt]

@@ -16,7 +16,7 @@ GLOBAL_INPUTS = $(FLOW_BUILD)/2_floorplan.odb flow/setup.tcl flow/kit.tcl flow/c
 PLACE_INPUTS = $(FLOW_BUILD)/3_gpl.odb flow/setup.tcl flow/kit.tcl flow/checks.tcl flow/place.tcl \
   $(wildcard constraints/*.sdc)
 CTS_INPUTS = $(FLOW_BUILD)/3_place.odb flow/setup.tcl flow/kit.tcl flow/checks.tcl flow/cts.tcl flow/scan.tcl \
-  flow/scan_reorder.tcl \
+  flow/scan_reorder.tcl flow/gated_leaves.tcl flow/density.tcl \
   $(wildcard constraints/*.sdc)
 ROUTE_INPUTS = $(FLOW_BUILD)/4_cts.odb flow/setup.tcl flow/kit.tcl flow/checks.tcl flow/route.tcl \
   $(wildcard constraints/*.sdc)
