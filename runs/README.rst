@@ -59,3 +59,13 @@ table.
      - 3,150 after the second pass
      - 11,554
      - scan_route.rst
+   * - backend-4
+     - b9548dd
+     - detailed routing, past its second pass
+     - -4.0
+     - -16.2
+     - +1.1
+     - 0
+     - 2,599 after the second pass
+     - 11,444 after the clock tree
+     - gated_leaves.rst
