@@ -1,7 +1,7 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
-THREADS ?= 8
+THREADS ?= 12
 PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/tnr.toml

@@ -568,6 +568,10 @@ The monitor keep-out is 20 x 20 um, centred 45% across and 60% up from the south
 hard placement blockage with routing blockages on M1 to M4, and the power rails stop at its edges. Macros keep halos
 wide enough for the five hold buffers that an input on their M4 pins can need.
 
+The wires of each bank pair leave its channel at the top. The global placer leaves the channels empty, and also a
+region 10 um high above each channel's mouth that overhangs the channel by 4 um on either side. Legalization and
+timing repair may still put cells there.
+
 Signals route on M1 to M7. The power grid has M1 and M2 rails, M5 and M6 straps with macro grids over the SRAMs' M4
 supply pins, and M8 and M9 straps that carry the supply to the block's pins on M9. The static drop on each rail is
 held to 3%, with 1.5 mW for each window cache bank and 2.5 mW for each 64x256 buffer.

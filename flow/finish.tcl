@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/checks.tcl
 
-load_design 5_route
+load_design 5_eco
 set_parasitics
 set ::clock_tree_built 1
 read_constraints func

@@ -88,6 +88,16 @@ foreach x $pair_x {
     [expr {$core_y1 + $bank_height}]
 }
 
+# channel mouths
+# each pair's bank pins leave its channel upward, and in run backend-4 the detailed router's marker clusters
+# sat on the logic just above the mouths, so the placer also leaves a region above each channel free
+set mouth_side 4.0
+set mouth_height 10.0
+foreach x $pair_x {
+  soft_blockage [expr {$x + $bank_width - $mouth_side}] [expr {$core_y1 + $bank_height}] \
+    [expr {$x + $bank_width + $channel_width + $mouth_side}] [expr {$core_y1 + $bank_height + $mouth_height}]
+}
+
 foreach inst [concat $staging $current $banks] {
   $inst setPlacementStatus FIRM
 }

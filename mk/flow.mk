@@ -20,19 +20,22 @@ CTS_INPUTS = $(FLOW_BUILD)/3_place.odb flow/setup.tcl flow/kit.tcl flow/checks.t
   $(wildcard constraints/*.sdc)
 ROUTE_INPUTS = $(FLOW_BUILD)/4_cts.odb flow/setup.tcl flow/kit.tcl flow/checks.tcl flow/route.tcl \
   $(wildcard constraints/*.sdc)
-FINISH_INPUTS = $(FLOW_BUILD)/5_route.odb flow/setup.tcl flow/kit.tcl flow/checks.tcl flow/finish.tcl \
+ECO_INPUTS = $(FLOW_BUILD)/5_route.odb flow/setup.tcl flow/kit.tcl flow/checks.tcl flow/eco.tcl \
+  $(wildcard constraints/*.sdc)
+FINISH_INPUTS = $(FLOW_BUILD)/5_eco.odb flow/setup.tcl flow/kit.tcl flow/checks.tcl flow/finish.tcl \
   $(wildcard constraints/*.sdc)
 
 FLOW_ENV = BUILD_DIR=$(FLOW_BUILD) PROJECT_DIR=$(CURDIR) TOP=$(TOP_MODULE) THREADS=$(THREADS) DESIGN_JSON=$(DESIGN_JSON)
 RUN_OPENROAD = $(FLOW_ENV) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
 
-.PHONY: synth floorplan place cts route final gds ci-flow check-floorplan check-floorplan-bad
+.PHONY: synth floorplan place cts route eco final gds ci-flow check-floorplan check-floorplan-bad
 
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
 place: $(FLOW_BUILD)/3_place.odb
 cts: $(FLOW_BUILD)/4_cts.odb
 route: $(FLOW_BUILD)/5_route.odb
+eco: $(FLOW_BUILD)/5_eco.odb
 final: $(FLOW_BUILD)/6_final.odb
 gds: $(FLOW_BUILD)/6_final.gds
 
@@ -49,13 +52,15 @@ $(FLOW_BUILD)/global.digest: INPUTS = $(GLOBAL_INPUTS)
 $(FLOW_BUILD)/place.digest: INPUTS = $(PLACE_INPUTS)
 $(FLOW_BUILD)/cts.digest: INPUTS = $(CTS_INPUTS)
 $(FLOW_BUILD)/route.digest: INPUTS = $(ROUTE_INPUTS)
+$(FLOW_BUILD)/eco.digest: INPUTS = $(ECO_INPUTS)
 $(FLOW_BUILD)/finish.digest: INPUTS = $(FINISH_INPUTS)
 $(FLOW_BUILD)/floorplan.digest: $(FLOW_BUILD)/synth.v
 $(FLOW_BUILD)/global.digest: $(FLOW_BUILD)/2_floorplan.odb
 $(FLOW_BUILD)/place.digest: $(FLOW_BUILD)/3_gpl.odb
 $(FLOW_BUILD)/cts.digest: $(FLOW_BUILD)/3_place.odb
 $(FLOW_BUILD)/route.digest: $(FLOW_BUILD)/4_cts.odb
-$(FLOW_BUILD)/finish.digest: $(FLOW_BUILD)/5_route.odb
+$(FLOW_BUILD)/eco.digest: $(FLOW_BUILD)/5_route.odb
+$(FLOW_BUILD)/finish.digest: $(FLOW_BUILD)/5_eco.odb
 
 $(FLOW_BUILD)/synth.v: $(FLOW_BUILD)/synth.digest
 	$(FLOW_ENV) $(YOSYS) -q -l $(FLOW_BUILD)/synth.log -c flow/synth.tcl
@@ -74,6 +79,10 @@ $(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/cts.digest
 
 $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/route.digest
 	$(RUN_OPENROAD) -log $(FLOW_BUILD)/5_route.log flow/route.tcl
+
+# timing repair on the extracted routed design, see flow/eco.tcl
+$(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/eco.digest
+	$(RUN_OPENROAD) -log $(FLOW_BUILD)/5_eco.log flow/eco.tcl
 
 # the final stage also writes the DEF that the GDS is streamed from, and the netlist
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/finish.digest
