@@ -61,11 +61,21 @@ table.
      - scan_route.rst
    * - backend-4
      - b9548dd
-     - detailed routing, past its second pass
+     - detailed routing, stopped in its fourth pass
      - -4.0
      - -16.2
      - +1.1
      - 0
-     - 2,599 after the second pass
+     - 2,025 after the third pass
      - 11,444 after the clock tree
+     - gated_leaves.rst
+   * - backend-5
+     - 0b4bbdd
+     - detailed routing, first pass running at landing
+     - -3.2
+     - -4.3
+     - -2.8
+     - 0
+     - \-
+     - 11,501 after the clock tree
      - gated_leaves.rst

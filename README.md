@@ -6,11 +6,13 @@ that the local 3x3 SAD selects. Reference tiles are fetched compressed over a 25
 tile decoders and held in an eight-bank window cache. The block is one flat ASAP7 level, `tnr`, with ten SRAM
 macros, closed at 1.0 GHz at SS (0.63 V, 100 C).
 
-![block with scan and its clock tree (run backend-4), registers coloured by unit](runs/images/backend4_cts.png)
+![block with scan and its clock tree (run backend-5), registers coloured by unit; the notches above the bank channels are kept free for the banks' wires](runs/images/backend5_cts.png)
 
 The block is **not signed off**. RTL and testbench are at full size. The block is placed on the designed floorplan
-with full scan in 16 chains and its clock tree built, and global routing has no overflow. Detailed routing of run
-backend-4 was still running when this was written, so there is no GDS and no whole sign-off run yet.
+with full scan in 16 chains and its clock tree built, and global routing has no overflow. Detailed routing has not
+yet finished in any run (backend-4 was stopped in its fourth pass with 2,025 markers), so there is no GDS and no
+whole sign-off run. The router's markers gather where the wires of banks 6 and 7 leave their channel under the tag
+array (record `runs/gated_leaves.rst`).
 
 ## Targets and results
 
@@ -22,18 +24,18 @@ Figures come from the runs named, at the commit given. Placed timing is with ide
 | stripe at the tolerated read latency (110 cycles) | >= 3.0 samples a cycle | 3.105 (9,895 cycles) | bench `test=latency`, 0505246 |
 | decoder latency, first read beat to last row written | <= 26 cycles | 21 | `make unit-fill`, c2e7cdb |
 | decoder rate | one group a cycle, 16 cycles a tile | 16 cycles a tile back to back | `make unit-decoder`, 2c0e42e |
-| core clock at SS, setup | >= 0 ps | +51.2 ps placed, ideal clocks | trial-1, d4dd5ab |
+| core clock at SS, setup | >= 0 ps | +65.1 ps placed with scan, ideal clocks | backend-5, 0b4bbdd |
 | pointer loop at SS, setup | one cycle | +142.8 ps worst (`u_dec1`), placed | trial-1, `make pointer-loop` |
 | hold at FF | >= 0 ps | -17.0 ps placed, no hold repair yet | trial-1, d4dd5ab |
-| setup and hold after the clock tree, with scan | >= 0 ps | +12.7 ps at SS, +7.7 ps at FF | backend-4, b9548dd |
-| after global routing, with scan | no overflow, timing met | overflow 0, -4.0 ps at SS, +1.1 ps at FF | backend-4, b9548dd |
-| pointer loop after the clock tree | one cycle | +124.7 ps (`u_dec0`), +221.4 ps (`u_dec1`) at SS | backend-4, `make pointer-loop` |
-| port registers after the clock tree | within 5% of the period or 30 ps of their mean | 28.9 ps at SS, 20.6 ps at FF | backend-4, `make clock-report` |
+| setup and hold after the clock tree, with scan | >= 0 ps | +16.1 ps at SS, +5.2 ps at FF | backend-5, 0b4bbdd |
+| after global routing, with scan | no overflow, timing met | overflow 0, -3.2 ps at SS, -2.8 ps at FF | backend-5, 0b4bbdd |
+| pointer loop after the clock tree | one cycle | +156.2 ps (`u_dec0`), +233.3 ps (`u_dec1`) at SS | backend-5, `make pointer-loop` |
+| port registers after the clock tree | within 5% of the period or 30 ps of their mean | 20.4 ps at SS, 19.4 ps at FF | backend-5, `make clock-report` |
 | scan | 16 chains within one flop, lockup latch at the clock change | 16 chains of 932 or 933 flops, one lockup latch; shift and reset capture pass | backend-3, `make scan-sim` |
-| detailed routing | clean | not finished: 21,424 markers after the first pass, 2,599 after the second | backend-4, b9548dd |
+| detailed routing | clean | not finished: 21,424, 2,599 and 2,025 markers after the first three passes, then stopped | backend-4, b9548dd |
 | cells | about 50,000 (limit 100,000) | 67,333 synthesized, `LANES` = 4 | trial-1, d4dd5ab |
 | outline | 1.4:1, 53% at floorplan | 220.6 x 157.4 um die, 53.0% | trial-1, d4dd5ab |
-| SLVT share | <= 32% | 0.35% after the clock tree | backend-4, `make clock-report` |
+| SLVT share | <= 32% | 0.36% after the clock tree | backend-5, `make clock-report` |
 | bench, coverage | every run passes, 90% lines and branches | 12 of 12 runs, coverage check passes | signoff `--only bench,coverage`, 88e6ad6 |
 | mutants | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 (seed 1); 27 of 30, 18 of 20 (seed 2) | signoff `--only mutants`, 88e6ad6 |
 | IR drop, DRC, LVS, routed timing | sign-off | not run: no routed database yet | |
