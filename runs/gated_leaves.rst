@@ -163,6 +163,13 @@ though, moved 20 um west, to x 170 um, y 60 um, with about the same load (1,075 
 array's own vertical wiring is therefore still there, and the regions alone are not expected to clear the router's
 clusters.
 
+Of the guide rectangles on M4 and M5 in the four heaviest tiles (x 170 to 190 um, y 50 to 60 um), clock nets hold
+30% on M4 (826 of 2,715) and 34% on M5 (534 of 1,550). The clock routes on M4 and above, so each of the 2,784
+tag-array registers takes a via stack from its clock pin to M4, and the 128 tag-way leaves overlap, because the
+placer spreads each way's 15 registers bit by bit among the other ways' registers. The next attempt is therefore
+aimed at the tag array's clock wiring (leaf nets allowed on M2 and M3, or each way's registers kept together), and
+can be judged by the same guide count before detailed routing.
+
 Detailed routing of backend-5 started at 14:29 and could not end before this record was written, so backend-5 has
 no routed database either.
 

@@ -12,7 +12,7 @@ The block is **not signed off**. RTL and testbench are at full size. The block i
 with full scan in 16 chains and its clock tree built, and global routing has no overflow. Detailed routing has not
 yet finished in any run (backend-4 was stopped in its fourth pass with 2,025 markers), so there is no GDS and no
 whole sign-off run. The router's markers gather where the wires of banks 6 and 7 leave their channel under the tag
-array (record `runs/gated_leaves.rst`).
+array (run record "Gated clock leaves and channel mouths").
 
 ## Targets and results
 
