@@ -166,9 +166,11 @@ clusters.
 Of the guide rectangles on M4 and M5 in the four heaviest tiles (x 170 to 190 um, y 50 to 60 um), clock nets hold
 30% on M4 (826 of 2,715) and 34% on M5 (534 of 1,550). The clock routes on M4 and above, so each of the 2,784
 tag-array registers takes a via stack from its clock pin to M4, and the 128 tag-way leaves overlap, because the
-placer spreads each way's 15 registers bit by bit among the other ways' registers. The next attempt is therefore
-aimed at the tag array's clock wiring (leaf nets allowed on M2 and M3, or each way's registers kept together), and
-can be judged by the same guide count before detailed routing.
+placer spreads each way's 15 registers bit by bit among the other ways' registers. A global routing trial on the
+backend-5 clock-tree database with the clock allowed on M2 and M3 (not committed) changed little: M3 in the nine
+tiles at the mouth fell from 6,150 to 5,773 um, but M5 rose from 5,240 to 5,783 um, with 1,239 um in the tile at
+x 190, y 60 um. The next attempt is therefore aimed at keeping each way's registers together, and can be judged by
+the same guide count before detailed routing.
 
 Detailed routing of backend-5 started at 14:29 and could not end before this record was written, so backend-5 has
 no routed database either.
