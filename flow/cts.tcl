@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/checks.tcl
+source $flow_dir/repair.tcl
 
 load_design 3_place
 set_parasitics
@@ -193,15 +194,7 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # setup, then hold at both corners
-# the fakeram inputs need about 50 ps of hold, so the delay cells are allowed for this repair only
-unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-repair_timing -setup -setup_margin 10 -repair_tns 100
-# scan_en is left free while hold is repaired, so the shift paths from each flop to the next one's scan
-# input get their hold buffers too; the functional constraints hold it low again afterwards
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 10 -setup_margin 0
-read_constraints func
-set_dont_use {HB*xp67_ASAP7_75t_L}
+repair_setup_hold 10 10
 
 # legal placement
 detailed_placement

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/checks.tcl
+source $flow_dir/repair.tcl
 
 load_design 5_route
 set_parasitics
@@ -52,15 +53,7 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-if {$setup < 0} {
-  repair_timing -setup -setup_margin 2 -repair_tns 100
-}
-# scan_en is left free as in the earlier stages, so the shift links keep their hold repair
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 2 -setup_margin 0
-read_constraints func
-set_dont_use {HB*xp67_ASAP7_75t_L}
+repair_setup_hold 2 2
 
 # only new and resized cells move in legalization
 detailed_placement

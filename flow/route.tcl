@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/checks.tcl
+source $flow_dir/repair.tcl
 
 load_design 4_cts
 set_parasitics
@@ -25,14 +26,7 @@ report_tns -digits 1
 # repair on the routed estimate
 global_route -start_incremental
 repair_design
-unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-repair_timing -setup -setup_margin 0 -repair_tns 100
-# scan_en is left free while hold is repaired, so the shift paths from each flop to the next one's scan
-# input get their hold buffers too; the functional constraints hold it low again afterwards
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 5 -setup_margin 0
-read_constraints func
-set_dont_use {HB*xp67_ASAP7_75t_L}
+repair_setup_hold 0 5
 detailed_placement
 check_placement -verbose
 global_connect

@@ -15,12 +15,12 @@ GLOBAL_INPUTS = $(FLOW_BUILD)/2_floorplan.odb flow/setup.tcl flow/kit.tcl flow/c
   flow/global_place.tcl flow/scan.tcl flow/pins.tcl $(wildcard constraints/*.sdc)
 PLACE_INPUTS = $(FLOW_BUILD)/3_gpl.odb flow/setup.tcl flow/kit.tcl flow/checks.tcl flow/place.tcl \
   $(wildcard constraints/*.sdc)
-CTS_INPUTS = $(FLOW_BUILD)/3_place.odb flow/setup.tcl flow/kit.tcl flow/checks.tcl flow/cts.tcl flow/scan.tcl \
+CTS_INPUTS = $(FLOW_BUILD)/3_place.odb flow/setup.tcl flow/kit.tcl flow/checks.tcl flow/repair.tcl flow/cts.tcl flow/scan.tcl \
   flow/scan_reorder.tcl flow/gated_leaves.tcl flow/density.tcl \
   $(wildcard constraints/*.sdc)
-ROUTE_INPUTS = $(FLOW_BUILD)/4_cts.odb flow/setup.tcl flow/kit.tcl flow/checks.tcl flow/route.tcl \
+ROUTE_INPUTS = $(FLOW_BUILD)/4_cts.odb flow/setup.tcl flow/kit.tcl flow/checks.tcl flow/repair.tcl flow/route.tcl \
   $(wildcard constraints/*.sdc)
-ECO_INPUTS = $(FLOW_BUILD)/5_route.odb flow/setup.tcl flow/kit.tcl flow/checks.tcl flow/eco.tcl \
+ECO_INPUTS = $(FLOW_BUILD)/5_route.odb flow/setup.tcl flow/kit.tcl flow/checks.tcl flow/repair.tcl flow/eco.tcl \
   $(wildcard constraints/*.sdc)
 FINISH_INPUTS = $(FLOW_BUILD)/5_eco.odb flow/setup.tcl flow/kit.tcl flow/checks.tcl flow/finish.tcl \
   $(wildcard constraints/*.sdc)
