@@ -26,7 +26,7 @@ Figures come from the runs named, at the commit given. Placed timing is with ide
 | decoder rate | one group a cycle, 16 cycles a tile | 16 cycles a tile back to back | `make unit-decoder`, 2c0e42e |
 | core clock at SS, setup | >= 0 ps | +65.1 ps placed with scan, ideal clocks | backend-5, 0b4bbdd |
 | pointer loop at SS, setup | one cycle | +142.8 ps worst (`u_dec1`), placed | trial-1, `make pointer-loop` |
-| hold at FF | >= 0 ps | -17.0 ps placed, no hold repair yet | trial-1, d4dd5ab |
+| hold at FF | >= 0 ps | -7.5 ps placed, before hold repair | backend-5, 0b4bbdd |
 | setup and hold after the clock tree, with scan | >= 0 ps | +16.1 ps at SS, +5.2 ps at FF | backend-5, 0b4bbdd |
 | after global routing, with scan | no overflow, timing met | overflow 0, -3.2 ps at SS, -2.8 ps at FF | backend-5, 0b4bbdd |
 | pointer loop after the clock tree | one cycle | +156.2 ps (`u_dec0`), +233.3 ps (`u_dec1`) at SS | backend-5, `make pointer-loop` |
