@@ -42,11 +42,15 @@ Beats of a block are counted from 1 for framing, so beat ``k`` holds samples ``4
 
 * If ``cur_tlast`` comes with beat ``k`` before beat 81, the block ends there. Its samples from ``4k`` onward take the
   value of the last sample of beat ``k`` (bits 57 to 48), and ``STATUS.FRAME_ERR`` is set.
-* If beat 81 arrives without ``cur_tlast``, the block ends with beat 81. The beats that follow are discarded, up to
-  and including the next beat with ``cur_tlast``, and ``STATUS.FRAME_ERR`` is set. Discarding also ends when the
-  pass ends.
+* If beat 81 arrives without ``cur_tlast``, the block ends with beat 81 and ``STATUS.FRAME_ERR`` is set. The stream
+  is then out of step until a ``cur_tlast`` arrives. Beats are still taken in blocks of 81, so a block whose own
+  ``cur_tlast`` was lost is received whole. A ``cur_tlast`` before beat 81 of a block while out of step marks the
+  tail of an overlong block instead: the beats of that block are discarded, and the next beat starts the same block
+  again. A block that ends with ``cur_tlast`` on beat 81 ends the out-of-step state.
 
-A framing error never shifts later blocks.
+Beats after the last block of a pass are never taken. Because blocks are counted in beats, one framing error never
+shifts later blocks. A lost ``cur_tlast`` costs nothing, and an overrun of fewer than 81 beats is dropped. An overrun
+of 81 beats or more takes a block position for each whole 81, because the source has sent that much more data.
 
 Reference tiles
 ~~~~~~~~~~~~~~~
@@ -130,8 +134,16 @@ accepted; then ``BUSY`` clears and ``STATUS.DONE`` is set.
 
 Writing ``CTRL.ABORT`` while busy ends the pass early. The engine stops taking vectors and current beats, stops
 issuing reads, discards blocks in flight and output not yet on the port, and completes only what a protocol
-requires: a beat already presented on ``out_`` stays until accepted, and every outstanding read burst is received.
-``BUSY`` then clears and ``STATUS.ABORTED`` is set instead of ``DONE``.
+requires. A beat already presented on ``out_`` stays unchanged until it is accepted, and every outstanding read burst
+is received and dropped, so no ARID is issued again while a burst on it is open. ``BUSY`` then clears and
+``STATUS.ABORTED`` is set instead of ``DONE``.
+
+The output of an aborted pass ends with the beat that was on the port, and ``out_tlast`` is set on it only if it is
+beat 63 of its block. The sink therefore learns of the abort from ``STATUS.ABORTED`` or ``cfg_irq``, not from the
+stream. Vectors and current beats that were not taken stay with their sources, and the beats of a partly received
+block are discarded. Before the next ``CTRL.START``, software must bring both sources to a block boundary, for
+example by resetting the channels that feed them. The next pass takes the next current beat as beat 1 of its first
+block and the next vector as its first vector.
 
 Sticky status bits stay set until software clears them (write 1 to clear). ``cfg_irq`` is high while any sticky bit
 is set whose ``IRQ_ENABLE`` bit is set.

@@ -112,6 +112,7 @@ def frame_blocks(beats, count):
     blocks = []
     error = False
     position = 0
+    resync = False
 
     def take():
         nonlocal position
@@ -125,18 +126,22 @@ def frame_blocks(beats, count):
         for number in range(1, BEATS_IN + 1):
             last, data = take()
             samples += unpack_samples(data)
-            if last and number < BEATS_IN:
-                error = True
-                samples += [samples[-1]] * (SPAN * SPAN - len(samples))
+            if last:
                 break
-        blocks.append(samples)
 
-        # discarding stops at the pass end, so beats after the last block are never taken
-        if not last:
+        if number < BEATS_IN:
             error = True
-            if len(blocks) < count:
-                while not take()[0]:
-                    pass
+            if resync:
+                # the tail of a block that ran past beat 81: dropped, and the block is taken again
+                resync = False
+                continue
+            samples += [samples[-1]] * (SPAN * SPAN - len(samples))
+        elif not last:
+            error = True
+            resync = True
+        else:
+            resync = False
+        blocks.append(samples)
     return blocks, error, position
 
 

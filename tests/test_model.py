@@ -162,11 +162,34 @@ def test_late_tlast_discards_up_to_it():
     assert error and taken == 164
 
 
-def test_missing_tlast_discards_two_blocks():
+def test_missing_tlast_keeps_the_next_block():
+    missing = block_stream(ramp(0), last=False) + block_stream(ramp(3)) + block_stream(ramp(9))
+    blocks, error, taken = model.frame_blocks(missing, 3)
+    assert blocks == [ramp(0), ramp(3), ramp(9)]
+    assert error and taken == 243
+
+
+def test_missing_tlast_twice_keeps_both_blocks():
     missing = block_stream(ramp(0), last=False) + block_stream(ramp(3), last=False) + block_stream(ramp(5))
-    blocks, error, taken = model.frame_blocks(missing + block_stream(ramp(9)), 2)
-    assert blocks == [ramp(0), ramp(9)]
+    blocks, error, taken = model.frame_blocks(missing + block_stream(ramp(9)), 4)
+    assert blocks == [ramp(0), ramp(3), ramp(5), ramp(9)]
     assert error and taken == 324
+
+
+def test_long_overrun_takes_a_block_and_drops_the_rest():
+    overrun = block_stream(ramp(0), last=False) + block_stream(ramp(3), last=False) + [(0, 7)] * 29 + [(1, 7)]
+    blocks, error, taken = model.frame_blocks(overrun + block_stream(ramp(9)), 3)
+    assert blocks == [ramp(0), ramp(3), ramp(9)]
+    assert error and taken == 273
+
+
+def test_early_tlast_after_a_missing_one_is_not_padded():
+    short = block_stream(ramp(5))[:20]
+    short[-1] = (1, short[-1][1])
+    stream = block_stream(ramp(0), last=False) + short + block_stream(ramp(9))
+    blocks, error, taken = model.frame_blocks(stream, 2)
+    assert blocks == [ramp(0), ramp(9)]
+    assert error and taken == 182
 
 
 def test_discard_ends_with_the_pass():
