@@ -86,7 +86,7 @@ puts "eco: [llength $changed] new, resized or moved cells, [dict size $nets] net
 puts $summary "[llength $changed] new, resized or moved cells, [dict size $nets] nets routed again"
 global_connect
 global_route -end_incremental
-detailed_route -output_drc $reports/5_eco_drc.rpt -droute_end_iter 30 -verbose 1
+detailed_route -output_drc $reports/5_eco_drc.rpt -droute_end_iter 3 -verbose 1
 set violations [detailed_route_num_drvs]
 if {$violations || ![design_is_routed -verbose]} {
   puts "WARNING: routing is not clean after the ECO ($violations violations), see $reports/5_eco_drc.rpt"
