@@ -70,7 +70,7 @@ module tnr_cur_in (
   logic [6:0] beat_q;
   logic [8:0] column_q;
   logic [8:0] row_q;
-  logic       discard_q;
+  logic       out_of_step_q;
   logic       received_q;
   logic       frame_error_q;
 
@@ -78,11 +78,12 @@ module tnr_cur_in (
   logic       tag_first;
   logic       tag_early;
   logic       tag_end;
+  logic       tag_drop;
   logic       last_block;
   logic [6:0] beat_next;
   logic [8:0] column_next;
   logic [8:0] row_next;
-  logic       discard_next;
+  logic       out_of_step_next;
   logic       received_next;
   logic       last_block_next;
   logic       error_next;
@@ -90,30 +91,28 @@ module tnr_cur_in (
   always_comb begin
     beat_valid = port_valid_q && seen_ready_q;
     last_block = (column_q == cfg_rect_w - 9'd1) && (row_q == cfg_rect_h - 9'd1);
-    tag_keep = beat_valid && !discard_q && !received_q;
+    tag_keep = beat_valid && !received_q;
     tag_first = (beat_q == 7'd0);
-    tag_early = port_last_q && (beat_q != 7'(LAST_BEAT));
-    tag_end = port_last_q || (beat_q == 7'(LAST_BEAT));
+    tag_drop = out_of_step_q && port_last_q && (beat_q != 7'(LAST_BEAT));
+    tag_early = !out_of_step_q && port_last_q && (beat_q != 7'(LAST_BEAT));
+    tag_end = (port_last_q || (beat_q == 7'(LAST_BEAT))) && !tag_drop;
 
     beat_next = beat_q;
     column_next = column_q;
     row_next = row_q;
-    discard_next = discard_q;
+    out_of_step_next = out_of_step_q;
     received_next = received_q;
     error_next = 1'b0;
-    if (beat_valid && discard_q) begin
-      if (port_last_q) begin
-        discard_next = 1'b0;
-      end
-    end else if (tag_keep) begin
-      if (tag_end) begin
+    if (tag_keep) begin
+      if (tag_end || tag_drop) begin
         beat_next = 7'd0;
         error_next = (beat_q != 7'(LAST_BEAT)) || !port_last_q;
-        if (last_block) begin
+        // a block that runs past beat 81 is kept whole, and a tlast before beat 81 then marks the tail of an
+        // overlong block, which is dropped so that the same block starts again
+        out_of_step_next = (beat_q == 7'(LAST_BEAT)) && !port_last_q;
+        if (tag_end && last_block) begin
           received_next = 1'b1;
-        end else begin
-          // a block without its tlast drops beats up to the next tlast
-          discard_next = !port_last_q;
+        end else if (tag_end) begin
           if (column_q == cfg_rect_w - 9'd1) begin
             column_next = 9'd0;
             row_next = row_q + 9'd1;
@@ -133,14 +132,14 @@ module tnr_cur_in (
       beat_q <= '0;
       column_q <= '0;
       row_q <= '0;
-      discard_q <= 1'b0;
+      out_of_step_q <= 1'b0;
       received_q <= 1'b0;
       frame_error_q <= 1'b0;
     end else begin
       beat_q <= beat_next;
       column_q <= column_next;
       row_q <= row_next;
-      discard_q <= discard_next;
+      out_of_step_q <= out_of_step_next;
       received_q <= received_next;
       frame_error_q <= error_next;
     end
@@ -149,19 +148,19 @@ module tnr_cur_in (
   assign frame_error = frame_error_q;
 
   // skid buffer of framed beats
-  logic [42:0] entry_q [2];
+  logic [43:0] entry_q [2];
   logic [1:0]  count_q;
   logic        read_q;
   logic        write_q;
-  logic [42:0] framed;
-  logic [42:0] head;
+  logic [43:0] framed;
+  logic [43:0] head;
   logic        head_valid;
   logic        take;
   logic        push;
   logic        pop;
   logic [1:0]  count_next;
 
-  assign framed = {tag_first, tag_early, tag_end, port_data_q};
+  assign framed = {tag_drop, tag_first, tag_early, tag_end, port_data_q};
 
   always_comb begin
     head_valid = (count_q != 2'd0) || tag_keep;
@@ -173,7 +172,7 @@ module tnr_cur_in (
 
   for (genvar e = 0; e < 2; e++) begin : g_entry
     logic        entry_clk;
-    logic [42:0] value_q;
+    logic [43:0] value_q;
 
     tnr_clock_gate u_gate (
       .clk       (clk),
@@ -207,7 +206,8 @@ module tnr_cur_in (
   end
 
   // ready looks one beat ahead, so that it falls right after the last beat of the pass; only the
-  // tlast pin selects between the two precomputed values
+  // tlast pin selects between the two precomputed values. a tlast before beat 81 while out of step drops
+  // the block, so it does not end the pass
   logic open;
   logic ready_if_last;
   logic ready_if_other;
@@ -216,8 +216,8 @@ module tnr_cur_in (
   always_comb begin
     open = !rst && pass_busy && !pass_draining && !pass_start && !received_next
       && (2'(count_next) + 2'(ready_q) <= 2'd1);
-    final_block = ready_q && last_block_next && !discard_next;
-    ready_if_last = open && !final_block;
+    final_block = ready_q && last_block_next;
+    ready_if_last = open && !(final_block && (!out_of_step_next || beat_next == 7'(LAST_BEAT)));
     ready_if_other = open && !(final_block && beat_next == 7'(LAST_BEAT));
   end
 
@@ -240,6 +240,7 @@ module tnr_cur_in (
   logic [1:0]  read_slot_q;
   logic [5:0]  read_base_q;
 
+  logic        head_drop;
   logic        head_first;
   logic        head_early;
   logic        head_end;
@@ -253,6 +254,7 @@ module tnr_cur_in (
   logic        row_load;
 
   always_comb begin
+    head_drop = head[43];
     head_first = head[42];
     head_early = head[41];
     head_end = head[40];
@@ -321,6 +323,10 @@ module tnr_cur_in (
       if (take && head_early) begin
         pad_q <= 1'b1;
       end
+      if (take && head_drop) begin
+        position_q <= '0;
+        line_q <= '0;
+      end
       if (block_done) begin
         pad_q <= 1'b0;
         position_q <= '0;
@@ -345,7 +351,7 @@ module tnr_cur_in (
       read_slot_q <= '0;
       read_base_q <= '0;
     end else begin
-      held_q <= held_q + 2'(take && head_first) - 2'(blk_retire);
+      held_q <= held_q + 2'(take && head_first) - 2'(take && head_drop) - 2'(blk_retire);
       complete_q <= complete_q + 2'(block_done) - 2'(blk_retire);
       if (blk_retire) begin
         read_slot_q <= (read_slot_q == 2'd2) ? 2'd0 : read_slot_q + 2'd1;
