@@ -63,6 +63,9 @@
       "+test=tiles",
       "+test=reorder",
       "+test=framing",
+      "+test=lost_tlast",
+      "+test=abort",
+      "+test=planes",
       "+test=regs",
       "+test=reset_core",
       "+test=reset_cfg",

@@ -3,7 +3,7 @@ Staffa-TNR design review
 
 The plan was reviewed against the requirements before design work, by working concrete cases through it. Each
 finding below has its failing case, the fix now in the specification, and the test or run that covers it. The
-status column says whether that test or run exists and passes at the commit given in the README.
+README gives the commit at which those tests last passed.
 
 .. list-table::
    :header-rows: 1
@@ -87,3 +87,63 @@ status column says whether that test or run exists and passes at the commit give
      - medium
      - ``LANES`` is 4 or 8, and at 8 the output FIFO holds 32 beats.
      - cell count at first synthesis, recorded with the choice of ``LANES`` in the specification
+
+Second reading of the plan
+--------------------------
+
+A second reading of the plan, after the RTL was written, found five more cases that held for the plan. Three had
+already been fixed in the specification before the RTL, and the bench now has a directed test for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 10
+     - Tags hold only tile coordinates and were cleared only by a core reset. A Cb pass after a small luma pass
+       hits tile (0,0) from the luma plane, sends no read and blends Cb samples with luma reference. The same
+       happens when ``REF_BASE`` moves to the next frame or the buffer is rewritten.
+     - high
+     - Every tag is invalidated by ``pass_start``, so a pass starts with no cached tile (already in the
+       specification before the RTL).
+     - bench run ``test=planes``: luma, Cb, Cr and the next frame's luma over the same tiles without a reset,
+       tile (0,0) still cached at each start; seen to fail on RTL without the clear
+   * - 11
+     - A tile whose groups all have width 0 ends in beat 0. If its slot and ARID were freed when the decoder
+       finished, a new miss could reissue the ARID while beats 1 to 3 of the old burst are still on their way,
+       and they would be written into the new tile.
+     - high
+     - A slot is released only when its decoder is done and all four beats are written (already a rule of the
+       fill protocol).
+     - bench run ``test=slow``: beats 1 to 3 of flat tiles held back 100 cycles while a miss finds no free slot,
+       checked against a second AR on an open ARID; seen to fail on RTL that frees the slot at decoder end
+   * - 12
+     - Abort was defined only as far as reads and the held output beat. With six reads outstanding, 40 beats of a
+       block taken and a beat held on ``out_``, a pass started at once would take old read data and the rest of
+       the old block.
+     - high
+     - Abort keeps ``BUSY`` until every burst is received and the held beat accepted. Untaken vectors and beats
+       stay with their sources, which software brings to a block boundary before the next start.
+     - bench run ``test=abort``: 16 reads outstanding, block 10 cut after 40 beats, output held; held beat
+       unchanged, no AR, vector or beat after the abort, then a clean pass on the same ARIDs
+   * - 13
+     - Clock gates forced open in reset would reload the register port's held read data during a core reset
+       that starts after the acknowledge, so the ``cfg_clk`` side reads a changed value. The mirror case holds
+       for address and write data in a ``cfg_clk`` reset.
+     - medium
+     - The gates of the held address, write data and read data stay closed in their own domain's reset
+       (already in the specification before the RTL).
+     - bench runs ``test=reset_core`` and ``test=reset_cfg``: a reset timed between acknowledge and capture must
+       return exactly the original data; seen to fail with the gates forced open
+   * - 14
+     - A lost ``cur_tlast`` discarded beats up to the next one, so the next good block was lost, every later
+       block took its predecessor's vector and the pass never ended.
+     - high
+     - Out of step, beats are still taken in blocks of 81, and only a ``cur_tlast`` before beat 81 drops that
+       partial block, which starts again.
+     - bench runs ``test=framing`` and ``test=lost_tlast`` (30 blocks, block 5 without ``cur_tlast``, every
+       later block checked); the current input's unit bench, which fails 15 checks on the old RTL

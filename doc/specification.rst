@@ -132,8 +132,9 @@ Pass end, abort and status
 ``STATUS.BUSY`` is set when a pass starts. The pass ends when the last output beat of its last block has been
 accepted; then ``BUSY`` clears and ``STATUS.DONE`` is set.
 
-Writing ``CTRL.ABORT`` while busy ends the pass early. The engine stops taking vectors and current beats, stops
-issuing reads, discards blocks in flight and output not yet on the port, and completes only what a protocol
+Writing ``CTRL.ABORT`` while busy ends the pass early. The engine stops taking vectors and current beats (one more
+of each can be taken in the cycle after ``pass_abort``, because both ready signals are registered), stops issuing
+reads, discards blocks in flight and output not yet on the port, and completes only what a protocol
 requires. A beat already presented on ``out_`` stays unchanged until it is accepted, and every outstanding read burst
 is received and dropped, so no ARID is issued again while a burst on it is open. ``BUSY`` then clears and
 ``STATUS.ABORTED`` is set instead of ``DONE``.

@@ -309,23 +309,45 @@ def mixed(root):
     return build_case(root, "mixed", rng, writes, vectors, slots, lambda n, i: levels[n], junk=True)
 
 
+def unframed(block):
+    return [(0, data) for _, data in block]
+
+
 def framing(root):
     rng = Random(0xF4A3)
     weights = [64, 58, 52, 46, 40, 34, 28, 24, 20, 16, 12, 9, 6, 4, 2, 0]
-    writes = register_writes(mode_value(0, 2), (4, 2), (0, 0), (4, 2), 0x80, 8, weights)
+    writes = register_writes(mode_value(0, 2), (5, 2), (0, 0), (5, 2), 0x80, 10, weights)
     config = model.configure(writes)
-    slots = picture_slots(config, smooth_picture(rng, 64, 32, cell=8), rng)
-    pairs = [(0, 0), (2, -1), (-4, 3), (6, 0), (0, 7), (-1, -1), (3, 3), (-5, 0)]
+    slots = picture_slots(config, smooth_picture(rng, 80, 32, cell=8), rng)
+    pairs = [(0, 0), (2, -1), (-4, 3), (6, 0), (0, 7), (-1, -1), (3, 3), (-5, 0), (1, -2), (-2, 4)]
     vectors = [model.pack_vector(x, y) for x, y in pairs]
 
+    # block 7 is never sent, because the overrun of block 6 fills its position
     def stream(blocks):
-        early = [(0, data) for _, data in blocks[1][:40]]
+        early = unframed(blocks[1][:40])
         early[-1] = (1, early[-1][1])
-        late = [(0, data) for _, data in blocks[2]] + random_beats(rng, 2, last=True)
-        missing = [(0, data) for _, data in blocks[4]] + random_beats(rng, 82, last=True)
-        return (blocks[0] + early + late + blocks[3] + missing + blocks[5] + blocks[6] + blocks[7])
+        late = unframed(blocks[2]) + random_beats(rng, 2, last=True)
+        lost = unframed(blocks[4])
+        overrun = unframed(blocks[6]) + random_beats(rng, model.BEATS_IN) + random_beats(rng, 5, last=True)
+        return (blocks[0] + early + late + blocks[3] + lost + blocks[5] + overrun + blocks[8] + blocks[9])
 
     return build_case(root, "framing", rng, writes, vectors, slots, lambda n, i: (3 * n + i) % 9,
+                      expect=model.FRAME_ERR, stream=stream)
+
+
+def lost_tlast(root):
+    rng = Random(0x7145)
+    weights = [64, 60, 54, 48, 42, 36, 30, 26, 22, 18, 14, 10, 7, 4, 2, 0]
+    base = 0x01_2000_0000
+    writes = register_writes(mode_value(0, 2), (30, 1), (0, 0), (30, 1), base, 60, weights)
+    config = model.configure(writes)
+    slots = picture_slots(config, smooth_picture(rng, 480, 16, cell=16), rng)
+    vectors = [model.pack_vector(rng.between(-6, 6), rng.between(-6, 6)) for _ in range(30)]
+
+    def stream(blocks):
+        return [beat for n, block in enumerate(blocks) for beat in (unframed(block) if n == 5 else block)]
+
+    return build_case(root, "lost_tlast", rng, writes, vectors, slots, lambda n, i: (n + i) % 6,
                       expect=model.FRAME_ERR, stream=stream)
 
 
@@ -340,6 +362,28 @@ def second(root):
     pairs = [(9, -2), (-11, 4), (0, 0), (-3, -8), (12, 5), (-1, 0)]
     vectors = [model.pack_vector(x, y) for x, y in pairs]
     return build_case(root, "second", rng, writes, vectors, slots, lambda n, i: (n + 2 * i) % 8)
+
+
+def planes(root):
+    rng = Random(0x9A4E)
+    weights = [64, 56, 50, 44, 38, 32, 27, 22, 18, 14, 11, 8, 5, 3, 1, 0]
+    pairs = [(0, 0), (5, -3), (-6, 2), (3, 4), (-2, -7), (7, 1)]
+    vectors = [model.pack_vector(x, y) for x, y in pairs]
+    passes = [("luma", 0, 0x00_1000_0000), ("cb", 1, 0x00_1000_4000), ("cr", 1, 0x00_1000_8000),
+              ("next", 0, 0x00_1000_0000)]
+
+    # every pass covers the same tiles, each set holds fewer tiles than it has ways, so tile (0, 0) is still
+    # cached when the next pass starts
+    for name, chroma, base in passes:
+        writes = register_writes(mode_value(chroma, 1), (3, 2), (0, 0), (3, 2), base, 6, weights)
+        config = model.configure(writes)
+        slots = picture_slots(config, smooth_picture(rng, 48, 32, cell=8), rng)
+        result = build_case(root, "planes/" + name, rng, writes, vectors, slots, lambda n, i: (2 * n + i) % 7)
+        tiles = [divmod((address - base) // model.SLOT_BYTES, 6)[::-1] for address in result.slots]
+        sets = [(ty % 4, tx % 8) for tx, ty in tiles]
+        if (0, 0) not in tiles or max(sets.count(s) for s in sets) > 4:
+            raise AssertionError(f"planes/{name}: tile (0, 0) is not left in the cache")
+    return result
 
 
 def split_widths(widths, rng):
@@ -404,7 +448,7 @@ def churn(root):
     levels = [rng.between(0, 30) for _ in range(len(vectors))]
     return build_case(root, "churn", rng, writes, vectors, slots, lambda n, i: levels[n] + i % 3)
 
-CASES = [workload, chroma, edges, tiles, mixed, framing, second, churn]
+CASES = [workload, chroma, edges, tiles, mixed, framing, lost_tlast, second, churn, planes]
 
 
 def main():

@@ -167,6 +167,8 @@ module tnr_tb;
   int unsigned flat_hold = 0;
   int unsigned split_hold = 0;
   int unsigned pair_pct = 0;
+  int cur_cut = 0;
+  bit out_block = 1'b0;
 
   // case images
   logic [31:0] sizes [0:7];
@@ -201,7 +203,22 @@ module tnr_tb;
   int held_full = 0;
   int held_splits = 0;
   int pairs_played = 0;
+  int flat_waits = 0;
   int out_cycle [0:BEAT_DEPTH-1];
+
+  // abort state, taken in the first cycle that sees pass_abort
+  bit abort_armed = 1'b0;
+  bit abort_seen = 1'b0;
+  int abort_cycle = 0;
+  int out_stop = -1;
+  bit ar_at_abort = 1'b0;
+  logic [56:0] ar_abort_request = '0;
+  bit [15:0] abort_ids = '0;
+  int abort_outstanding = 0;
+  int abort_cur_index = 0;
+  bit busy_seen = 1'b0;
+  bit id_watch = 1'b0;
+  int ids_reused = 0;
 
   task automatic fail(input string reason);
     if (!failed) begin
@@ -237,6 +254,11 @@ module tnr_tb;
     fail("watchdog: run still going after 1 ms");
   end
 
+  // cur_tready and mv_ready are registered, so a transfer in the cycle that sees the abort is still allowed
+  function automatic bit inputs_closed();
+    return abort_seen && core_cycle > abort_cycle;
+  endfunction
+
   task automatic note_input();
     if (first_input_cycle < 0) begin
       first_input_cycle = core_cycle;
@@ -270,6 +292,9 @@ module tnr_tb;
         if (!port_open) begin
           fail($sformatf("vector %0d accepted while no pass runs", mv_index));
         end
+        if (inputs_closed()) begin
+          fail($sformatf("vector %0d accepted %0d cycles after the abort", mv_index, core_cycle - abort_cycle));
+        end
         next_index = mv_index + 1;
         mv_index = next_index;
         note_input();
@@ -300,6 +325,10 @@ module tnr_tb;
       if (cur_tvalid && cur_tready) begin
         if (!port_open) begin
           fail($sformatf("current beat %0d accepted while no pass runs", cur_index));
+        end
+        if (inputs_closed()) begin
+          fail($sformatf("current beat %0d accepted %0d cycles after the abort", cur_index,
+                         core_cycle - abort_cycle));
         end
         next_index = cur_index + 1;
         cur_index = next_index;
@@ -338,6 +367,9 @@ module tnr_tb;
         if (out_tvalid && !port_open) begin
           fail("out_tvalid high while no pass runs");
         end
+        if (out_tvalid && out_stop >= 0 && out_index > out_stop) begin
+          fail($sformatf("output beat %0d follows beat %0d, which was on the port at the abort", out_index, out_stop));
+        end
         if (out_tvalid && out_tready) begin
           if (out_index >= out_count) begin
             fail($sformatf("output beat %0d beyond the %0d expected", out_index, out_count));
@@ -354,7 +386,7 @@ module tnr_tb;
         out_hold <= out_tvalid && !out_tready;
         out_hold_beat <= {out_tlast, out_tdata};
       end
-      out_tready <= bench_live && !chance(out_stall_pct);
+      out_tready <= bench_live && !out_block && !chance(out_stall_pct);
     end
   end
 
@@ -369,6 +401,7 @@ module tnr_tb;
   int burst_hold_beat [16];
   int burst_hold_length [16];
   int burst_hold [16];
+  bit burst_waited [16];
   int burst_sequence = 0;
   int r_current = -1;
   int script_id [8];
@@ -436,6 +469,10 @@ module tnr_tb;
     burst_hold_beat[id] = 0;
     burst_hold_length[id] = 0;
     burst_hold[id] = 0;
+    burst_waited[id] = 1'b0;
+    if (id_watch && abort_ids[id]) begin
+      ids_reused++;
+    end
     // Counterexample 1 of the fill protocol: beats 1 to 3 of a flat tile come late, so its decoder is done long
     // before rlast, and its ARID must not come again meanwhile.
     if (flat_hold != 0 && burst_flat[id]) begin
@@ -621,6 +658,13 @@ module tnr_tb;
         if (axi_arvalid && !port_open) begin
           fail("axi_arvalid high while no pass runs");
         end
+        if (abort_seen && axi_arvalid
+            && (!ar_at_abort || {axi_araddr, axi_arid, axi_arlen, axi_arsize, axi_arburst} !== ar_abort_request)) begin
+          fail($sformatf("read request %010h on arid %0d issued after the abort", axi_araddr, axi_arid));
+        end
+        if (abort_seen && axi_arvalid && axi_arready) begin
+          ar_at_abort = 1'b0;
+        end
         ar_hold <= axi_arvalid && !axi_arready;
         ar_hold_request <= {axi_araddr, axi_arid, axi_arlen, axi_arsize, axi_arburst};
         if (axi_arvalid && axi_arready) begin
@@ -644,6 +688,17 @@ module tnr_tb;
           end
           beat_count++;
           last_progress_cycle = core_cycle;
+        end
+
+        // a flat tile whose decoder is done before beats 1 to 3, while a miss finds no free slot
+        if (flat_hold != 0 && dut.u_tags.active && !dut.u_tags.hit && !dut.u_tags.slot_found) begin
+          for (int id = 0; id < 16; id++) begin
+            if (burst_active[id] && burst_flat[id] && burst_hold_beat[id] == 1 && burst_beat[id] == 1
+                && !burst_waited[id] && dut.u_fetch.released_q[id]) begin
+              burst_waited[id] = 1'b1;
+              flat_waits++;
+            end
+          end
         end
 
         // next beat
@@ -672,6 +727,44 @@ module tnr_tb;
       end
       axi_arready <= bench_live && !chance(arready_stall_pct);
     end
+  end
+
+  // abort monitor
+  bit abort_done = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (bench_live && abort_armed && !abort_seen && dut.pass_abort) begin
+      abort_seen = 1'b1;
+      abort_cycle = core_cycle;
+      out_stop = out_index;
+      ar_at_abort = axi_arvalid;
+      ar_abort_request = {axi_araddr, axi_arid, axi_arlen, axi_arsize, axi_arburst};
+      abort_outstanding = outstanding_reads();
+      abort_cur_index = cur_index;
+      for (int id = 0; id < 16; id++) begin
+        abort_ids[id] = burst_active[id];
+      end
+      if (!out_tvalid || out_tready) begin
+        fail($sformatf("at the abort out_tvalid is %0b and out_tready %0b, expected a held beat", out_tvalid,
+                       out_tready));
+      end
+      if (abort_outstanding < 6) begin
+        fail($sformatf("only %0d reads outstanding at the abort", abort_outstanding));
+      end
+      if (cur_cut != 0 && cur_index != cur_cut) begin
+        fail($sformatf("%0d current beats taken at the abort, expected %0d", cur_index, cur_cut));
+      end
+    end
+    if (bench_live && abort_seen && !abort_done && busy_seen && !dut.pass_busy) begin
+      abort_done = 1'b1;
+      if (outstanding_reads() != 0) begin
+        fail($sformatf("BUSY cleared after the abort with %0d reads outstanding", outstanding_reads()));
+      end
+      if (out_index != out_stop + 1) begin
+        fail($sformatf("BUSY cleared after the abort with output beat %0d still on the port", out_stop));
+      end
+    end
+    busy_seen = dut.pass_busy;
   end
 
   // register port monitor
@@ -947,6 +1040,8 @@ module tnr_tb;
     flat_hold = 0;
     split_hold = 0;
     pair_pct = 0;
+    cur_cut = 0;
+    out_block = 1'b0;
   endtask
 
   // passes
@@ -968,7 +1063,7 @@ module tnr_tb;
       cur_words[cur_count + index] = {1'($urandom), $urandom, $urandom};
     end
     mv_limit = mv_count + 4;
-    cur_limit = cur_count + 4;
+    cur_limit = cur_cut != 0 ? cur_cut : cur_count + 4;
     first_input_cycle = -1;
     last_output_cycle = -1;
     read_count = 0;
@@ -977,6 +1072,7 @@ module tnr_tb;
     held_full = 0;
     held_splits = 0;
     pairs_played = 0;
+    flat_waits = 0;
     last_progress_cycle = core_cycle;
 
     // inputs are offered a few cycles ahead of the start, when none may be taken yet
@@ -1178,39 +1274,88 @@ module tnr_tb;
   endtask
 
   task automatic test_framing();
-    logic [31:0] status;
-    int abort_at;
     profile_plain(30);
     run_case("framing");
+  endtask
 
-    // abort in mid-pass with reads outstanding and the output stalling, so a held beat and late read data both
-    // meet the abort
-    profile_plain(100);
-    out_stall_pct = 50;
+  task automatic test_lost_tlast();
+    profile_plain(40);
+    input_gap_pct = 10;
+    run_case("lost_tlast");
+  endtask
+
+  // Abort with reads outstanding, 40 beats of block 10 taken and a beat held on out_. The next pass starts on a
+  // block boundary of fresh sources and issues reads on the ARIDs that were open at the abort.
+  task automatic test_abort();
+    logic [31:0] status;
+    int waited;
+    profile_plain(200);
+    reorder = 1'b1;
+    latency_spread = 40;
+    cur_cut = 10 * 81 + 40;
+    load_case("workload");
     start_pass();
-    abort_at = out_count / 4;
-    wait_outputs(abort_at);
-    for (int wait_cycles = 0; wait_cycles < 1000 && outstanding_reads() == 0; wait_cycles++) begin
+    for (waited = 0; cur_index < cur_cut; waited++) begin
+      if (waited > 20000) begin
+        fail($sformatf("only %0d of %0d current beats taken", cur_index, cur_cut));
+      end
       core_cycles(1);
     end
+
+    // the output is held from the write of CTRL.ABORT on, so the beat on the port at the abort stays there
+    out_block = 1'b1;
+    abort_armed = 1'b1;
+    abort_done = 1'b0;
     reg_write(ADDR_CTRL, CTRL_ABORT);
+    if (!abort_seen) begin
+      fail("no pass_abort after the write of CTRL.ABORT");
+    end
+
+    // the rest of block 10 and every vector are offered, and none may be taken
+    cur_limit = cur_count;
+    mv_limit = mv_count;
+    core_cycles(100);
+    out_block = 1'b0;
     wait_idle(status);
-    if ((status & ~FRAME_ERR) !== ABORTED) begin
-      fail($sformatf("STATUS %08h after the abort, expected ABORTED (FRAME_ERR either way)", status));
+    if (status !== ABORTED) begin
+      fail($sformatf("STATUS %08h after the abort, expected ABORTED alone", status));
+    end
+    if (!abort_done) begin
+      fail("BUSY cleared unseen after the abort");
     end
     if (outstanding_reads() != 0 || beat_count != 4 * read_count) begin
       fail($sformatf("abort ended with %0d reads outstanding (%0d reads, %0d beats)", outstanding_reads(),
                      read_count, beat_count));
     end
-    if (out_index >= out_count) begin
-      fail("the pass finished before the abort reached it");
-    end
-    $display("abort after output beat %0d: %0d beats taken, %0d vectors, %0d current beats, %0d reads", abort_at,
-             out_index, mv_index, cur_index, read_count);
+    $display("abort with %0d reads outstanding, %0d current beats and %0d vectors taken, output beat %0d held",
+             abort_outstanding, abort_cur_index, mv_index, out_stop);
     quiet_check(200);
 
+    // sources restart on a block boundary
+    abort_armed = 1'b0;
+    abort_seen = 1'b0;
+    out_stop = -1;
+    id_watch = 1'b1;
+    ids_reused = 0;
     profile_plain(30);
     run_case("second");
+    id_watch = 1'b0;
+    if (ids_reused == 0) begin
+      fail("the pass after the abort issued no read on an arid that was open at the abort");
+    end
+    $display("%0d reads on arids open at the abort", ids_reused);
+  endtask
+
+  // Four passes without a reset over the same tiles: luma, Cb and Cr planes at three bases, then the next luma
+  // frame at the first base with new memory content.
+  task automatic test_planes();
+    profile_plain(40);
+    reorder = 1'b1;
+    latency_spread = 20;
+    run_case("planes/luma");
+    run_case("planes/cb");
+    run_case("planes/cr");
+    run_case("planes/next");
   endtask
 
   task automatic test_regs();
@@ -1448,6 +1593,32 @@ module tnr_tb;
       fail($sformatf("read across a core reset: done %0b, data %08h, expected 31 or 0", done, data));
     end
 
+    // Core reset after the core has loaded the read data and raised its acknowledge, timed on the port's own
+    // signals. The register port takes the data at its next edge, three core edges into the reset.
+    reg_write(ADDR_MODE, 32'h31);
+    fork
+      cfg_access(1'b0, ADDR_MODE, '0, data, done);
+      begin
+        wait (dut.u_cfg_port.core_idle_q == 1'b0);
+        wait (dut.u_cfg_port.answer);
+        #0.3;
+        if (dut.u_cfg_port.ack_q) begin
+          fail("the register port took the read data before the core reset");
+        end
+        core_reset_assert();
+        @(posedge cfg_clk);
+        #0.1;
+        if (!dut.u_cfg_port.ack_q || !dut.core_rst) begin
+          fail("the register port did not take the read data while the core was in reset");
+        end
+        #20.3;
+        core_reset_release();
+      end
+    join
+    if (!done || data !== 32'h31) begin
+      fail($sformatf("read answered across a core reset: done %0b, data %08h, expected 31", done, data));
+    end
+
     // a read held through a core reset completes afterwards on the reset value
     reg_write(ADDR_MODE, 32'h31);
     #0.61;
@@ -1532,6 +1703,7 @@ module tnr_tb;
     logic [31:0] data;
     bit done;
     bit pulses_done;
+    bit write_in_reset;
 
     reg_write(ADDR_MODE, 32'h21);
     reg_write(ADDR_IRQ_ENABLE, 32'h02);
@@ -1572,6 +1744,38 @@ module tnr_tb;
     wait (requests_served == requests_issued);
     reg_expect(ADDR_MODE, 32'h61, "MODE after a cfg reset with the ack high");
     reg_expect(ADDR_IRQ_ENABLE, 32'h02, "IRQ_ENABLE after cfg resets");
+
+    // A write waits through a core reset, and the register port is reset after the core has seen the request but
+    // before it takes the held address and data, so the core takes them after a cfg_clk edge in reset. The
+    // requester's pins already carry other data by then.
+    #0.61;
+    core_reset_assert();
+    write_in_reset = 1'b0;
+    fork
+      cfg_access(1'b1, ADDR_MODE, 32'h51, data, done);
+      begin
+        wait (dut.u_cfg_port.launch_q);
+        cfg_cycles(3);
+        #0.6;
+        core_reset_release();
+        #0.3;
+        cfg_rst_n = 1'b0;
+        cfg_wdata = 32'hA0;
+        #9.4;
+        cfg_rst_n = 1'b1;
+      end
+      begin
+        @(posedge core_clk iff dut.u_cfg_port.access_valid);
+        write_in_reset = dut.cfg_rst && !dut.u_cfg_port.launch_q && dut.u_cfg_port.access_write
+                         && dut.u_cfg_port.access_addr == ADDR_MODE[7:2];
+      end
+    join
+    if (!write_in_reset) begin
+      fail("the core did not take the write of MODE after a cfg_clk edge in reset");
+    end
+    core_cycles(20);
+    reg_expect(ADDR_MODE, 32'h51, "MODE written while the register port was in reset");
+    reg_write(ADDR_IRQ_ENABLE, 32'h02);
 
     // cfg resets in mid-traffic do not disturb the pass
     profile_plain(40);
@@ -1617,9 +1821,11 @@ module tnr_tb;
   // output.
   task automatic test_slow();
     int flat_full;
+    int flat_waited;
     int splits;
     int pairs;
     flat_full = 0;
+    flat_waited = 0;
     splits = 0;
     pairs = 0;
     load_case("churn");
@@ -1633,14 +1839,18 @@ module tnr_tb;
       watchdog_cycles = core_cycle + 60000;
       start_pass();
       finish_pass();
-      $display("flat tiles held %0d times, %0d of them with 16 reads outstanding; %0d split tiles held; %0d interleaved pairs",
-               held_bursts, held_full, held_splits, pairs_played);
+      $display("flat tiles held %0d times, %0d of them with 16 reads outstanding, %0d done before beat 1 while a miss waited for a slot; %0d split tiles held; %0d interleaved pairs",
+               held_bursts, held_full, flat_waits, held_splits, pairs_played);
       flat_full += held_full;
+      flat_waited += flat_waits;
       splits += held_splits;
       pairs += pairs_played;
     end
     if (flat_full == 0) begin
       fail("no flat tile was held back while all 16 reads were outstanding");
+    end
+    if (flat_waited == 0) begin
+      fail("no flat tile was done before its beat 1 while a miss waited for a staging slot");
     end
     if (splits == 0) begin
       fail("no tile was held between the two halves of its row 7");
@@ -1738,6 +1948,9 @@ module tnr_tb;
       "reset_cfg": selected = 10;
       "slow": selected = 11;
       "scan_reset": selected = 12;
+      "lost_tlast": selected = 13;
+      "abort": selected = 14;
+      "planes": selected = 15;
       default: fail({"unknown test ", test_name});
     endcase
   end
@@ -1818,6 +2031,24 @@ module tnr_tb;
   initial begin
     wait (selected == 12);
     test_scan_reset();
+    pass_run();
+  end
+
+  initial begin
+    wait (selected == 13);
+    test_lost_tlast();
+    pass_run();
+  end
+
+  initial begin
+    wait (selected == 14);
+    test_abort();
+    pass_run();
+  end
+
+  initial begin
+    wait (selected == 15);
+    test_planes();
     pass_run();
   end
 
