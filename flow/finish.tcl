@@ -10,8 +10,9 @@ set reports $build_dir/reports
 file mkdir $reports
 
 # fill
-# plain fillers only, since decap cells placed after routing can break spacing to the wires
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# plain fillers only, since decap cells placed after routing can break spacing to the wires. The placer fills
+# beside an SLVT cell with a filler of the same Vt, so both flavours are listed.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
 check_supplies
