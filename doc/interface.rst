@@ -233,6 +233,11 @@ ends the pass. ``ABORT`` while idle has no effect. A write while busy to ``MODE`
 ``RECT_SIZE``, ``REF_BASE_LO``, ``REF_BASE_HI``, ``REF_STRIDE`` or a ``WEIGHT`` is dropped and sets
 ``WRITE_DROPPED``. A pass with ``RECT_W`` or ``RECT_H`` of zero ends at once with ``DONE``.
 
+After an abort, ``BUSY`` stays set until every outstanding read burst has been received and the output beat on the
+port, if any, has been accepted. That beat carries ``out_tlast`` only if it ends a block. Vectors and current beats
+that the engine has not taken stay with their sources, so software must bring both sources to a block boundary
+before it starts the next pass.
+
 Resets
 ------
 
@@ -247,8 +252,9 @@ logic behind a port is in reset, the port accepts no transfer: its ready and val
    * - ``core_rst_n`` alone
      - The pass ends without ``DONE`` or ``ABORTED``. Tags are invalidated, core registers return to their reset
        values, and ``axi_arvalid``, ``axi_rready``, ``mv_ready``, ``cur_tready`` and ``out_tvalid`` are low. AXI and
-       stream partners share this reset, so no response from before it arrives after it. A register port access in
-       progress waits until the core leaves reset and then completes on the registers' reset values.
+       stream partners share this reset, so no response from before it arrives after it. A read that the core had
+       already answered returns its data. Any other register port access in progress waits until the core leaves
+       reset and then completes on the registers' reset values.
    * - ``cfg_rst_n`` alone
      - ``cfg_ack`` and ``cfg_irq`` are low, and an access in progress ends without effect on the requester's side.
        Core registers keep their values. A write that the core had already taken completes in the core. After the
