@@ -63,9 +63,6 @@
       "+test=tiles",
       "+test=reorder",
       "+test=framing",
-      "+test=lost_tlast",
-      "+test=abort",
-      "+test=planes",
       "+test=regs",
       "+test=reset_core",
       "+test=reset_cfg",

@@ -110,8 +110,8 @@ already been fixed in the specification before the RTL, and the bench now has a 
      - high
      - Every tag is invalidated by ``pass_start``, so a pass starts with no cached tile (already in the
        specification before the RTL).
-     - bench run ``test=planes``: luma, Cb, Cr and the next frame's luma over the same tiles without a reset,
-       tile (0,0) still cached at each start; seen to fail on RTL without the clear
+     - bench run ``test=chroma``, after its own case: luma, Cb, Cr and the next frame's luma over the same tiles
+       without a reset, tile (0,0) still cached at each start; seen to fail on RTL without the clear
    * - 11
      - A tile whose groups all have width 0 ends in beat 0. If its slot and ARID were freed when the decoder
        finished, a new miss could reissue the ARID while beats 1 to 3 of the old burst are still on their way,
@@ -128,8 +128,8 @@ already been fixed in the specification before the RTL, and the bench now has a 
      - high
      - Abort keeps ``BUSY`` until every burst is received and the held beat accepted. Untaken vectors and beats
        stay with their sources, which software brings to a block boundary before the next start.
-     - bench run ``test=abort``: 16 reads outstanding, block 10 cut after 40 beats, output held; held beat
-       unchanged, no AR, vector or beat after the abort, then a clean pass on the same ARIDs
+     - bench run ``test=framing``, after its own case: 16 reads outstanding, block 10 cut after 40 beats, output
+       held; held beat unchanged, no AR, vector or beat after the abort, then a clean pass on the same ARIDs
    * - 13
      - Clock gates forced open in reset would reload the register port's held read data during a core reset
        that starts after the acknowledge, so the ``cfg_clk`` side reads a changed value. The mirror case holds
@@ -145,5 +145,5 @@ already been fixed in the specification before the RTL, and the bench now has a 
      - high
      - Out of step, beats are still taken in blocks of 81, and only a ``cur_tlast`` before beat 81 drops that
        partial block, which starts again.
-     - bench runs ``test=framing`` and ``test=lost_tlast`` (30 blocks, block 5 without ``cur_tlast``, every
-       later block checked); the current input's unit bench, which fails 15 checks on the old RTL
+     - bench run ``test=framing``: the framing case, then a 30-block stripe with block 5 lacking ``cur_tlast`` and
+       every later block checked; the current input's unit bench, which fails 15 checks on the old RTL

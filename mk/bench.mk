@@ -1,8 +1,7 @@
 PYTHON ?= python3
 VERILATOR ?= verilator
 TEST ?= workload
-BENCH_TESTS := workload latency chroma edges tiles reorder framing lost_tlast abort planes regs reset_core reset_cfg slow \
-  scan_reset
+BENCH_TESTS := workload latency chroma edges tiles reorder framing regs reset_core reset_cfg slow scan_reset
 BENCH_PERIOD ?= 1.0
 BENCH_SEED ?= 1
 BENCH_THREADS ?= 4

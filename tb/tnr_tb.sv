@@ -31,9 +31,11 @@ module tnr_tb;
   localparam logic [31:0] WRITE_DROPPED = 32'h80;
   localparam logic [31:0] STICKY = 32'hFE;
 
+  localparam real CFG_PERIOD_NS = 4.0;
   localparam int CFG_TIMEOUT = 4000;
   localparam int STALL_LIMIT = 20000;
   localparam int POLL_LIMIT = 2000;
+  localparam int DECODE_CYCLES = 26;
 
   // clocks and resets
   real core_period_ns = 1.0;
@@ -55,9 +57,9 @@ module tnr_tb;
     #1.3;
     forever begin
       cfg_clk = 1'b1;
-      #2.0;
+      #(CFG_PERIOD_NS / 2.0);
       cfg_clk = 1'b0;
-      #2.0;
+      #(CFG_PERIOD_NS / 2.0);
     end
   end
 
@@ -165,6 +167,7 @@ module tnr_tb;
   int unsigned out_stall_pct = 0;
   int unsigned input_gap_pct = 0;
   int unsigned flat_hold = 0;
+  int unsigned flat_hold_cycles = 100;
   int unsigned split_hold = 0;
   int unsigned pair_pct = 0;
   int cur_cut = 0;
@@ -206,17 +209,25 @@ module tnr_tb;
   int flat_waits = 0;
   int out_cycle [0:BEAT_DEPTH-1];
 
-  // abort state, taken in the first cycle that sees pass_abort
+  // port event times
+  real req_rise_ns = 0.0;
+  real ack_rise_ns = 0.0;
+  real last_mv_ns = 0.0;
+  real last_cur_ns = 0.0;
+  real last_out_ns = 0.0;
+  real last_ar_ns = 0.0;
+  real last_beat_ns = 0.0;
+
+  // abort state, taken at the cfg_ack of the CTRL.ABORT write
   bit abort_armed = 1'b0;
   bit abort_seen = 1'b0;
-  int abort_cycle = 0;
+  bit abort_done = 1'b0;
+  real abort_by_ns = 0.0;
+  real busy_end_ns = 0.0;
   int out_stop = -1;
-  bit ar_at_abort = 1'b0;
-  logic [56:0] ar_abort_request = '0;
   bit [15:0] abort_ids = '0;
   int abort_outstanding = 0;
   int abort_cur_index = 0;
-  bit busy_seen = 1'b0;
   bit id_watch = 1'b0;
   int ids_reused = 0;
 
@@ -254,9 +265,11 @@ module tnr_tb;
     fail("watchdog: run still going after 1 ms");
   end
 
-  // cur_tready and mv_ready are registered, so a transfer in the cycle that sees the abort is still allowed
-  function automatic bit inputs_closed();
-    return abort_seen && core_cycle > abort_cycle;
+  // The core takes the abort before its answer crosses the two synchronizer stages to cfg_ack, so abort_by_ns
+  // is the latest time it can take effect. cur_tready and mv_ready are registered, and an input may still be
+  // taken one core cycle later.
+  function automatic bit after_abort();
+    return abort_seen && $realtime > abort_by_ns + core_period_ns;
   endfunction
 
   task automatic note_input();
@@ -292,9 +305,11 @@ module tnr_tb;
         if (!port_open) begin
           fail($sformatf("vector %0d accepted while no pass runs", mv_index));
         end
-        if (inputs_closed()) begin
-          fail($sformatf("vector %0d accepted %0d cycles after the abort", mv_index, core_cycle - abort_cycle));
+        if (after_abort()) begin
+          fail($sformatf("vector %0d accepted %0.1f ns after the latest time of the abort", mv_index,
+                         $realtime - abort_by_ns));
         end
+        last_mv_ns = $realtime;
         next_index = mv_index + 1;
         mv_index = next_index;
         note_input();
@@ -326,10 +341,11 @@ module tnr_tb;
         if (!port_open) begin
           fail($sformatf("current beat %0d accepted while no pass runs", cur_index));
         end
-        if (inputs_closed()) begin
-          fail($sformatf("current beat %0d accepted %0d cycles after the abort", cur_index,
-                         core_cycle - abort_cycle));
+        if (after_abort()) begin
+          fail($sformatf("current beat %0d accepted %0.1f ns after the latest time of the abort", cur_index,
+                         $realtime - abort_by_ns));
         end
+        last_cur_ns = $realtime;
         next_index = cur_index + 1;
         cur_index = next_index;
         note_input();
@@ -379,6 +395,7 @@ module tnr_tb;
                            out_words[out_index][63:0], out_tlast, out_tdata));
           end
           out_cycle[out_index] = core_cycle - first_input_cycle;
+          last_out_ns = $realtime;
           out_index = out_index + 1;
           last_output_cycle = core_cycle;
           last_progress_cycle = core_cycle;
@@ -402,6 +419,13 @@ module tnr_tb;
   int burst_hold_length [16];
   int burst_hold [16];
   bit burst_waited [16];
+  int burst_first_cycle [16];
+  int burst_last_cycle [16];
+  int burst_decoded [16];
+  int decode_order [2][16];
+  int decode_head [2];
+  int decode_count [2];
+  int decoder_free [2];
   int burst_sequence = 0;
   int r_current = -1;
   int script_id [8];
@@ -413,6 +437,11 @@ module tnr_tb;
   initial begin
     for (int id = 0; id < 16; id++) begin
       burst_active[id] = 1'b0;
+    end
+    for (int parity = 0; parity < 2; parity++) begin
+      decode_head[parity] = 0;
+      decode_count[parity] = 0;
+      decoder_free[parity] = 0;
     end
   end
 
@@ -470,6 +499,9 @@ module tnr_tb;
     burst_hold_length[id] = 0;
     burst_hold[id] = 0;
     burst_waited[id] = 1'b0;
+    burst_first_cycle[id] = 0;
+    burst_last_cycle[id] = 0;
+    burst_decoded[id] = -1;
     if (id_watch && abort_ids[id]) begin
       ids_reused++;
     end
@@ -649,6 +681,10 @@ module tnr_tb;
       r_current = -1;
       script_length = 0;
       script_position = 0;
+      for (int parity = 0; parity < 2; parity++) begin
+        decode_count[parity] = 0;
+        decoder_free[parity] = 0;
+      end
     end else begin
       if (bench_live && core_rst_seen) begin
         if (ar_hold
@@ -658,12 +694,14 @@ module tnr_tb;
         if (axi_arvalid && !port_open) begin
           fail("axi_arvalid high while no pass runs");
         end
-        if (abort_seen && axi_arvalid
-            && (!ar_at_abort || {axi_araddr, axi_arid, axi_arlen, axi_arsize, axi_arburst} !== ar_abort_request)) begin
-          fail($sformatf("read request %010h on arid %0d issued after the abort", axi_araddr, axi_arid));
-        end
-        if (abort_seen && axi_arvalid && axi_arready) begin
-          ar_at_abort = 1'b0;
+
+        // a request held since before the abort may still be accepted, and no new one may follow
+        if (axi_arvalid && !ar_hold) begin
+          if (after_abort()) begin
+            fail($sformatf("read request %010h on arid %0d issued %0.1f ns after the latest time of the abort",
+                           axi_araddr, axi_arid, $realtime - abort_by_ns));
+          end
+          last_ar_ns = $realtime;
         end
         ar_hold <= axi_arvalid && !axi_arready;
         ar_hold_request <= {axi_araddr, axi_arid, axi_arlen, axi_arsize, axi_arburst};
@@ -673,6 +711,16 @@ module tnr_tb;
 
         // beat taken, and the hold of the next one starts
         if (axi_rvalid && axi_rready) begin
+          if (burst_beat[axi_rid] == 0) begin
+            int parity;
+            parity = tile_column(int'(axi_rid)) % 2;
+            burst_first_cycle[axi_rid] = core_cycle;
+            decode_order[parity][(decode_head[parity] + decode_count[parity]) % 16] = int'(axi_rid);
+            decode_count[parity]++;
+          end
+          if (burst_beat[axi_rid] == 3) begin
+            burst_last_cycle[axi_rid] = core_cycle;
+          end
           if (burst_hold_beat[axi_rid] != 0 && burst_beat[axi_rid] + 1 == burst_hold_beat[axi_rid]) begin
             burst_hold[axi_rid] = core_cycle + burst_hold_length[axi_rid];
             if (burst_flat[axi_rid]) begin
@@ -687,14 +735,37 @@ module tnr_tb;
             burst_active[axi_rid] = 1'b0;
           end
           beat_count++;
+          last_beat_ns = $realtime;
           last_progress_cycle = core_cycle;
         end
 
-        // a flat tile whose decoder is done before beats 1 to 3, while a miss finds no free slot
-        if (flat_hold != 0 && dut.u_tags.active && !dut.u_tags.hit && !dut.u_tags.slot_found) begin
+        // A decoder takes its tiles in the order of their beat 0, and is done with each within DECODE_CYCLES of
+        // the tile's data and of the tile before it. A flat tile's data is all in beat 0.
+        for (int parity = 0; parity < 2; parity++) begin
+          while (decode_count[parity] != 0) begin
+            int id;
+            int ready;
+            id = decode_order[parity][decode_head[parity]];
+            if (burst_flat[id]) begin
+              ready = burst_first_cycle[id];
+            end else if (burst_beat[id] == 4) begin
+              ready = burst_last_cycle[id];
+            end else begin
+              break;
+            end
+            burst_decoded[id] = (ready > decoder_free[parity] ? ready : decoder_free[parity]) + DECODE_CYCLES;
+            decoder_free[parity] = burst_decoded[id];
+            decode_head[parity] = (decode_head[parity] + 1) % 16;
+            decode_count[parity]--;
+          end
+        end
+
+        // a held flat tile that its decoder is done with, while all 16 reads are outstanding, so its slot and
+        // ARID were not given to a new miss
+        if (flat_hold != 0 && outstanding_reads() == 16) begin
           for (int id = 0; id < 16; id++) begin
             if (burst_active[id] && burst_flat[id] && burst_hold_beat[id] == 1 && burst_beat[id] == 1
-                && !burst_waited[id] && dut.u_fetch.released_q[id]) begin
+                && !burst_waited[id] && burst_decoded[id] >= 0 && core_cycle >= burst_decoded[id]) begin
               burst_waited[id] = 1'b1;
               flat_waits++;
             end
@@ -729,24 +800,37 @@ module tnr_tb;
     end
   end
 
-  // abort monitor
-  bit abort_done = 1'b0;
+  // register port events and the abort
+  // The held output beat, the reads outstanding and the taken inputs are judged at the cfg_ack of the CTRL.ABORT
+  // write, against the latest time at which the core can have taken it.
+  always @(posedge cfg_req) begin
+    req_rise_ns = $realtime;
+  end
 
-  always @(posedge core_clk) begin
-    if (bench_live && abort_armed && !abort_seen && dut.pass_abort) begin
+  always @(posedge cfg_ack) begin
+    ack_rise_ns = $realtime;
+    if (bench_live && abort_armed && !abort_seen && cfg_write && cfg_addr == ADDR_CTRL && cfg_wdata[1]) begin
       abort_seen = 1'b1;
-      abort_cycle = core_cycle;
-      out_stop = out_index;
-      ar_at_abort = axi_arvalid;
-      ar_abort_request = {axi_araddr, axi_arid, axi_arlen, axi_arsize, axi_arburst};
+      abort_by_ns = $realtime - 2.0 * CFG_PERIOD_NS;
       abort_outstanding = outstanding_reads();
       abort_cur_index = cur_index;
       for (int id = 0; id < 16; id++) begin
         abort_ids[id] = burst_active[id];
       end
-      if (!out_tvalid || out_tready) begin
-        fail($sformatf("at the abort out_tvalid is %0b and out_tready %0b, expected a held beat", out_tvalid,
-                       out_tready));
+      if (last_ar_ns > abort_by_ns + core_period_ns) begin
+        fail($sformatf("read request issued %0.1f ns after the latest time of the abort", last_ar_ns - abort_by_ns));
+      end
+      if (last_mv_ns > abort_by_ns + core_period_ns) begin
+        fail($sformatf("vector %0d accepted %0.1f ns after the latest time of the abort", mv_index - 1,
+                       last_mv_ns - abort_by_ns));
+      end
+      if (last_cur_ns > abort_by_ns + core_period_ns) begin
+        fail($sformatf("current beat %0d accepted %0.1f ns after the latest time of the abort", cur_index - 1,
+                       last_cur_ns - abort_by_ns));
+      end
+      if (!out_tvalid || out_tready || out_index != out_stop) begin
+        fail($sformatf("at the abort out_tvalid is %0b, out_tready %0b and output beat %0d is on the port, expected beat %0d held",
+                       out_tvalid, out_tready, out_index, out_stop));
       end
       if (abort_outstanding < 6) begin
         fail($sformatf("only %0d reads outstanding at the abort", abort_outstanding));
@@ -755,16 +839,22 @@ module tnr_tb;
         fail($sformatf("%0d current beats taken at the abort, expected %0d", cur_index, cur_cut));
       end
     end
-    if (bench_live && abort_seen && !abort_done && busy_seen && !dut.pass_busy) begin
+  end
+
+  // With only ABORTED enabled, cfg_irq rises two cfg_clk edges after the interrupt flop, which follows BUSY by a
+  // core cycle. BUSY has therefore cleared by busy_end_ns, and every burst and the held beat must end before it.
+  always @(posedge cfg_irq) begin
+    if (bench_live && abort_seen && !abort_done) begin
       abort_done = 1'b1;
-      if (outstanding_reads() != 0) begin
-        fail($sformatf("BUSY cleared after the abort with %0d reads outstanding", outstanding_reads()));
+      busy_end_ns = $realtime - CFG_PERIOD_NS - core_period_ns;
+      if (outstanding_reads() != 0 || last_beat_ns > busy_end_ns) begin
+        fail($sformatf("BUSY cleared after the abort with %0d reads outstanding, last read beat %0.1f ns after BUSY cleared",
+                       outstanding_reads(), last_beat_ns - busy_end_ns));
       end
-      if (out_index != out_stop + 1) begin
+      if (out_index != out_stop + 1 || last_out_ns > busy_end_ns) begin
         fail($sformatf("BUSY cleared after the abort with output beat %0d still on the port", out_stop));
       end
     end
-    busy_seen = dut.pass_busy;
   end
 
   // register port monitor
@@ -899,13 +989,23 @@ module tnr_tb;
     requests_issued++;
   endtask
 
-  // an access that a register port reset may cut
-  task automatic cfg_access(input bit write, input logic [7:0] address, input logic [31:0] data,
-                            output logic [31:0] read_data, output bit done);
+  // An access that a register port reset may cut. A test that acts while the access runs starts it with
+  // cfg_start and waits for it with cfg_finish rather than forking. Verilator's coverage build splits a long test
+  // process across functions and can leave a fork's join without its declaration.
+  task automatic cfg_start(input bit write, input logic [7:0] address, input logic [31:0] data);
     cfg_issue(write, address, data, 1'b0, 1'b0, 1'b0, '0, "");
+  endtask
+
+  task automatic cfg_finish(output logic [31:0] read_data, output bit done);
     wait (requests_served == requests_issued);
     read_data = request_result;
     done = request_done;
+  endtask
+
+  task automatic cfg_access(input bit write, input logic [7:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data, output bit done);
+    cfg_start(write, address, data);
+    cfg_finish(read_data, done);
   endtask
 
   task automatic reg_write(input logic [7:0] address, input logic [31:0] data);
@@ -923,6 +1023,24 @@ module tnr_tb;
     cfg_issue(1'b0, address, '0, 1'b0, 1'b1, 1'b1, expected, what);
     wait (requests_served == requests_issued);
   endtask
+
+  // STATUS reads beside a test while status_poll is set, each expecting BUSY until the last output beat
+  bit status_poll = 1'b0;
+  bit status_polling = 1'b0;
+
+  always begin
+    logic [31:0] status;
+    bit done;
+    wait (status_poll);
+    status_polling = 1'b1;
+    while (status_poll) begin
+      cfg_access(1'b0, ADDR_STATUS, '0, status, done);
+      if (done && !status[0] && out_index < out_count) begin
+        fail($sformatf("STATUS %08h with output %0d of %0d, expected BUSY", status, out_index, out_count));
+      end
+    end
+    status_polling = 1'b0;
+  end
 
   task automatic status_read(output logic [31:0] status);
     reg_read(ADDR_STATUS, status);
@@ -1241,11 +1359,21 @@ module tnr_tb;
              real'(4 * out_count) / real'(cycles));
   endtask
 
+  // The chroma case is followed by four passes without a reset over the same tiles: luma, Cb and Cr planes at
+  // three bases, then the next luma frame at the first base with new memory content.
   task automatic test_chroma();
     profile_plain(40);
     out_stall_pct = 25;
     input_gap_pct = 20;
     run_case("chroma");
+
+    profile_plain(40);
+    reorder = 1'b1;
+    latency_spread = 20;
+    run_case("planes/luma");
+    run_case("planes/cb");
+    run_case("planes/cr");
+    run_case("planes/next");
   endtask
 
   task automatic test_edges();
@@ -1273,15 +1401,16 @@ module tnr_tb;
     run_case("mixed");
   endtask
 
+  // The framing case, then a stripe with one cur_tlast lost, then an abort.
   task automatic test_framing();
     profile_plain(30);
     run_case("framing");
-  endtask
 
-  task automatic test_lost_tlast();
     profile_plain(40);
     input_gap_pct = 10;
     run_case("lost_tlast");
+
+    test_abort();
   endtask
 
   // Abort with reads outstanding, 40 beats of block 10 taken and a beat held on out_. The next pass starts on a
@@ -1293,6 +1422,7 @@ module tnr_tb;
     reorder = 1'b1;
     latency_spread = 40;
     cur_cut = 10 * 81 + 40;
+    reg_write(ADDR_IRQ_ENABLE, ABORTED);
     load_case("workload");
     start_pass();
     for (waited = 0; cur_index < cur_cut; waited++) begin
@@ -1302,13 +1432,20 @@ module tnr_tb;
       core_cycles(1);
     end
 
-    // the output is held from the write of CTRL.ABORT on, so the beat on the port at the abort stays there
+    // the output is held before CTRL.ABORT is written, so a beat is on the port when the core takes the abort
     out_block = 1'b1;
+    for (waited = 0; !(out_tvalid && !out_tready); waited++) begin
+      if (waited > 2000) begin
+        fail("no output beat held before the abort");
+      end
+      core_cycles(1);
+    end
+    out_stop = out_index;
     abort_armed = 1'b1;
     abort_done = 1'b0;
     reg_write(ADDR_CTRL, CTRL_ABORT);
     if (!abort_seen) begin
-      fail("no pass_abort after the write of CTRL.ABORT");
+      fail("no cfg_ack seen for the write of CTRL.ABORT");
     end
 
     // the rest of block 10 and every vector are offered, and none may be taken
@@ -1317,11 +1454,12 @@ module tnr_tb;
     core_cycles(100);
     out_block = 1'b0;
     wait_idle(status);
+    cfg_cycles(4);
     if (status !== ABORTED) begin
       fail($sformatf("STATUS %08h after the abort, expected ABORTED alone", status));
     end
     if (!abort_done) begin
-      fail("BUSY cleared unseen after the abort");
+      fail("no cfg_irq for ABORTED after the abort");
     end
     if (outstanding_reads() != 0 || beat_count != 4 * read_count) begin
       fail($sformatf("abort ended with %0d reads outstanding (%0d reads, %0d beats)", outstanding_reads(),
@@ -1330,6 +1468,7 @@ module tnr_tb;
     $display("abort with %0d reads outstanding, %0d current beats and %0d vectors taken, output beat %0d held",
              abort_outstanding, abort_cur_index, mv_index, out_stop);
     quiet_check(200);
+    reg_write(ADDR_IRQ_ENABLE, '0);
 
     // sources restart on a block boundary
     abort_armed = 1'b0;
@@ -1344,18 +1483,6 @@ module tnr_tb;
       fail("the pass after the abort issued no read on an arid that was open at the abort");
     end
     $display("%0d reads on arids open at the abort", ids_reused);
-  endtask
-
-  // Four passes without a reset over the same tiles: luma, Cb and Cr planes at three bases, then the next luma
-  // frame at the first base with new memory content.
-  task automatic test_planes();
-    profile_plain(40);
-    reorder = 1'b1;
-    latency_spread = 20;
-    run_case("planes/luma");
-    run_case("planes/cb");
-    run_case("planes/cr");
-    run_case("planes/next");
   endtask
 
   task automatic test_regs();
@@ -1559,6 +1686,7 @@ module tnr_tb;
     logic [31:0] data;
     bit done;
     int abort_at;
+    real answer_ns;
 
     // core reset in mid-traffic
     profile_plain(40);
@@ -1579,63 +1707,56 @@ module tnr_tb;
 
     // core reset while a read is on its way
     reg_write(ADDR_MODE, 32'h31);
-    fork
-      cfg_access(1'b0, ADDR_MODE, '0, data, done);
-      begin
-        @(posedge cfg_req);
-        #1.7;
-        core_reset_assert();
-        #30.4;
-        core_reset_release();
-      end
-    join
+    cfg_start(1'b0, ADDR_MODE, '0);
+    @(posedge cfg_req);
+    #1.7;
+    core_reset_assert();
+    #30.4;
+    core_reset_release();
+    cfg_finish(data, done);
     if (!done || (data !== 32'h31 && data !== '0)) begin
       fail($sformatf("read across a core reset: done %0b, data %08h, expected 31 or 0", done, data));
     end
 
-    // Core reset after the core has loaded the read data and raised its acknowledge, timed on the port's own
-    // signals. The register port takes the data at its next edge, three core edges into the reset.
+    // Core reset after the core has answered a read and before the register port takes the data. A clean read
+    // gives the time from cfg_req to cfg_ack, and the repeat asserts the core reset 3.3 ns before that time, three
+    // core edges ahead of the cfg_clk edge that takes the data. The core's answer has crossed both synchronizer
+    // stages by then, so cfg_ack must come at the same time and carry the data loaded before the reset.
     reg_write(ADDR_MODE, 32'h31);
-    fork
-      cfg_access(1'b0, ADDR_MODE, '0, data, done);
-      begin
-        wait (dut.u_cfg_port.core_idle_q == 1'b0);
-        wait (dut.u_cfg_port.answer);
-        #0.3;
-        if (dut.u_cfg_port.ack_q) begin
-          fail("the register port took the read data before the core reset");
-        end
-        core_reset_assert();
-        @(posedge cfg_clk);
-        #0.1;
-        if (!dut.u_cfg_port.ack_q || !dut.core_rst) begin
-          fail("the register port did not take the read data while the core was in reset");
-        end
-        #20.3;
-        core_reset_release();
-      end
-    join
-    if (!done || data !== 32'h31) begin
-      fail($sformatf("read answered across a core reset: done %0b, data %08h, expected 31", done, data));
+    reg_expect(ADDR_MODE, 32'h31, "MODE before the timed core reset");
+    answer_ns = ack_rise_ns - req_rise_ns;
+    cfg_start(1'b0, ADDR_MODE, '0);
+    @(posedge cfg_req);
+    #(answer_ns - 3.3);
+    if (cfg_ack) begin
+      fail("cfg_ack came before the timed core reset");
+    end
+    core_reset_assert();
+    #20.3;
+    core_reset_release();
+    cfg_finish(data, done);
+    if (!done || ack_rise_ns - req_rise_ns < answer_ns - 0.01 || ack_rise_ns - req_rise_ns > answer_ns + 0.01) begin
+      fail($sformatf("read across a timed core reset: done %0b, cfg_ack %0.1f ns after cfg_req, %0.1f ns in the clean read",
+                     done, ack_rise_ns - req_rise_ns, answer_ns));
+    end
+    if (data !== 32'h31) begin
+      fail($sformatf("read answered across a core reset: data %08h, expected 31", data));
     end
 
     // a read held through a core reset completes afterwards on the reset value
     reg_write(ADDR_MODE, 32'h31);
     #0.61;
     core_reset_assert();
-    fork
-      cfg_access(1'b0, ADDR_MODE, '0, data, done);
-      begin
-        repeat (40) begin
-          @(posedge cfg_clk);
-          if (cfg_ack) begin
-            fail("cfg_ack rose while the core is in reset");
-          end
-        end
-        #0.43;
-        core_reset_release();
+    cfg_start(1'b0, ADDR_MODE, '0);
+    repeat (40) begin
+      @(posedge cfg_clk);
+      if (cfg_ack) begin
+        fail("cfg_ack rose while the core is in reset");
       end
-    join
+    end
+    #0.43;
+    core_reset_release();
+    cfg_finish(data, done);
     if (!done || data !== '0) begin
       fail($sformatf("read held through a core reset: done %0b, data %08h, expected 0", done, data));
     end
@@ -1643,35 +1764,29 @@ module tnr_tb;
     // a write held through a core reset takes effect afterwards
     #0.61;
     core_reset_assert();
-    fork
-      cfg_access(1'b1, ADDR_MODE, 32'h51, data, done);
-      begin
-        repeat (40) begin
-          @(posedge cfg_clk);
-          if (cfg_ack) begin
-            fail("cfg_ack rose while the core is in reset");
-          end
-        end
-        #0.43;
-        core_reset_release();
+    cfg_start(1'b1, ADDR_MODE, 32'h51);
+    repeat (40) begin
+      @(posedge cfg_clk);
+      if (cfg_ack) begin
+        fail("cfg_ack rose while the core is in reset");
       end
-    join
+    end
+    #0.43;
+    core_reset_release();
+    cfg_finish(data, done);
     if (!done) begin
       fail("write held through a core reset did not complete");
     end
     reg_expect(ADDR_MODE, 32'h51, "MODE written through a core reset");
 
     // core reset while a write is on its way
-    fork
-      cfg_access(1'b1, ADDR_MODE, 32'h61, data, done);
-      begin
-        @(posedge cfg_req);
-        #3.4;
-        core_reset_assert();
-        #25.1;
-        core_reset_release();
-      end
-    join
+    cfg_start(1'b1, ADDR_MODE, 32'h61);
+    @(posedge cfg_req);
+    #3.4;
+    core_reset_assert();
+    #25.1;
+    core_reset_release();
+    cfg_finish(data, done);
     if (!done) begin
       fail("write across a core reset did not complete");
     end
@@ -1702,32 +1817,27 @@ module tnr_tb;
   task automatic test_reset_cfg();
     logic [31:0] data;
     bit done;
-    bit pulses_done;
-    bit write_in_reset;
+    real answer_ns;
+    real request_ns;
+    real reset_edge_ns;
 
     reg_write(ADDR_MODE, 32'h21);
     reg_write(ADDR_IRQ_ENABLE, 32'h02);
 
     // cfg reset during a read
-    fork
-      cfg_access(1'b0, ADDR_MODE, '0, data, done);
-      begin
-        @(posedge cfg_req);
-        #2.9;
-        cfg_reset_pulse(9.4);
-      end
-    join
+    cfg_start(1'b0, ADDR_MODE, '0);
+    @(posedge cfg_req);
+    #2.9;
+    cfg_reset_pulse(9.4);
+    cfg_finish(data, done);
     reg_expect(ADDR_MODE, 32'h21, "MODE read just after a cfg reset");
 
     // cfg reset during a write
-    fork
-      cfg_access(1'b1, ADDR_MODE, 32'h51, data, done);
-      begin
-        @(posedge cfg_req);
-        #2.9;
-        cfg_reset_pulse(9.4);
-      end
-    join
+    cfg_start(1'b1, ADDR_MODE, 32'h51);
+    @(posedge cfg_req);
+    #2.9;
+    cfg_reset_pulse(9.4);
+    cfg_finish(data, done);
     reg_read(ADDR_MODE, data);
     if (data !== 32'h21 && data !== 32'h51) begin
       fail($sformatf("MODE %08h after a write cut by a cfg reset, expected 21 or 51", data));
@@ -1745,33 +1855,43 @@ module tnr_tb;
     reg_expect(ADDR_MODE, 32'h61, "MODE after a cfg reset with the ack high");
     reg_expect(ADDR_IRQ_ENABLE, 32'h02, "IRQ_ENABLE after cfg resets");
 
-    // A write waits through a core reset, and the register port is reset after the core has seen the request but
-    // before it takes the held address and data, so the core takes them after a cfg_clk edge in reset. The
-    // requester's pins already carry other data by then.
+    // A write waits through a core reset that ends 20.6 ns after cfg_req, and the time of its cfg_ack is taken.
+    // The core's answer reaches cfg_ack through two synchronizer stages, so the core takes the held address and
+    // data no earlier than three cfg_clk periods before that cfg_ack.
     #0.61;
     core_reset_assert();
-    write_in_reset = 1'b0;
-    fork
-      cfg_access(1'b1, ADDR_MODE, 32'h51, data, done);
-      begin
-        wait (dut.u_cfg_port.launch_q);
-        cfg_cycles(3);
-        #0.6;
-        core_reset_release();
-        #0.3;
-        cfg_rst_n = 1'b0;
-        cfg_wdata = 32'hA0;
-        #9.4;
-        cfg_rst_n = 1'b1;
-      end
-      begin
-        @(posedge core_clk iff dut.u_cfg_port.access_valid);
-        write_in_reset = dut.cfg_rst && !dut.u_cfg_port.launch_q && dut.u_cfg_port.access_write
-                         && dut.u_cfg_port.access_addr == ADDR_MODE[7:2];
-      end
-    join
-    if (!write_in_reset) begin
-      fail("the core did not take the write of MODE after a cfg_clk edge in reset");
+    cfg_start(1'b1, ADDR_MODE, 32'h41);
+    @(posedge cfg_req);
+    #20.6;
+    core_reset_release();
+    cfg_finish(data, done);
+    if (!done) begin
+      fail("write of MODE held through a core reset did not complete");
+    end
+    answer_ns = ack_rise_ns - req_rise_ns;
+    reg_expect(ADDR_MODE, 32'h41, "MODE written through a core reset");
+
+    // The same write again, with the register port reset 0.3 ns after the core reset ends and other data on
+    // cfg_wdata. Its first cfg_clk edge in reset must come before the core can take the write, and the core must
+    // then take exactly the data held before the reset.
+    #0.61;
+    core_reset_assert();
+    cfg_start(1'b1, ADDR_MODE, 32'h51);
+    @(posedge cfg_req);
+    request_ns = $realtime;
+    #20.6;
+    core_reset_release();
+    #0.3;
+    cfg_rst_n = 1'b0;
+    cfg_wdata = 32'hA0;
+    @(posedge cfg_clk);
+    reset_edge_ns = $realtime - request_ns;
+    #6.3;
+    cfg_rst_n = 1'b1;
+    cfg_finish(data, done);
+    if (reset_edge_ns > answer_ns - 3.0 * CFG_PERIOD_NS + 0.01) begin
+      fail($sformatf("first cfg_clk edge in reset %0.1f ns after cfg_req, later than %0.1f ns, when the core may have taken the write",
+                     reset_edge_ns, answer_ns - 3.0 * CFG_PERIOD_NS));
     end
     core_cycles(20);
     reg_expect(ADDR_MODE, 32'h51, "MODE written while the register port was in reset");
@@ -1782,27 +1902,16 @@ module tnr_tb;
     load_case("edges");
     start_pass();
     reg_write(ADDR_IRQ_ENABLE, 32'h02);
-    pulses_done = 1'b0;
-    fork
-      begin
-        wait_outputs(out_count / 3);
-        #0.9;
-        cfg_reset_pulse(13.7);
-        wait_outputs(2 * out_count / 3);
-        @(posedge cfg_req);
-        #2.3;
-        cfg_reset_pulse(8.8);
-        pulses_done = 1'b1;
-      end
-      begin
-        while (!pulses_done) begin
-          cfg_access(1'b0, ADDR_STATUS, '0, data, done);
-          if (done && !data[0] && out_index < out_count) begin
-            fail($sformatf("STATUS %08h with output %0d of %0d, expected BUSY", data, out_index, out_count));
-          end
-        end
-      end
-    join
+    status_poll = 1'b1;
+    wait_outputs(out_count / 3);
+    #0.9;
+    cfg_reset_pulse(13.7);
+    wait_outputs(2 * out_count / 3);
+    @(posedge cfg_req);
+    #2.3;
+    cfg_reset_pulse(8.8);
+    status_poll = 1'b0;
+    wait (!status_polling);
     finish_pass();
     expect_irq(1'b1, "DONE enabled after the pass");
     #0.3;
@@ -1833,13 +1942,13 @@ module tnr_tb;
       profile_plain(pass == 0 ? 300 : 200);
       latency_spread = pass == 0 ? 100 : 60;
       reorder = 1'b1;
-      flat_hold = 100;
+      flat_hold = flat_hold_cycles;
       split_hold = pass == 0 ? 0 : 100;
       pair_pct = pass == 0 ? 50 : 0;
       watchdog_cycles = core_cycle + 60000;
       start_pass();
       finish_pass();
-      $display("flat tiles held %0d times, %0d of them with 16 reads outstanding, %0d done before beat 1 while a miss waited for a slot; %0d split tiles held; %0d interleaved pairs",
+      $display("flat tiles held %0d times, %0d of them with 16 reads outstanding, %0d still held with 16 reads outstanding when decoded; %0d split tiles held; %0d interleaved pairs",
                held_bursts, held_full, flat_waits, held_splits, pairs_played);
       flat_full += held_full;
       flat_waited += flat_waits;
@@ -1850,7 +1959,7 @@ module tnr_tb;
       fail("no flat tile was held back while all 16 reads were outstanding");
     end
     if (flat_waited == 0) begin
-      fail("no flat tile was done before its beat 1 while a miss waited for a staging slot");
+      fail("no flat tile was still held with all 16 reads outstanding after its decoder was done");
     end
     if (splits == 0) begin
       fail("no tile was held between the two halves of its row 7");
@@ -1920,6 +2029,7 @@ module tnr_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("cases=%s", case_root));
+    void'($value$plusargs("flat_hold=%d", flat_hold_cycles));
     scan_mode = test_name == "scan_reset";
 
     // both resets at once, released apart
@@ -1948,9 +2058,6 @@ module tnr_tb;
       "reset_cfg": selected = 10;
       "slow": selected = 11;
       "scan_reset": selected = 12;
-      "lost_tlast": selected = 13;
-      "abort": selected = 14;
-      "planes": selected = 15;
       default: fail({"unknown test ", test_name});
     endcase
   end
@@ -2031,24 +2138,6 @@ module tnr_tb;
   initial begin
     wait (selected == 12);
     test_scan_reset();
-    pass_run();
-  end
-
-  initial begin
-    wait (selected == 13);
-    test_lost_tlast();
-    pass_run();
-  end
-
-  initial begin
-    wait (selected == 14);
-    test_abort();
-    pass_run();
-  end
-
-  initial begin
-    wait (selected == 15);
-    test_planes();
     pass_run();
   end
 
