@@ -20,8 +20,8 @@ Figures come from the runs named, at the commit given. Placed timing is with ide
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| stripe rate, 1,920 x 16 luma, 80 cycles of read latency | >= 3.0 samples a cycle (<= 10,240 cycles) | 3.114 (9,865 cycles) | bench `test=workload`, 0505246 |
-| stripe at the tolerated read latency (110 cycles) | >= 3.0 samples a cycle | 3.105 (9,895 cycles) | bench `test=latency`, 0505246 |
+| stripe rate, 1,920 x 16 luma, 80 cycles of read latency | >= 3.0 samples a cycle (<= 10,240 cycles) | 3.114 (9,865 cycles) | bench `test=workload`, 97ea210 |
+| stripe at the tolerated read latency (110 cycles) | >= 3.0 samples a cycle | 3.105 (9,895 cycles) | bench `test=latency`, 97ea210 |
 | decoder latency, first read beat to last row written | <= 26 cycles | 21 | `make unit-fill`, c2e7cdb |
 | decoder rate | one group a cycle, 16 cycles a tile | 16 cycles a tile back to back | `make unit-decoder`, 2c0e42e |
 | core clock at SS, setup | >= 0 ps | +65.1 ps placed with scan, ideal clocks | backend-5, 0b4bbdd |
@@ -36,8 +36,8 @@ Figures come from the runs named, at the commit given. Placed timing is with ide
 | cells | about 50,000 (limit 100,000) | 67,333 synthesized, `LANES` = 4 | trial-1, d4dd5ab |
 | outline | 1.4:1, 53% at floorplan | 220.6 x 157.4 um die, 53.0% | trial-1, d4dd5ab |
 | SLVT share | <= 32% | 0.36% after the clock tree | backend-5, `make clock-report` |
-| bench, coverage | every run passes, 90% lines and branches | 12 of 12 runs, coverage check passes | signoff `--only bench,coverage`, 88e6ad6 |
-| mutants | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 (seed 1); 27 of 30, 18 of 20 (seed 2) | signoff `--only mutants`, 88e6ad6 |
+| bench, coverage | every run passes, 90% lines and branches | 12 of 12 runs; 100% of lines (1,283) and branches (490) | CI sign-off run `--only ...,bench,coverage,mutants`, 97ea210 |
+| mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 (seed 1) | CI sign-off run, 97ea210 |
 | IR drop, DRC, LVS, routed timing | sign-off | not run: no routed database yet | |
 
 What is open is listed in `signoff/pending`, each row with its figure and reason.
