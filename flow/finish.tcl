@@ -43,20 +43,12 @@ foreach inst [$block getInsts] {
   if {[$master isBlock] || [$master getType] ne "CORE"} continue
   incr cells
 }
-set wire_length 0
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    incr wire_length [$wire getLength]
-  }
-}
 set summary [open $reports/6_final_summary.txt w]
 puts $summary [format "setup worst slack ss: %.1f ps" [worst_slack -corner ss -max]]
 puts $summary [format "setup total negative slack ss: %.1f ps" [total_negative_slack -corner ss -max]]
 puts $summary [format "hold worst slack ff: %.1f ps" [worst_slack -corner ff -min]]
 puts $summary [format "hold worst slack ss: %.1f ps" [worst_slack -corner ss -min]]
 puts $summary "cells: $cells (fill and taps aside)"
-puts $summary [format "signal and clock wire: %.0f um" [expr {double($wire_length) / [$block getDbUnitsPerMicron]}]]
 puts $summary [string trim $area]
 close $summary
 puts [exec cat $reports/6_final_summary.txt]

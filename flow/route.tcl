@@ -49,8 +49,9 @@ if {$antenna_nets} {
 
 # detailed routing
 # a marker report after each pass shows where the router spends its passes; the pass count is bounded so a
-# run that does not converge still ends with a database for sign-off to judge. The first three passes took
-# about three hours at 12 threads and left about 2,000 markers (run backend-4).
+# run that does not converge still ends with a database for sign-off to judge. An end iteration of 3 gives four
+# passes (iterations 0 to 3), which took 63, 81, 53 and 29 minutes at 12 threads and left 78 markers (run
+# backend-5).
 detailed_route -output_drc $reports/5_route_drc.rpt -drc_report_iter_step 1 -droute_end_iter 3 \
   -save_guide_updates -verbose 1
 set violations [detailed_route_num_drvs]
