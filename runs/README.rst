@@ -70,12 +70,12 @@ table.
      - 11,444 after the clock tree
      - gated_leaves.rst
    * - backend-5
-     - 0b4bbdd
-     - detailed routing, first pass running at landing
-     - -3.2
-     - -4.3
-     - -2.8
+     - 0b4bbdd, routed with 1df55a9
+     - GDS and whole sign-off run, without the ECO stage
+     - -6.7
+     - -60.6
+     - -5.8
      - 0
-     - \-
-     - 11,501 after the clock tree
-     - gated_leaves.rst
+     - 78 after the fourth pass
+     - 11,372
+     - gated_leaves.rst, first_signoff.rst

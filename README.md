@@ -6,17 +6,19 @@ that the local 3x3 SAD selects. Reference tiles are fetched compressed over a 25
 tile decoders and held in an eight-bank window cache. The block is one flat ASAP7 level, `tnr`, with ten SRAM
 macros, closed at 1.0 GHz at SS (0.63 V, 100 C).
 
-![block with scan and its clock tree (run backend-5), registers coloured by unit; the notches above the bank channels are kept free for the banks' wires](runs/images/backend5_cts.png)
+![routed block (run backend-5), registers coloured by unit; the notches above the bank channels are kept free for the banks' wires](runs/images/backend5_route.png)
 
-The block is **not signed off**. RTL and testbench are at full size. The block is placed on the designed floorplan
-with full scan in 16 chains and its clock tree built, and global routing has no overflow. Detailed routing has not
-yet finished in any run (backend-4 was stopped in its fourth pass with 2,025 markers), so there is no GDS and no
-whole sign-off run. The router's markers gather where the wires of banks 6 and 7 leave their channel under the tag
-array (run record "Gated clock leaves and channel mouths").
+The block is **not signed off**. Run backend-5 reached a routed database, a GDS and the first whole sign-off run
+(SIGNOFF FAIL), on the RTL of 1df55a9, before the framing change of 9e67bfc. Detailed routing left 78 markers after
+four passes, and sign-off finds 7 shorts, 2 DRC markers in the tag array, setup -6.7 ps at SS and hold -5.8 ps at
+FF in func, and larger hold and removal misses in the shift mode (run record "Routed block and the first whole
+sign-off run"). Gate-level simulation, equivalence, crossings, clocks, IR drop, power and the project's own checks
+pass on that block. The ECO stage has not yet run to its end, the current RTL has not been through the backend, and
+RTL freeze is not declared.
 
 ## Targets and results
 
-Figures come from the runs named, at the commit given. Placed timing is with ideal clocks, before the clock tree.
+Figures come from the runs named, at the commit given. Routed timing is extracted, with 5% OCV derates.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
@@ -24,21 +26,20 @@ Figures come from the runs named, at the commit given. Placed timing is with ide
 | stripe at the tolerated read latency (110 cycles) | >= 3.0 samples a cycle | 3.105 (9,895 cycles) | bench `test=latency`, 97ea210 |
 | decoder latency, first read beat to last row written | <= 26 cycles | 21 | `make unit-fill`, c2e7cdb |
 | decoder rate | one group a cycle, 16 cycles a tile | 16 cycles a tile back to back | `make unit-decoder`, 2c0e42e |
-| core clock at SS, setup | >= 0 ps | +65.1 ps placed with scan, ideal clocks | backend-5, 0b4bbdd |
-| pointer loop at SS, setup | one cycle | +142.8 ps worst (`u_dec1`), placed | trial-1, `make pointer-loop` |
-| hold at FF | >= 0 ps | -7.5 ps placed, before hold repair | backend-5, 0b4bbdd |
+| core clock at SS, setup | >= 0 ps | -6.7 ps extracted, 12 endpoints (TNS -60.6 ps), before the ECO stage | sign-off, backend-5, 1df55a9 |
+| pointer loop at SS, setup | one cycle | +126.6 ps (`u_dec0`), +190.9 ps (`u_dec1`), extracted | backend-5, `make pointer-loop` |
+| hold at FF | >= 0 ps | -5.8 ps in func, 21 endpoints; shift: -119.6 ps at SS on 228 endpoints | sign-off, backend-5, 1df55a9 |
 | setup and hold after the clock tree, with scan | >= 0 ps | +16.1 ps at SS, +5.2 ps at FF | backend-5, 0b4bbdd |
 | after global routing, with scan | no overflow, timing met | overflow 0, -3.2 ps at SS, -2.8 ps at FF | backend-5, 0b4bbdd |
-| pointer loop after the clock tree | one cycle | +156.2 ps (`u_dec0`), +233.3 ps (`u_dec1`) at SS | backend-5, `make pointer-loop` |
-| port registers after the clock tree | within 5% of the period or 30 ps of their mean | 20.4 ps at SS, 19.4 ps at FF | backend-5, `make clock-report` |
-| scan | 16 chains within one flop, lockup latch at the clock change | 16 chains of 932 or 933 flops, one lockup latch; shift and reset capture pass | backend-3, `make scan-sim` |
-| detailed routing | clean | not finished: 21,424, 2,599 and 2,025 markers after the first three passes, then stopped | backend-4, b9548dd |
-| cells | about 50,000 (limit 100,000) | 67,333 synthesized, `LANES` = 4 | trial-1, d4dd5ab |
+| port registers | within 5% of the period or 30 ps of their mean | 18.3 ps at SS, 14.2 ps at FF (`make clock-report`); 39.6 ps at SS against sign-off's 50 ps | backend-5, extracted |
+| scan | 16 chains within one flop, lockup latch at the clock change | 16 chains of 932 or 933 flops, one lockup latch; shift and reset capture pass on the routed netlist | backend-5, `make scan-sim` |
+| detailed routing | clean | 78 markers after four passes; sign-off: 45 rule violations, 7 shorts | backend-5, 1df55a9 |
+| cells | about 50,000 (limit 100,000) | 67,161 synthesized (97ea210); 73,389 routed (backend-5) | `LANES` = 4 |
 | outline | 1.4:1, 53% at floorplan | 220.6 x 157.4 um die, 53.0% | trial-1, d4dd5ab |
-| SLVT share | <= 32% | 0.36% after the clock tree | backend-5, `make clock-report` |
+| SLVT share | <= 32% | 0.41% routed | backend-5, `make clock-report` |
 | bench, coverage | every run passes, 90% lines and branches | 12 of 12 runs; 100% of lines (1,283) and branches (490) | CI sign-off run `--only ...,bench,coverage,mutants`, 97ea210 |
 | mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 (seed 1) | CI sign-off run, 97ea210 |
-| IR drop, DRC, LVS, routed timing | sign-off | not run: no routed database yet | |
+| IR drop, DRC, LVS | 3% drop, clean | 0.94% VDD, 1.07% VSS; 2 DRC markers (M4.S.2) in 74 of 368 windows; LVS 6 shorts, no open | sign-off, backend-5, 1df55a9 |
 
 What is open is listed in `signoff/pending`, each row with its figure and reason.
 
