@@ -81,7 +81,7 @@ own checks also runs on broken inputs, which it must reject.
 | target | what it does |
 |---|---|
 | `make signoff` | the flow to GDS, then `signoff run signoff/tnr.toml` in full and the project's own checks on the final database |
-| `make place`, `make cts`, `make route`, `make eco`, `make final`, `make gds` | the flow up to that stage; a stage reruns only when its inputs' content changes. The flow runs at `THREADS=12` unless told otherwise, and repeats exactly only at a fixed count. `make eco` extracts the routed design and repairs setup and hold with the routed cells locked; it has not run yet |
+| `make place`, `make cts`, `make route`, `make eco`, `make final`, `make gds` | the flow up to that stage; a stage reruns only when its inputs' content changes. The flow runs at `THREADS=12` unless told otherwise, and repeats exactly only at a fixed count. `make eco` extracts the routed design and repairs setup and hold with the routed cells locked. On backend-5 it changed 47 cells and 94 nets, and its rerouting had not ended at the time of this README |
 | `make views` | hand-off views for integration: abstract LEF, Liberty at SS and FF, netlist, SPEF, SDC by mode, GDS |
 | `make scan-sim NETLIST=...` | scan shift and capture simulation of a netlist |
 | `make clock-report DB=...` | clock arrivals, port-register spread and SLVT share of a database |
