@@ -98,8 +98,16 @@ Causes and next steps
 
 The remaining markers and shorts sit where the router struggled from the first pass, so a database with more
 passes, or the ECO stage's four passes, should clear most of them. The ECO stage was started on the routed database
-after the sign-off run. Its extraction gave the sign-off's slacks, and repair changed 47 cells and 94 nets, but its
-first routing pass walks the whole die and had reached 20% after 11 minutes when this record was written.
+after the sign-off run. Its extraction gave the sign-off's slacks, and repair changed 47 cells and 94 nets. Its
+detailed routing, though, walked the whole die and counted 893,320 violations at 40% of the first pass, so it was
+stopped after 25 minutes::
+
+    eco: 47 new, resized or moved cells, 94 nets to route again
+        Completing 30% with 893320 violations.
+        Completing 40% with 893320 violations.
+
+The cause is not known yet. The stage reloads the routed database, opens an incremental global route before
+repair and reroutes in a new router session, which may not take the existing wires as they stand.
 
 The tag array is still the router's worst place. Its registers lie at x 168 to 213 um and y 53 to 100 um (10th to
 90th percentile, clock-tree database), right above the channel of banks 6 and 7, where the floorplan places tags

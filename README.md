@@ -13,7 +13,7 @@ The block is **not signed off**. Run backend-5 reached a routed database, a GDS 
 four passes, and sign-off finds 7 shorts, 2 DRC markers in the tag array, setup -6.7 ps at SS and hold -5.8 ps at
 FF in func, and larger hold and removal misses in the shift mode (run record "Routed block and the first whole
 sign-off run"). Gate-level simulation, equivalence, crossings, clocks, IR drop, power and the project's own checks
-pass on that block. The ECO stage has not yet run to its end, the current RTL has not been through the backend, and
+pass on that block. The ECO stage's rerouting does not work yet, the current RTL has not been through the backend, and
 RTL freeze is not declared.
 
 ## Targets and results
@@ -81,7 +81,7 @@ own checks also runs on broken inputs, which it must reject.
 | target | what it does |
 |---|---|
 | `make signoff` | the flow to GDS, then `signoff run signoff/tnr.toml` in full and the project's own checks on the final database |
-| `make place`, `make cts`, `make route`, `make eco`, `make final`, `make gds` | the flow up to that stage; a stage reruns only when its inputs' content changes. The flow runs at `THREADS=12` unless told otherwise, and repeats exactly only at a fixed count. `make eco` extracts the routed design and repairs setup and hold with the routed cells locked. On backend-5 it changed 47 cells and 94 nets, and its rerouting had not ended at the time of this README |
+| `make place`, `make cts`, `make route`, `make eco`, `make final`, `make gds` | the flow up to that stage; a stage reruns only when its inputs' content changes. The flow runs at `THREADS=12` unless told otherwise, and repeats exactly only at a fixed count. `make eco` extracts the routed design and repairs setup and hold with the routed cells locked. On backend-5 it changed 47 cells and 94 nets, but its rerouting counted 893,320 violations in its first pass and was stopped, so it is not yet usable |
 | `make views` | hand-off views for integration: abstract LEF, Liberty at SS and FF, netlist, SPEF, SDC by mode, GDS |
 | `make scan-sim NETLIST=...` | scan shift and capture simulation of a netlist |
 | `make clock-report DB=...` | clock arrivals, port-register spread and SLVT share of a database |
