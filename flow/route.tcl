@@ -53,10 +53,12 @@ if {$antenna_nets} {
 
 # detailed routing
 # a marker report after each pass shows where the router spends its passes; the pass count is bounded so a
-# run that does not converge still ends with a database for sign-off to judge. Iterations 0 to 3 took 63, 81,
-# 53 and 29 minutes at 12 threads and left 78 markers (run backend-5); later passes rework only the regions
-# around the remaining markers, so the bound is now 10 iterations.
-detailed_route -output_drc $reports/5_route_drc.rpt -drc_report_iter_step 1 -droute_end_iter 10 \
+# run that does not converge still ends with a database for sign-off to judge. In run backend-6 at 12
+# threads, iterations 0 to 5 took 56, 80, 49, 30, 17 and 10 minutes and left 21,564, 2,762, 2,027, 65, 9
+# and 9 markers; iterations 4 and 5 rework the guide tiles and changed nothing. The bound of 7 keeps one
+# stubborn-tiles pass (iteration 6) and ends routing after about four and a half hours, so that make
+# signoff from a clean checkout ends within six hours; markers left after it go to the ECO stage.
+detailed_route -output_drc $reports/5_route_drc.rpt -drc_report_iter_step 1 -droute_end_iter 7 \
   -save_guide_updates -verbose 1
 set violations [detailed_route_num_drvs]
 puts "detailed route: $violations violations"
