@@ -15,6 +15,32 @@ proc eco_slacks {} {
     [worst_slack -corner ss -min]]
 }
 
+# the cells of a path's data part: with propagated clocks a path's pins also hold the launch clock's tree, so only
+# the pins strictly between the startpoint and the endpoint count, in whichever order the path lists them
+proc eco_data_cells {end} {
+  set pins {}
+  foreach pin [[$end path] pins] {
+    lappend pins [get_full_name $pin]
+  }
+  set start [get_full_name [get_property $end startpoint]]
+  set stop [get_full_name [get_property $end endpoint]]
+  set from [lsearch -exact $pins $start]
+  set to [lsearch -exact $pins $stop]
+  if {$from < 0 || $to < 0} {
+    fail "eco: the path to $stop does not hold its own startpoint and endpoint"
+  }
+  if {$from > $to} {
+    lassign [list $to $from] from to
+  }
+  set names {}
+  foreach name [lrange $pins [expr {$from + 1}] [expr {$to - 1}]] {
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} continue
+    lappend names [get_full_name [get_cells -of_objects $pin]]
+  }
+  return $names
+}
+
 # setup repair that keeps every cell's outline and pins: LVT cells on the failing paths at SS take their SLVT twins,
 # so no wire has to move. Registers keep their Vt, since a faster clock-to-output eats the hold slack of every path
 # they start, and so does a cell with less than hold_keep ps of hold slack: without that bound, 86 swaps on
@@ -28,9 +54,7 @@ proc eco_vt_swap {max_rounds {hold_keep 20}} {
     if {![llength $ends]} break
     set names {}
     foreach end $ends {
-      foreach pin [[$end path] pins] {
-        if {[$pin is_top_level_port]} continue
-        set name [get_full_name [$pin instance]]
+      foreach name [eco_data_cells $end] {
         dict set names $name 1
       }
     }
@@ -68,6 +92,74 @@ proc eco_vt_swap {max_rounds {hold_keep 20}} {
   return $swapped
 }
 
+# hold repair that keeps every cell's outline and pins, the other way round: on the failing hold paths at each
+# corner, data-path buffers and inverters take their RVT twins and SLVT cells their LVT twins, which are slower.
+# The RVT twins are only the buffers and inverters, since those are the only RVT cells whose Liberty every stage
+# reads. Paths under hold_target ps count as failing, which leaves a little room for sign-off's own extraction. A
+# cell whose setup slack at SS is under setup_keep ps keeps its Vt. A round that leaves setup at SS negative and
+# worse than before it is undone, and the repair stops there.
+proc eco_hold_swap {max_rounds {hold_target 2} {setup_keep 40}} {
+  global lef_dir
+  set block [ord::get_db_block]
+  # the flow reads no RVT layouts; this stage adds them to the database when it needs them
+  if {[[ord::get_db] findMaster HB4xp67_ASAP7_75t_R] eq "NULL"} {
+    read_lef -library $lef_dir/asap7sc7p5t_28_R_1x_220121a.lef
+  }
+  set swapped 0
+  for {set round 0} {$round < $max_rounds} {incr round} {
+    set setup_before [worst_slack -corner ss -max]
+    set names {}
+    foreach corner {ff ss} {
+      foreach end [find_timing_paths -path_delay min -corner $corner -group_path_count 1000 -endpoint_path_count 1 \
+          -slack_max $hold_target] {
+        foreach name [eco_data_cells $end] {
+          dict set names $name 1
+        }
+      }
+    }
+    set chosen {}
+    foreach name [dict keys $names] {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || [[$inst getMaster] isSequential]} continue
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(.*)_ASAP7_75t_SL$} $master -> base]} {
+        set cell [get_lib_cells -quiet */${base}_ASAP7_75t_L]
+      } elseif {[regexp {^((HB[0-9]|BUF|INV)[^_]*)_ASAP7_75t_L$} $master -> base]} {
+        set cell [get_lib_cells -quiet */${base}_ASAP7_75t_R]
+      } else {
+        continue
+      }
+      if {![llength $cell] || [[ord::get_db] findMaster [get_name [lindex $cell 0]]] eq "NULL"} continue
+      set setup_slack 1e9
+      foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == output"] {
+        set slack [get_property $pin slack_max]
+        if {$slack ne "" && $slack < $setup_slack} {
+          set setup_slack $slack
+        }
+      }
+      if {$setup_slack < $setup_keep} continue
+      lappend chosen $name $master [lindex $cell 0]
+    }
+    foreach {name master cell} $chosen {
+      replace_cell $name $cell
+    }
+    set count [expr {[llength $chosen] / 3}]
+    set setup [worst_slack -corner ss -max]
+    puts [format "eco: hold swap round %d, %d cells to a slower Vt, setup %.1f ps at ss, hold %.1f ps at ff, %.1f ps at ss" \
+      $round $count $setup [worst_slack -corner ff -min] [worst_slack -corner ss -min]]
+    if {$count && $setup < 0 && $setup < $setup_before} {
+      foreach {name master cell} $chosen {
+        replace_cell $name [lindex [get_lib_cells */$master] 0]
+      }
+      puts [format "eco: hold swap round %d undone, setup %.1f ps at ss" $round [worst_slack -corner ss -max]]
+      break
+    }
+    incr swapped $count
+    if {!$count} break
+  }
+  return $swapped
+}
+
 # extracted timing, from the SPEF that flow/eco_extract.tcl wrote from this database in a session of its own
 foreach corner {ss ff} {
   read_spef -corner $corner $build_dir/5_eco_before.spef
@@ -92,6 +184,13 @@ if {$setup < 0} {
   set swaps [eco_vt_swap 10]
   lassign [eco_slacks] setup tns hold hold_ss
   puts $summary [format "%d cells to SLVT: setup %.1f ps (tns %.1f ps) at ss, hold %.1f ps at ff, %.1f ps at ss" \
+    $swaps $setup $tns $hold $hold_ss]
+}
+# then hold, by threshold voltage alone
+if {$hold < 0 || $hold_ss < 0} {
+  set swaps [eco_hold_swap 5]
+  lassign [eco_slacks] setup tns hold hold_ss
+  puts $summary [format "%d cells to a slower Vt: setup %.1f ps (tns %.1f ps) at ss, hold %.1f ps at ff, %.1f ps at ss" \
     $swaps $setup $tns $hold $hold_ss]
 }
 # the stage stops here, with the swaps alone, whatever is left, unless ECO_REROUTE=1 asks for the rerouting part,

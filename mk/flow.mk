@@ -96,9 +96,12 @@ $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/finish.digest
 
 # the kit's cell layouts are read in place, and the SRAMs, which have none, stay empty cells
 KIT_DIR = $(FLOW_HOME)/platforms/asap7
+# the RVT cells are the buffers that the ECO stage's hold repair may take
 STREAM_LEFS = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(KIT_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-  $(KIT_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(KIT_DIR)/lef/fakeram7_64x256.lef $(KIT_DIR)/lef/fakeram_256x64.lef
-STREAM_GDS = $(KIT_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+  $(KIT_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(KIT_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(KIT_DIR)/lef/fakeram7_64x256.lef $(KIT_DIR)/lef/fakeram_256x64.lef
+STREAM_GDS = $(KIT_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds \
+  $(KIT_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
 $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb flow/stream.py
 	klayout -zz -r flow/stream.py -rd tech_file=$(KIT_DIR)/KLayout/asap7.lyt -rd def_file=$(FLOW_BUILD)/6_final.def \
 	  -rd top_name=$(TOP_MODULE) -rd "lef_files=$(STREAM_LEFS)" -rd "gds_files=$(STREAM_GDS)" \

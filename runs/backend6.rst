@@ -71,7 +71,23 @@ SS from -6.7 ps to +24.4 ps with 32 cells, and a new extraction of the written d
 Two earlier trials shaped the swap. Without a hold bound, 86 swaps gave +28.7 ps of setup but took hold at SS from
 +4.0 ps to -7.0 ps, so a cell with less than 20 ps of hold slack now keeps its Vt. A trial that queried hold slack
 between swaps read setup -1,245.8 ps in the session, where a new extraction gave +24.4 ps, so each round now
-chooses all its cells before the first swap. The hold miss at FF is left to the rerouting part, or to sign-off's list.
+chooses all its cells before the first swap.
+
+Hold is then repaired the same way round: on the paths under +2 ps of hold at FF or SS, data-path buffers and
+inverters take their RVT twins and SLVT cells their LVT twins, where setup at SS keeps 40 ps; a round that makes
+setup negative and worse is undone. The 21 misses at FF end at the write-data pins of the window cache's SRAMs
+(``wd_in``), behind one or two ``HB4xp67`` hold buffers. The stage adds the RVT cells' LEF to the database when it
+needs them, and the GDS stream reads the RVT layouts. A path's pins run from the endpoint back through the launch
+clock's tree, so both swaps take only the cells strictly between startpoint and endpoint; the first trial of the hold
+swap took the pins after the last register in the list, which were clock buffers, and its round was undone
+(setup -28.6 ps, hold at SS -7.5 ps). On backend-5's routed database, with ``ECO_REROUTE=0``::
+
+    eco: vt swap round 0, 32 cells to SLVT, setup 24.4 ps at ss, hold -5.8 ps at ff
+    eco: hold swap round 0, 84 cells to a slower Vt, setup 24.4 ps at ss, hold 1.1 ps at ff, 4.0 ps at ss
+    eco: 5_eco: setup 24.4 ps (tns 0.0 ps) at ss, hold 1.1 ps at ff, 4.0 ps at ss
+
+The last line is the new extraction of the written database. With a target of 0 ps in place of 2, 39 swaps gave
++0.2 ps.
 
 Not run: the rerouting part to its end, on any database.
 

@@ -84,7 +84,7 @@ own checks also runs on broken inputs, which it must reject.
 | target | what it does |
 |---|---|
 | `make signoff` | the flow to GDS, then `signoff run signoff/tnr.toml` in full and the project's own checks on the final database |
-| `make place`, `make cts`, `make route`, `make eco`, `make final`, `make gds` | the flow up to that stage; a stage reruns only when its inputs' content changes. The flow runs at `THREADS=12` unless told otherwise, and repeats exactly only at a fixed count. `make eco` extracts the routed design in a session of its own, swaps LVT cells on failing setup paths to their SLVT twins (same outline and pins, so no wire moves), and stops there. With `ECO_REROUTE=1` it then inserts and resizes cells for what is left and routes again; that part has not yet run to its end on a full routed database |
+| `make place`, `make cts`, `make route`, `make eco`, `make final`, `make gds` | the flow up to that stage; a stage reruns only when its inputs' content changes. The flow runs at `THREADS=12` unless told otherwise, and repeats exactly only at a fixed count. `make eco` extracts the routed design in a session of its own, swaps LVT cells on failing setup paths to their SLVT twins and, on failing hold paths, buffers to RVT and SLVT cells to LVT (same outline and pins, so no wire moves), and stops there. With `ECO_REROUTE=1` it then inserts and resizes cells for what is left and routes again; that part has not yet run to its end on a full routed database |
 | `make views` | hand-off views for integration: abstract LEF, Liberty at SS and FF, netlist, SPEF, SDC by mode, GDS |
 | `make scan-sim NETLIST=...` | scan shift and capture simulation of a netlist |
 | `make clock-report DB=...` | clock arrivals, port-register spread and SLVT share of a database |
