@@ -102,8 +102,13 @@ Bounded at 10 iterations, at 12 threads. The first four passes, against backend-
     [INFO DRT-0199]   Number of violations = 65.        (backend-5: 78; 30 minutes against 29)
     [INFO DRT-0199]   Number of violations = 9.         (fifth pass, 16 minutes; backend-5 stopped after four)
 
-The sixth pass (10 minutes) also left 9. Peak memory was 31.6 GB. The seventh pass began at 03:46 UTC, and
-iterations run to 10 at most.
+The sixth pass (10 minutes) also left 9. Peak memory was 31.6 GB. The machine ended the job a few minutes into
+the seventh pass (iteration 6, the first stubborn-tiles pass), and the route stage writes its database only at its
+end, so nothing of the detailed routing was kept. The bound is now 7 iterations (379a870), which keeps that
+stubborn-tiles pass and ends routing about four and a half hours after the clock tree, and the route stage was
+started again from this run's clock-tree database in the same checkout, brought to 379a870, at 12 threads. Its
+global routing gave the same figures as before (``global route: setup 0.0 ps (tns 0.0 ps) at ss, hold 8.1 ps at
+ff``), as a fixed thread count should.
 
 After the second pass the tag array still holds the densest tile (read with
 ``scripts/route_markers.py --tile 20``)::
