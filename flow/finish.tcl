@@ -11,8 +11,13 @@ file mkdir $reports
 
 # fill
 # plain fillers only, since decap cells placed after routing can break spacing to the wires. The placer fills
-# beside an SLVT cell with a filler of the same Vt, so both flavours are listed.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+# beside an SLVT cell with a filler of the same Vt, so both flavours are listed, and the RVT ones when the ECO
+# stage's hold repair has brought RVT cells into the database.
+set fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+if {[[ord::get_db] findMaster FILLER_ASAP7_75t_R] ne "NULL"} {
+  lappend fillers FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 check_supplies
