@@ -41,6 +41,18 @@ proc eco_data_cells {end} {
   return $names
 }
 
+# the worst slack_min or slack_max at a cell's outputs, in ps; a cell with no timed output gives 1e9
+proc eco_output_slack {name property} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == output"] {
+    set slack [get_property $pin $property]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
 # setup repair that keeps every cell's outline and pins: LVT cells on the failing paths at SS take their SLVT twins,
 # so no wire has to move. Registers keep their Vt, since a faster clock-to-output eats the hold slack of every path
 # they start, and so does a cell with less than hold_keep ps of hold slack: without that bound, 86 swaps on
@@ -70,14 +82,7 @@ proc eco_vt_swap {max_rounds {hold_keep 20}} {
       if {![llength $cell]} continue
       if {[[$inst getMaster] isSequential]} continue
       # a faster cell also shortens the hold paths through it, so a cell with little hold slack keeps its Vt
-      set hold_slack 1e9
-      foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == output"] {
-        set slack [get_property $pin slack_min]
-        if {$slack ne "" && $slack < $hold_slack} {
-          set hold_slack $slack
-        }
-      }
-      if {$hold_slack < $hold_keep} continue
+      if {[eco_output_slack $name slack_min] < $hold_keep} continue
       lappend chosen $name [lindex $cell 0]
     }
     foreach {name cell} $chosen {
@@ -130,14 +135,7 @@ proc eco_hold_swap {max_rounds {hold_target 2} {setup_keep 40}} {
         continue
       }
       if {![llength $cell] || [[ord::get_db] findMaster [get_name [lindex $cell 0]]] eq "NULL"} continue
-      set setup_slack 1e9
-      foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == output"] {
-        set slack [get_property $pin slack_max]
-        if {$slack ne "" && $slack < $setup_slack} {
-          set setup_slack $slack
-        }
-      }
-      if {$setup_slack < $setup_keep} continue
+      if {[eco_output_slack $name slack_max] < $setup_keep} continue
       lappend chosen $name $master [lindex $cell 0]
     }
     foreach {name master cell} $chosen {

@@ -87,7 +87,19 @@ swap took the pins after the last register in the list, which were clock buffers
     eco: 5_eco: setup 24.4 ps (tns 0.0 ps) at ss, hold 1.1 ps at ff, 4.0 ps at ss
 
 The last line is the new extraction of the written database. With a target of 0 ps in place of 2, 39 swaps gave
-+0.2 ps.
++0.2 ps. The final stage then placed RVT fillers beside the RVT cells (without them it stopped with DPL-0050), the
+GDS streamed, and ``signoff run --only slack,lvs -j 3`` on that final database and GDS gave::
+
+    FAIL  slack        42 of 43 items passed, 728 s
+            fail pending/*: nothing fails under the pending row tnr:slack: remove the row
+    OPEN  lvs          6 of 7 items passed, 379 s
+            fail shorts: 6 shorts: VDD to net5111, net2661 to u_dec1.window_even_q[9], ... [open: backend-5: ...]
+    figures: period_ns=1 setup_slack_ns=0.026236 hold_slack_ns=0.001125
+
+so both modes meet setup and hold at both corners in sign-off's own extraction (+26.2 ps, +1.1 ps), and the RVT
+cells trace in LVS; the 6 shorts are backend-5's router markers. The slack item fails only because the pending row
+for backend-5's slack had nothing left to hold on this database. This was a scratch checkout of 7689c91 with
+backend-5's databases (RTL of 1df55a9), not a sign-off of the frozen RTL.
 
 Not run: the rerouting part to its end, on any database.
 
