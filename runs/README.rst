@@ -80,12 +80,12 @@ table.
      - 11,372
      - gated_leaves.rst, first_signoff.rst
    * - backend-6
-     - 4819f28, clean checkout, frozen RTL
-     - detailed routing under way; timing at global routing
-     - 0.0
+     - 4819f28, clean checkout, frozen RTL; routed at 379a870, ECO and sign-off at 2dba7ae
+     - GDS and whole sign-off run (SIGNOFF FAIL: clock slew at TT; electrical open)
+     - +24.5
      - 0
-     - +8.1
+     - +8.8
      - 0
-     - 9 after the fifth pass
-     - \-
+     - 0 after the seventh pass
+     - 11,474
      - backend6.rst

@@ -1,8 +1,10 @@
 Backend-6
 =========
 
-Run backend-6 is the first run of the flow from a clean checkout on the frozen RTL (9e67bfc). A fresh clone of
-4819f28, with an empty build folder, ran ``make route THREADS=12``: synthesis, floorplan, placement, clock tree,
+Run backend-6 is the first run of the flow from a clean checkout on the frozen RTL (9e67bfc), and the first whole
+sign-off run of the frozen RTL: SIGNOFF FAIL, with 26 checks passed, clock slew at TT failed and electrical open
+(both listed in ``signoff/pending``). A fresh clone of 4819f28, with an empty build folder, ran
+``make route THREADS=12``: synthesis, floorplan, placement, clock tree,
 global routing and detailed routing. The later stages (ECO, final, GDS) and the whole sign-off follow from the same
 checkout, brought to the commit that carries this record, with ``make signoff``; the stages before the ECO are not
 redone, since their inputs' content is unchanged.
@@ -122,6 +124,20 @@ started again from this run's clock-tree database in the same checkout, brought 
 global routing gave the same figures as before (``global route: setup 0.0 ps (tns 0.0 ps) at ss, hold 8.1 ps at
 ff``), as a fixed thread count should.
 
+The second attempt repeated the first pass for pass, and the stubborn-tiles pass cleared the last 9 markers::
+
+    iteration 0  21,564 markers   50 minutes
+    iteration 1   2,762           84
+    iteration 2   2,027           53
+    iteration 3      65           30
+    iteration 4       9           10   guide tiles
+    iteration 5       9           10   guide tiles
+    iteration 6       0           34   stubborn tiles
+    detailed route: 0 violations
+
+Detailed routing took 4 h 32 min at 12 threads (42 h 51 min of CPU), peak 31.7 GB. The routed block has
+545,210 um of wire and 784,743 vias.
+
 After the second pass the tag array still holds the densest tile (read with
 ``scripts/route_markers.py --tile 20``)::
 
@@ -132,7 +148,37 @@ After the second pass the tag array still holds the densest tile (read with
          263  x  180.0  y   60.0
          143  x   60.0  y  100.0
 
-The later passes, the ECO, the GDS and the sign-off run had not ended when this record was written.
+ECO, final database and GDS
+---------------------------
+
+``make signoff`` then ran in the same checkout, brought to 2dba7ae (ECO stage with both swaps, RVT fillers in the
+final stage); the stages up to routing were not redone, since their inputs' content was unchanged. The extraction
+of the routed database in its own session (2.5 minutes at 12 threads) gave::
+
+    5_route: setup 24.5 ps (tns 0.0 ps) at ss, hold 4.3 ps at ff, 17.5 ps at ss
+
+so the ECO stage had nothing to repair (``reports/5_eco_summary.txt``: "nothing to repair") and wrote the routed
+database unchanged. Backend-5 had -6.7 ps and -5.8 ps at this point; the route stage's 15 ps repair margins
+(2c28f95) cover what extraction takes. The final stage placed 425,498 fillers and reported::
+
+    setup worst slack ss: 24.5 ps
+    hold worst slack ff: 4.3 ps
+    hold worst slack ss: 17.5 ps
+    cells: 74258 (fill and taps aside)
+    Design area 20341 um^2 60% utilization.
+
+.. image:: images/backend6_route.png
+
+The picture is the final database (``make image``), registers coloured by unit as in the clock-tree picture.
+
+Slew
+----
+
+A scratch script on the ECO database with the ECO stage's SPEF (``report_check_types -max_slew -max_capacitance
+-max_fanout -violators``, not committed) found the only electrical misses on one net: ``net2626``, driven by the
+placement buffer ``place2642`` (BUFx10) with 97 loads, mostly AO21 inputs at x 66 to 84, y 122 to 131 um. Its far
+pins reach 376 ps at SS (60 pins over 320 ps) and 402 ps at FF (63 pins). Wire capacitance is 18 fF and pin
+capacitance 35 to 59 fF, so the driver is not short of strength by that count; the cause is not yet found.
 
 A placement region for the tag array, judged at placement
 --------------------------------------------------------
@@ -175,3 +221,58 @@ setup -0.0 ps and hold +9.7 ps (this run: 0.0 ps and +8.1 ps), and after the clo
 at x 170 to 210, y 50 to 90 um filled 59.8% of it against 59.7%, with the registers at x 165 to 210 and y 52 to
 103 um in both. The array itself is not dense, so the markers more likely come from the wires that leave the channel of
 banks 6 and 7 at the top and cross it; that is a reading of the layout, not yet measured.
+
+Sign-off
+--------
+
+``make signoff THREADS=12 SIGNOFF_OPTIONS="-j 12 --record"`` in that checkout at 2dba7ae, with the pending list of
+86d7737 (pulled before the sign-off command started; it changes only ``signoff/pending``). It ended at 10:02 UTC
+on 2026-12-21, 47 minutes after routing, with exit status 2 because sign-off failed. The verdict::
+
+    SIGNOFF FAIL tnr (not signed off): 26 passed; failed: clocks; open: electrical; not applicable: frozen,
+    antenna, rebuilt, levels, faults, record
+
+    FAIL  clocks       14 of 16 items passed, 1465 s
+            fail slew/func/TT: 70.146 ps (at most 60), u_wcache.row_q[179]_reg/CLK; 2 of 14936 pins over
+            fail slew/shift/TT: 70.146 ps (at most 60), u_wcache.row_q[179]_reg/CLK; 2 of 14936 pins over
+    OPEN  electrical   7 of 13 items passed, 614 s
+            fail slew/func/SS: 60 pins over; worst _068879_/A2 0.3764 ns (at most 0.32), ...
+            fail slew/func/TT: 58 pins over; worst _068879_/A2 0.3796 ns (at most 0.32), ...
+            fail slew/func/FF: 63 pins over; worst _068879_/A2 0.4016 ns (at most 0.32), ...
+            (the same three in shift)
+    PASS  lvs          7 of 7 items passed, 560 s
+    PASS  slack        42 of 42 items passed, 621 s
+    PASS  routing      6 of 6 items passed, 1291 s
+    PASS  drc          3 of 3 items passed, 1355 s
+            note: the deck ran on 74 of the die's 368 windows; --seed draws others
+    figures: ... setup_slack_ns=0.024517 hold_slack_ns=0.008804 timed_endpoints=62354 exceptions=16
+             excepted_endpoints=1030 ... cell_area_um2=11474 wire_length_um=5.4521e+05 power_mw=66.031
+
+Every other check passed: lock, size, structure, design, placement, bench, crossings, grid, coverage, equiv, macros,
+parasitics, corners, gatesim, power, rtl, ir, mutants, exceptions, constrained, sdc and goals. The figures are in
+``runs/signoff.csv``. The mutants check passed with survivors 0, 15, 29 and 110 of this draw (``rtl/tnr_cur_in.sv``
+line 131, ``rtl/tnr_sync.sv`` line 14, ``rtl/tnr_tags.sv`` lines 254 and 259); no test was added for them in this
+run. The DRC check judged 74 of 368 windows, as its note says.
+
+The project's own checks on the final database, from the same ``make signoff``::
+
+    SCAN-SIM PASS trace: 16 chains of 932 to 933 flops, 14926 scan flops, 1 lockup latch, ...
+    SCAN-SIM PASS shift: 997 cycles of random bits, 1026 scan_out bits compared on 16 chains
+    SCAN-SIM PASS capture: 1735 flops show their reset value after a pin reset in capture, ...
+    SLVT share: 356 of 74576 standard cells, 0.48%, limit 32%: PASS
+    port registers, core_clk: 23.4 ps from the mean at SS, 14.3 ps at FF; cfg_clk: 8.3 ps, 2.6 ps
+    u_dec0   setup  ss   167.3  (pointer loop)      u_dec0   hold   ff   16.3
+    u_dec1   setup  ss   144.9                      u_dec1   hold   ff   14.9
+    RESET-X PASS: 66 samples from 16.0 ns, 11 control outputs known and idle, 1780 reset flop bits known, ...
+
+Insertion delay of core_clk: 345.2 to 461.6 ps at SS (mean 390.5), 198.5 to 269.2 ps at FF.
+
+Misses and next steps:
+
+* Electrical: one net, ``net2626`` (see "Slew"), to be split by buffers in an ECO on the routed database, which then
+  needs the ECO stage's rerouting part.
+* Clock slew at TT on two clock pins of ``u_wcache.row_q``: 70.1 ps against 60 ps; SS and FF pass. Not yet
+  looked into.
+* A whole run from the clock tree takes about 5 h 20 min (routing 4 h 32 min), so a change before routing does
+  not fit, with sign-off, in one eight-hour job on this machine; the next fixes have to be ECOs on this routed
+  database.

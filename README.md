@@ -6,18 +6,16 @@ that the local 3x3 SAD selects. Reference tiles are fetched compressed over a 25
 tile decoders and held in an eight-bank window cache. The block is one flat ASAP7 level, `tnr`, with ten SRAM
 macros, closed at 1.0 GHz at SS (0.63 V, 100 C).
 
-![routed block (run backend-5), registers coloured by unit; the notches above the bank channels are kept free for the banks' wires](runs/images/backend5_route.png)
+![routed block (run backend-6), registers coloured by unit; the notches above the bank channels are kept free for the banks' wires](runs/images/backend6_route.png)
 
 The block is **not signed off**. RTL freeze is declared at commit 9e67bfc (specification, "RTL freeze"), with the
-die of 220.6 x 157.4 um. Run backend-5 reached a routed database, a GDS and the first whole sign-off run (SIGNOFF
-FAIL), on the RTL of 1df55a9, before the framing change of 9e67bfc. Detailed routing left 78 markers after four
-passes, and sign-off finds 7 shorts, 2 DRC markers in the tag array, setup -6.7 ps at SS and hold -5.8 ps at FF in
-func, and larger hold and removal misses in the shift mode (run record "Routed block and the first whole sign-off
-run"). Gate-level simulation, equivalence, crossings, clocks, IR drop, power and the project's own checks pass on
-that block. Since then the shift constraints, the scan reorder, the route stage's margins and the ECO stage have
-changed (run record "Backend-6"), and run backend-6, `make route` and then `make signoff` from a clean checkout on
-the frozen RTL, is under way: global routing without overflow at 0.0 ps of setup and +8.1 ps of hold, and 9
-markers after five detailed routing passes. Its routed, extracted and sign-off figures are not in this table yet.
+die of 220.6 x 157.4 um. Run backend-6 built the frozen RTL from a clean checkout to GDS and ran the whole
+sign-off (`make signoff`, flow at 379a870, ECO and sign-off at 2dba7ae; run record "Backend-6"): SIGNOFF FAIL,
+with 26 checks passed, among them slack in both modes (setup +24.5 ps at SS, hold +8.8 ps), routing, DRC, LVS,
+IR drop, equivalence, gate-level simulation, crossings and mutants. Two misses are open, both listed in
+`signoff/pending`: slew over 0.32 ns on one net of 97 loads (`net2626`, 60 pins at SS, worst 0.376 ns; 63 at FF,
+worst 0.402 ns), and clock slew of 70.1 ps at TT on 2 of 14,936 clock pins, against 60 ps. The project's own
+checks (scan simulation, clock report, pointer loop, reset X check) pass on the final database.
 
 ## Targets and results
 
@@ -29,20 +27,21 @@ Figures come from the runs named, at the commit given. Routed timing is extracte
 | stripe at the tolerated read latency (110 cycles) | >= 3.0 samples a cycle | 3.105 (9,895 cycles) | bench `test=latency`, 97ea210 |
 | decoder latency, first read beat to last row written | <= 26 cycles | 21 | `make unit-fill`, c2e7cdb |
 | decoder rate | one group a cycle, 16 cycles a tile | 16 cycles a tile back to back | `make unit-decoder`, 2c0e42e |
-| core clock at SS, setup | >= 0 ps | -6.7 ps extracted, 12 endpoints (TNS -60.6 ps), before the ECO stage | sign-off, backend-5, 1df55a9 |
-| pointer loop at SS, setup | one cycle | +126.6 ps (`u_dec0`), +190.9 ps (`u_dec1`), extracted | backend-5, `make pointer-loop` |
-| hold at FF | >= 0 ps | -5.8 ps in func, 21 endpoints; shift: -119.6 ps at SS on 228 endpoints | sign-off, backend-5, 1df55a9 |
-| setup and hold after the clock tree, with scan | >= 0 ps | +16.1 ps at SS, +5.2 ps at FF | backend-5, 0b4bbdd |
+| core clock at SS, setup | >= 0 ps | +24.5 ps extracted, both modes, no ECO needed | sign-off, backend-6, 2dba7ae |
+| pointer loop at SS, setup | one cycle | +167.3 ps (`u_dec0`), +144.9 ps (`u_dec1`), extracted; hold +16.3 ps and +14.9 ps at FF | backend-6, `make pointer-loop` |
+| hold at FF | >= 0 ps | +8.8 ps, both modes, SS and FF (flow: +4.3 ps at FF, +17.5 ps at SS) | sign-off, backend-6, 2dba7ae |
+| setup and hold after the clock tree, with scan | >= 0 ps | +13.3 ps at SS, +7.7 ps at FF | backend-6, 4819f28 |
 | after global routing, with scan | no overflow, timing met | overflow 0, 0.0 ps at SS, +8.1 ps at FF (backend-5: -3.2 ps, -2.8 ps) | backend-6, 4819f28 |
-| port registers | within 5% of the period or 30 ps of their mean | 18.3 ps at SS, 14.2 ps at FF (`make clock-report`); 39.6 ps at SS against sign-off's 50 ps | backend-5, extracted |
-| scan | 16 chains within one flop, lockup latch at the clock change | 16 chains of 932 or 933 flops, one lockup latch; shift and reset capture pass on the routed netlist | backend-5, `make scan-sim` |
-| detailed routing | clean | 78 markers after four passes; sign-off: 45 rule violations, 7 shorts. Backend-6: 65 markers after four passes, 9 after the fifth, later passes under way | backend-5, 1df55a9; backend-6, 4819f28 |
-| cells | about 50,000 (limit 100,000) | 67,161 synthesized (97ea210); 73,389 routed (backend-5) | `LANES` = 4 |
+| port registers | within 5% of the period or 30 ps of their mean | core_clk 23.4 ps at SS, 14.3 ps at FF; cfg_clk 8.3 ps, 2.6 ps (`make clock-report`) | backend-6, extracted |
+| scan | 16 chains within one flop, lockup latch at the clock change | 16 chains of 932 or 933 flops, one lockup latch; shift and reset capture pass on the routed netlist | backend-6, `make scan-sim` |
+| detailed routing | clean | 0 markers after 7 passes (4 h 32 min at 12 threads); sign-off routing and shorts pass | backend-6, 379a870 |
+| cells | about 50,000 (limit 100,000) | 67,151 synthesized; 74,258 in the final block, fill and taps aside | backend-6 |
 | outline, fixed at RTL freeze | 1.4:1, 53% at floorplan | 220.6 x 157.4 um die, 53.0% at floorplan; placed with scan 56% (19,043 um2), 60% after the clock tree | trial-1, d4dd5ab; backend-6, 4819f28 |
-| SLVT share | <= 32% | 0.41% routed | backend-5, `make clock-report` |
+| SLVT share | <= 32% | 0.48% routed (356 of 74,576 cells) | backend-6, `make clock-report` |
 | bench, coverage | every run passes, 90% lines and branches | 12 of 12 runs; 100% of lines (1,283) and branches (490) | CI sign-off run `--only ...,bench,coverage,mutants`, 97ea210 |
 | mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 (seed 1) | CI sign-off run, 97ea210 |
-| IR drop, DRC, LVS | 3% drop, clean | 0.94% VDD, 1.07% VSS; 2 DRC markers (M4.S.2) in 74 of 368 windows; LVS 6 shorts, no open | sign-off, backend-5, 1df55a9 |
+| IR drop, DRC, LVS | 3% drop, clean | 0.94% VDD, 1.07% VSS; DRC clean in 74 of 368 windows; LVS clean | sign-off, backend-6, 2dba7ae |
+| slew | <= 0.32 ns, clocks <= 60 ps | data: 60 pins over at SS (worst 0.376 ns), 63 at FF (0.402 ns), all on `net2626`; clocks: 70.1 ps at TT on 2 pins | sign-off, backend-6, 2dba7ae (open) |
 
 What is open is listed in `signoff/pending`, each row with its figure and reason.
 
