@@ -41,6 +41,24 @@ check_placement -verbose
 global_connect
 global_route -end_incremental -congestion_report_file $reports/5_global_congestion_repaired.rpt
 estimate_parasitics -global_routing
+# hold again on the legal placement
+# legalization and the incremental global route after that repair move clock arrivals on the direct scan hops
+# between registers far apart on the tree: on backend-7's clock-tree database with the scan trees repaired, hold
+# went from the repaired +15.0 ps to -7.1 ps at FF on a QN-to-SI hop with 52 ps of skew. Up to two more rounds
+# on the legal placement bring it back while it reads under 5 ps at either corner.
+for {set round 1} {$round <= 2} {incr round} {
+  set hold_ff [worst_slack -corner ff -min]
+  set hold_ss [worst_slack -corner ss -min]
+  if {$hold_ff >= 5 && $hold_ss >= 5} break
+  puts [format "global route: hold %.1f ps at ff, %.1f ps at ss, repair round %d" $hold_ff $hold_ss $round]
+  global_route -start_incremental
+  repair_setup_hold 15 15
+  detailed_placement
+  check_placement -verbose
+  global_connect
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
 report_checks -path_delay max -corner ss -group_path_count 5 -fields {slew cap fanout} -digits 1 \
   > $reports/5_global_setup.txt
 report_checks -path_delay min -corner ff -group_path_count 5 -digits 1 > $reports/5_global_hold.txt
