@@ -16,6 +16,17 @@ proc eco_slacks {} {
     [worst_slack -corner ss -min]]
 }
 
+# the edited database and the nets that it leaves without wires, for flow/eco_route.tcl
+proc write_eco_edit {nets} {
+  global build_dir
+  set channel [open $build_dir/5_eco_nets.txt w]
+  foreach name $nets {
+    puts $channel $name
+  }
+  close $channel
+  write_db $build_dir/5_eco_edit.odb
+}
+
 # the cells of a path's data part: with propagated clocks a path's pins also hold the launch clock's tree, so only
 # the pins strictly between the startpoint and the endpoint count, in whichever order the path lists them
 proc eco_data_cells {end} {
@@ -251,7 +262,7 @@ if {$setup >= 0 && $hold >= 0 && $hold_ss >= 0 && ![llength $slew_nets] && ![lle
     ![llength $marker_nets]} {
   puts $summary "nothing to repair"
   close $summary
-  write_db $build_dir/5_eco.odb
+  write_eco_edit {}
   exit
 }
 
@@ -274,7 +285,7 @@ if {$setup >= 0 && $hold >= 0 && $hold_ss >= 0 && ![llength $slew_nets] && ![lle
     ![llength $marker_nets]} {
   puts $summary "no wire moved"
   close $summary
-  write_db $build_dir/5_eco.odb
+  write_eco_edit {}
   exit
 }
 
@@ -354,30 +365,19 @@ puts "eco: [llength $changed] new, resized or moved cells, [dict size $touched] 
 puts $summary "[llength $changed] new, resized or moved cells, [dict size $touched] nets routed again"
 global_connect
 
-# routing of the touched nets alone
-# The incremental global route reroutes only the nets that lost their wires. The database still holds every
-# other net's guides, though, and the detailed router routes every net that has guides, so only the touched nets
-# keep them. Each pass still visits every tile of the die (about 28 minutes at 12 threads on backend-7).
+# global routing of the touched nets alone
+# The incremental global route gives new guides to the nets that changed. Every other net keeps the guides of the
+# route stage in the database that this stage writes, so that flow/eco_route.tcl can route one of them again
+# after a pin without an access point (DRT-1231); it clears the guides of the nets that it does not route.
 global_route -end_incremental -verbose
 set guided 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  if {![dict exists $touched [$net getName]]} {
-    $net clearGuides
-  } elseif {[llength [$net getGuides]]} {
+foreach name [dict keys $touched] {
+  if {[llength [[$block findNet $name] getGuides]]} {
     incr guided
   }
 }
 puts "eco: $guided of [dict size $touched] touched nets have guides for the detailed router"
 puts $summary "$guided of [dict size $touched] touched nets have guides for the detailed router"
-set start [clock seconds]
-detailed_route -output_drc $reports/5_eco_drc.rpt -droute_end_iter 5 -verbose 1
-set violations [detailed_route_num_drvs]
-puts $summary [format "detailed route: %d violations, %.1f min" $violations [expr {([clock seconds] - $start) / 60.0}]]
-if {$violations || ![design_is_routed -verbose]} {
-  puts "WARNING: routing is not clean after the ECO ($violations violations), see $reports/5_eco_drc.rpt"
-}
-
 close $summary
-# the slacks after the ECO come from a new extraction in a session of its own, see the make rule
-write_db $build_dir/5_eco.odb
+# detailed routing runs in sessions of its own, see flow/eco_route.tcl and the make rule
+write_eco_edit [dict keys $touched]

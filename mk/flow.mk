@@ -23,7 +23,7 @@ CTS_INPUTS = $(FLOW_BUILD)/3_place.odb flow/setup.tcl flow/kit.tcl flow/checks.t
 ROUTE_INPUTS = $(FLOW_BUILD)/4_cts.odb flow/setup.tcl flow/kit.tcl flow/checks.tcl flow/repair.tcl flow/route.tcl \
   $(FLOW_SDC)
 ECO_INPUTS = $(FLOW_BUILD)/5_route.odb flow/setup.tcl flow/kit.tcl flow/checks.tcl flow/repair.tcl flow/eco.tcl \
-  flow/eco_extract.tcl flow/clock_leaves.tcl flow/clock_slew.tcl \
+  flow/eco_route.tcl flow/eco_extract.tcl flow/clock_leaves.tcl flow/clock_slew.tcl \
   $(FLOW_SDC)
 FINISH_INPUTS = $(FLOW_BUILD)/5_eco.odb flow/setup.tcl flow/kit.tcl flow/checks.tcl flow/finish.tcl \
   $(FLOW_SDC)
@@ -101,7 +101,20 @@ $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/route.digest
 $(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/eco.digest
 	ECO_STAGE=5_route ECO_SPEF=5_eco_before $(RUN_OPENROAD) -log $(FLOW_BUILD)/5_eco_before.log flow/eco_extract.tcl
 	CLOCK_SLEW_STAGE=5_route CLOCK_SLEW_SPEF=$(FLOW_BUILD)/5_eco_before.spef $(call RUN_CLOCK_SLEW,5_route)
+	rm -f $@ $(FLOW_BUILD)/5_eco_edit.odb $(FLOW_BUILD)/5_eco_nets.txt $(FLOW_BUILD)/5_eco_access.txt \
+	  $(FLOW_BUILD)/5_eco_route_*.log
 	$(RUN_OPENROAD) -log $(FLOW_BUILD)/5_eco.log flow/eco.tcl
+	@# a pin without an access point (DRT-1231) ends the routing session; its net loses its wires too, and the
+	@# routing starts again, three times at most
+	for attempt in 1 2 3; do \
+	  if $(RUN_OPENROAD) -log $(FLOW_BUILD)/5_eco_route_$$attempt.log flow/eco_route.tcl; then break; fi; \
+	  pins=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' \
+	    $(FLOW_BUILD)/5_eco_route_$$attempt.log); \
+	  if [ -z "$$pins" ] || [ $$attempt = 3 ]; then exit 1; fi; \
+	  echo "eco route: attempt $$attempt stopped on pins without access points: $$pins"; \
+	  echo "$$pins" >> $(FLOW_BUILD)/5_eco_access.txt; \
+	done
+	test -f $@
 	ECO_STAGE=5_eco ECO_SPEF=5_eco_after $(RUN_OPENROAD) -log $(FLOW_BUILD)/5_eco_after.log flow/eco_extract.tcl
 	CLOCK_SLEW_STAGE=5_eco CLOCK_SLEW_SPEF=$(FLOW_BUILD)/5_eco_after.spef $(call RUN_CLOCK_SLEW,5_eco)
 
