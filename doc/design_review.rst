@@ -151,7 +151,7 @@ already been fixed in the specification before the RTL, and the bench now has a 
 Findings from the runs
 ----------------------
 
-The runs up to backend-6 found seven more cases, each of which changed the RTL, the flow or the specification.
+The runs up to backend-7 found eight more cases, each of which changed the RTL, the flow or the specification.
 
 .. list-table::
    :header-rows: 1
@@ -194,7 +194,8 @@ The runs up to backend-6 found seven more cases, each of which changed the RTL, 
        of the die (about 40 minutes at 8 threads on backend-6), so rerouting costs close to an hour.
      - the ECO stage on backend-7's routed database: 102 nets rerouted globally and 107 kept guides, but each
        detailed pass still took about 28 minutes, left over 1,000 markers and stopped in the third on a pin of an
-       untouched net without access point (open)
+       untouched net without access point (DRT-1231). The routing now runs in sessions of its own, and a stop on
+       such a pin starts it again with that pin's net unwired too (finding 22)
    * - 18
      - About 2,200 flops with an enable were not behind a clock gate, against the requirement of clock gating
        throughout.
@@ -219,3 +220,23 @@ The runs up to backend-6 found seven more cases, each of which changed the RTL, 
      - M5 straps every 10.8 um, which halves those stacks, with the static drop estimated at about 1.9% against 3%.
      - backend-7: detailed routing in 2 h 24 min at 12 threads, the first pass in 30 minutes against 50, with
        about as many markers as before; sign-off ``ir`` has not yet judged the new grid
+   * - 21
+     - With the scan trees repaired at the route stage, legalization and the incremental global route after the
+       repair took hold at FF from the repaired +15.0 ps to -7.1 ps, on a QN-to-SI hop between two write-queue
+       registers whose clocks arrive 52 ps apart (backend-7's clock-tree database, routed globally only).
+     - medium
+     - The route stage repairs hold again on the legal placement, up to two more rounds, while it reads under
+       5 ps at FF or SS.
+     - the same database: one more round (170 hold buffers) gave +16.5 ps setup at SS and +14.6 ps hold at FF
+       after legalization and global routing; backend-8 runs it through detailed routing
+   * - 22
+     - The ECO stage's detailed routing stopped in its third pass on a pin of an untouched net without an access
+       point (DRT-1231), and the error ends the session. Keeping every net's guides instead, so that such a net
+       could be routed again, made the track assignment take all 627,500 wires of the block again.
+     - medium
+     - The ECO's routing runs in sessions of its own. Only the nets to route keep their guides there; the database
+       before routing keeps all of them, so that the make rule can start routing again, three times at most,
+       with the nets of the pins named by DRT-1231 unwired and guided too.
+     - backend-7's ECO database: a first session gave 4,875 guides to the 107 nets to route; a second, given the
+       pin of backend-7's stop, found its net and had guides for all 108 (both were stopped in detailed routing,
+       to leave the cores to backend-8); a pin name that matches nothing stops it
