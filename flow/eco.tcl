@@ -222,6 +222,11 @@ proc eco_split_net {name max_loads} {
 foreach corner {ss ff} {
   read_spef -corner $corner $build_dir/5_eco_before.spef
 }
+# the port budgets again on the extracted wires: the constraints set each port's delay from the mean clock
+# arrival, whose reference pin is chosen when they are read, so read before the SPEF they keep the estimate's
+# pin; on backend-7's final database that left input hold at FF 13.3 ps optimistic against sign-off
+# (scan_in[4] to a tag register's SI: +5.6 ps before, -7.6 ps after, sign-off -7.9 ps)
+read_constraints func
 lassign [eco_slacks] setup tns hold hold_ss
 puts [format "eco: before, setup %.1f ps (tns %.1f ps) at ss, hold %.1f ps at ff, %.1f ps at ss" $setup $tns $hold \
   $hold_ss]

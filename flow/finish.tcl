@@ -34,6 +34,11 @@ write_spef $build_dir/6_final.spef
 foreach corner {ss ff} {
   read_spef -corner $corner $build_dir/6_final.spef
 }
+# the port budgets again on the extracted wires: the constraints set each port's delay from the mean clock
+# arrival, whose reference pin is chosen when they are read, so read before the SPEF they keep the estimate's
+# pin; on backend-7's final database that left input hold at FF 13.3 ps optimistic against sign-off
+# (scan_in[4] to a tag register's SI: +5.6 ps before, -7.6 ps after, sign-off -7.9 ps)
+read_constraints func
 
 report_checks -path_delay max -corner ss -group_path_count 5 -fields {slew cap fanout} -digits 1 \
   > $reports/6_final_setup.txt
