@@ -137,10 +137,10 @@ and routing again is the next thing to try.
 Not run
 -------
 
-The ECO stage stopped in its third detailed pass, so the final stage, the GDS, the whole sign-off run and the
-project's own checks on a final database were not run on backend-7, and its IR drop with the new grid, DRC and LVS
-are not known. The clock report and the pointer-loop report below ran on the routed
-database before the ECO, with the flow's extraction (one rules file, so SS and FF share the wires).
+The ECO stage stopped in its third detailed pass, so backend-7 has no ECO database, and the project's own checks
+(scan simulation, clock report, pointer loop) did not run on a final database. The routed database itself was later
+judged by sign-off (next section). The clock report and the pointer-loop report below ran on the routed database
+before the ECO, with the flow's extraction (one rules file, so SS and FF share the wires).
 
 Other figures
 -------------
@@ -184,6 +184,37 @@ FF, and 260 SLVT cells of 73,665 (0.35%).
    * - pointer loop setup at SS
      - +167.3 ps, +144.9 ps
      - +170.3 ps, +198.4 ps
+
+Sign-off of the routed database as it stands
+--------------------------------------------
+
+With no ECO database, the routed database itself was judged: in a scratch checkout of 87ad18d, ``5_route.odb``
+was copied as the ECO stage's output, the final stage (fill, extraction) and ``make gds`` ran on it, and
+``signoff run signoff/tnr.toml -j 3`` judged the result (56 minutes, beside backend-8's routing). The verdict::
+
+    SIGNOFF FAIL tnr (not signed off): 23 passed; failed: routing, lvs, slack, clocks, record;
+      open: electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+* ``clocks`` passed every item of its own: clock-pin slew 48.3 ps at TT (backend-6: 70.1 ps), and failed only
+  because the pending row ``tnr:clocks`` had nothing under it.
+* ``electrical``: 521 pins over 0.32 ns in both modes at SS, worst 0.3925 ns on the tag-way clock gates' ``SE``
+  pins, as the flow's extraction read (open, as pending).
+* ``routing`` and ``lvs``: the 5 markers that detailed routing left at (207.1, 63.4) um, among them a short of
+  ``_046112_`` to VDD on M3, which LVS also reports. The ECO stage routes those nets again.
+* ``slack``: setup +26.6 ps at SS in both modes, as the flow read. Hold -7.9 ps at FF and -2.0 ps at TT, on
+  ``scan_in[4]`` to ``u_tags.g_set[19].g_way[2].tag_q[9]_reg/SI`` (3 of 31,078 endpoints at FF). The flow read
+  that path at +5.6 ps: it reads the constraints before the SPEF, so the input delays kept the mean-arrival
+  reference pin of the estimate (209.8 ps at FF, against sign-off's 196.3 ps). Read again after the SPEF, the flow
+  gives -7.6 ps. The ECO, its extraction and the final stage now read them again (d892222). The register paths
+  agree: -3.0 ps at FF in both.
+* ``record``: the exceptions now cover 1,038 endpoints, against 1,030 in the last recorded run (backend-6), since
+  the gated RTL changed the netlist; a recorded run takes the new figure.
+* ``ir`` passed with the grid of 10.8 um: 1.51% on VDD and 1.45% on VSS (backend-6, 5.4 um: 0.94% and 1.07%).
+  ``drc`` passed on its 74 windows (32,758 markers in the 17 rules that stock blocks break too), and ``grid``,
+  ``equiv``, ``gatesim``, ``bench``, ``coverage`` and ``mutants`` passed.
+
+Power on the workload was 65.41 mW at TT (45.50 mW in the macros). The run was made without ``--record``, so
+``runs/signoff.csv`` keeps backend-6's figures.
 
 Misses and next steps
 ---------------------
