@@ -172,8 +172,8 @@ The runs up to backend-7 found eight more cases, each of which changed the RTL, 
        slew from the routed extraction at SS and FF, with capacitance and fanout, and splits a net over 288 ps
        behind buffers of at most 24 loads.
      - the ECO stage's report of the extracted routed database. In backend-7 no net had more than 48 loads, but
-       521 pins on 35 nets, most of them behind the fanout repair's BUFx2 buffers, were over the limit, which the
-       ECO splits; sign-off ``electrical`` has not yet judged it (open)
+       521 pins on 35 nets, most of them behind the fanout repair's BUFx2 buffers, were over the limit, as sign-off
+       ``electrical`` also found on that database (open until backend-8)
    * - 16
      - ``u_wcache.row_q[179]`` hung on a third-level trunk of ``core_clk`` (a BUFx12f driving 18 leaf buffers and
        one register), whose leaf-buffer inputs reached 149 ps at TT, so its clock pin had 70.1 ps against 60 ps.
@@ -184,8 +184,8 @@ The runs up to backend-7 found eight more cases, each of which changed the RTL, 
        60 um, and gives a gated leaf of more than 8 registers two buffers. The clock-pin slew at TT is reported
        after the tree, before the ECO and after it, against a target of 54 ps.
      - the TT reports of the tree stage and the ECO stage: in backend-7, 61.0 ps on 4 gated queue-entry clocks
-       after the tree (placement estimate) and 48.3 ps worst after routing, none over 54 ps; sign-off ``clocks`` at
-       TT has not yet judged it
+       after the tree (placement estimate) and 48.3 ps worst after routing, none over 54 ps; sign-off ``clocks``
+       passed every item on backend-7's routed database (48.3 ps at TT)
    * - 17
      - The ECO stage's rerouting, after two changed nets, routed the whole die in its first detailed pass, because
        the detailed router routes every net that holds guides and the routed database keeps them all.
