@@ -151,7 +151,7 @@ already been fixed in the specification before the RTL, and the bench now has a 
 Findings from the runs
 ----------------------
 
-The runs up to backend-7 found eight more cases, each of which changed the RTL, the flow or the specification.
+The runs up to backend-7 found nine more cases, each of which changed the RTL, the flow or the specification.
 
 .. list-table::
    :header-rows: 1
@@ -240,3 +240,13 @@ The runs up to backend-7 found eight more cases, each of which changed the RTL, 
      - backend-7's ECO database: a first session gave 4,875 guides to the 107 nets to route; a second, given the
        pin of backend-7's stop, found its net and had guides for all 108 (both were stopped in detailed routing,
        to leave the cores to backend-8); a pin name that matches nothing stops it
+   * - 23
+     - Sign-off read hold -7.9 ps at FF on ``scan_in[4]`` to a tag register's ``SI`` on backend-7's routed
+       database, where the flow read +5.6 ps. The input delays count from the mean clock arrival, whose reference
+       pin the constraints choose when they are read; the flow read them before the SPEF, so the reference stayed
+       the estimate's (209.8 ps at FF against sign-off's 196.3 ps), and every input's hold at FF read 13.5 ps
+       optimistic.
+     - medium
+     - The ECO stage, its extraction and the final stage read the constraints again after the SPEF.
+     - the same database read that way: -7.6 ps on that path; register-to-register paths read -3.0 ps in the flow
+       and in sign-off alike
