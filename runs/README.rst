@@ -91,10 +91,11 @@ table.
      - backend6.rst
    * - backend-7
      - c16cdd4, clean checkout, RTL with clock gating throughout (1b4c4a4); ECO at db7244a
-     - ECO stage, stopped in its third detailed pass (DRT-1231); no sign-off run
+     - ECO stage, stopped in its third detailed pass (DRT-1231); the routed database itself judged by sign-off
+       at 87ad18d: SIGNOFF FAIL (slew, 5 route markers, hold on one scan input)
      - +26.6
      - 0
-     - -3.0 (+2.3 after the ECO's Vt swaps)
+     - -3.0 (+2.3 after the ECO's Vt swaps; sign-off -7.9)
      - 0
      - 5 after the eighth pass
      - 11,322
