@@ -316,8 +316,16 @@ foreach name $slew_nets {
   dict set touched $name 1
 }
 
-foreach name $clock_nets {
-  set net [$block findNet $name]
+foreach report_name $clock_nets {
+  # the report gives the timer's names, which drop the escapes of bracketed names that the database keeps
+  set net [$block findNet $report_name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {[ {\[} ] {\]}} $report_name]]
+  }
+  if {$net eq "NULL"} {
+    fail "eco: no net $report_name in the database"
+  }
+  set name [$net getName]
   lassign [clock_net_loads $net] driver sinks branches
   if {[llength $branches]} {
     foreach pin $sinks {
