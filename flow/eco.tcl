@@ -293,6 +293,17 @@ if {$setup >= 0 && $hold >= 0 && $hold_ss >= 0 && ![llength $slew_nets] && ![lle
   write_eco_edit {}
   exit
 }
+# ECO_REROUTE=0 keeps every wire: what needs new cells or new wires is reported above and left as it is
+# In backend-8 the detailed router, started on the routed database, flagged about 1,500 markers in its first pass
+# after a change of 18 cells and 27 nets (314 M1 and 776 M2 spacing), as in backend-7's ECO, where the routed
+# database itself had none.
+if {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) eq "0"} {
+  puts $summary "ECO_REROUTE=0: no wire moved; [llength $slew_nets] slow nets, [llength $clock_nets] clock nets and\
+    [llength $marker_nets] marker nets left as they are"
+  close $summary
+  write_eco_edit {}
+  exit
+}
 
 # changes that move wires
 # every cell is recorded first, so that the new, resized and moved ones lose their wires afterwards

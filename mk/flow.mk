@@ -28,7 +28,10 @@ ECO_INPUTS = $(FLOW_BUILD)/5_route.odb flow/setup.tcl flow/kit.tcl flow/checks.t
 FINISH_INPUTS = $(FLOW_BUILD)/5_eco.odb flow/setup.tcl flow/kit.tcl flow/checks.tcl flow/finish.tcl \
   $(FLOW_SDC)
 
-FLOW_ENV = BUILD_DIR=$(FLOW_BUILD) PROJECT_DIR=$(CURDIR) TOP=$(TOP_MODULE) THREADS=$(THREADS) DESIGN_JSON=$(DESIGN_JSON)
+# ECO_REROUTE=0 lets the ECO stage change only what moves no wire (Vt swaps) and report the rest
+ECO_REROUTE ?= 1
+FLOW_ENV = BUILD_DIR=$(FLOW_BUILD) PROJECT_DIR=$(CURDIR) TOP=$(TOP_MODULE) THREADS=$(THREADS) DESIGN_JSON=$(DESIGN_JSON) \
+  ECO_REROUTE=$(ECO_REROUTE)
 RUN_OPENROAD = $(FLOW_ENV) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
 
 .PHONY: synth synth-units floorplan place cts route eco final gds ci-flow check-floorplan check-floorplan-bad
@@ -46,7 +49,7 @@ gds: $(FLOW_BUILD)/6_final.gds
 # stops the chain there
 $(FLOW_BUILD)/%.digest: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(INPUTS) > $@.new
+	@{ sha256sum $(INPUTS); $(if $(DIGEST_SETTINGS),echo "$(DIGEST_SETTINGS)";) } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(FLOW_BUILD)/synth.digest: INPUTS = $(SYNTH_INPUTS)
@@ -56,6 +59,7 @@ $(FLOW_BUILD)/place.digest: INPUTS = $(PLACE_INPUTS)
 $(FLOW_BUILD)/cts.digest: INPUTS = $(CTS_INPUTS)
 $(FLOW_BUILD)/route.digest: INPUTS = $(ROUTE_INPUTS)
 $(FLOW_BUILD)/eco.digest: INPUTS = $(ECO_INPUTS)
+$(FLOW_BUILD)/eco.digest: private DIGEST_SETTINGS = ECO_REROUTE=$(ECO_REROUTE)
 $(FLOW_BUILD)/finish.digest: INPUTS = $(FINISH_INPUTS)
 $(FLOW_BUILD)/floorplan.digest: $(FLOW_BUILD)/synth.v
 $(FLOW_BUILD)/global.digest: $(FLOW_BUILD)/2_floorplan.odb
