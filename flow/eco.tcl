@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/checks.tcl
 source $flow_dir/repair.tcl
 source $flow_dir/clock_leaves.tcl
+source $flow_dir/eco_procs.tcl
 
 load_design 5_route
 set_parasitics
@@ -25,32 +26,6 @@ proc write_eco_edit {nets} {
   }
   close $channel
   write_db $build_dir/5_eco_edit.odb
-}
-
-# the cells of a path's data part: with propagated clocks a path's pins also hold the launch clock's tree, so only
-# the pins strictly between the startpoint and the endpoint count, in whichever order the path lists them
-proc eco_data_cells {end} {
-  set pins {}
-  foreach pin [[$end path] pins] {
-    lappend pins [get_full_name $pin]
-  }
-  set start [get_full_name [get_property $end startpoint]]
-  set stop [get_full_name [get_property $end endpoint]]
-  set from [lsearch -exact $pins $start]
-  set to [lsearch -exact $pins $stop]
-  if {$from < 0 || $to < 0} {
-    fail "eco: the path to $stop does not hold its own startpoint and endpoint"
-  }
-  if {$from > $to} {
-    lassign [list $to $from] from to
-  }
-  set names {}
-  foreach name [lrange $pins [expr {$from + 1}] [expr {$to - 1}]] {
-    set pin [get_pins -quiet $name]
-    if {![llength $pin]} continue
-    lappend names [get_full_name [get_cells -of_objects $pin]]
-  }
-  return $names
 }
 
 # the worst slack_min or slack_max at a cell's outputs, in ps; a cell with no timed output gives 1e9
@@ -139,13 +114,7 @@ proc eco_hold_swap {max_rounds {hold_target 2} {setup_keep 40}} {
       set inst [$block findInst $name]
       if {$inst eq "NULL" || [[$inst getMaster] isSequential]} continue
       set master [[$inst getMaster] getName]
-      if {[regexp {^(.*)_ASAP7_75t_SL$} $master -> base]} {
-        set cell [get_lib_cells -quiet */${base}_ASAP7_75t_L]
-      } elseif {[regexp {^((HB[0-9]|BUF|INV)[^_]*)_ASAP7_75t_L$} $master -> base]} {
-        set cell [get_lib_cells -quiet */${base}_ASAP7_75t_R]
-      } else {
-        continue
-      }
+      set cell [eco_slower_twin $master]
       if {![llength $cell] || [[ord::get_db] findMaster [get_name [lindex $cell 0]]] eq "NULL"} continue
       if {[eco_output_slack $name slack_max] < $setup_keep} continue
       lappend chosen $name $master [lindex $cell 0]
@@ -263,8 +232,21 @@ close $channel
 set marker_nets [dict keys $marker_nets]
 puts $summary "[llength $marker_nets] nets at the markers of detailed routing: $marker_nets"
 
+# cells on hold paths of the shift mode under its target, from flow/eco_shift.tcl
+set shift_swaps {}
+set channel [open $reports/5_route_shift_swaps.txt]
+foreach line [split [read $channel] \n] {
+  if {[llength $line] == 2} {
+    lappend shift_swaps {*}$line
+  } elseif {[string trim $line] ne ""} {
+    fail "eco: unreadable line in 5_route_shift_swaps.txt: $line"
+  }
+}
+close $channel
+puts $summary "[expr {[llength $shift_swaps] / 2}] cells on hold paths of the shift mode with a slower twin"
+
 if {$setup >= 0 && $hold >= 0 && $hold_ss >= 0 && ![llength $slew_nets] && ![llength $clock_nets] &&
-    ![llength $marker_nets]} {
+    ![llength $marker_nets] && ![llength $shift_swaps]} {
   puts $summary "nothing to repair"
   close $summary
   write_eco_edit {}
@@ -285,6 +267,33 @@ if {$hold < 0 || $hold_ss < 0} {
   lassign [eco_slacks] setup tns hold hold_ss
   puts $summary [format "%d cells to a slower Vt: setup %.1f ps (tns %.1f ps) at ss, hold %.1f ps at ff, %.1f ps at ss" \
     $swaps $setup $tns $hold $hold_ss]
+}
+# then hold in the shift mode, by threshold voltage alone, where the functional setup slack at a cell's outputs is
+# 40 ps or more; the swaps are undone together if they leave functional setup negative and worse
+if {[llength $shift_swaps]} {
+  if {[[ord::get_db] findMaster HB4xp67_ASAP7_75t_R] eq "NULL"} {
+    read_lef -library $lef_dir/asap7sc7p5t_28_R_1x_220121a.lef
+  }
+  set setup_before $setup
+  set done {}
+  foreach {name cell} $shift_swaps {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[ord::get_db] findMaster $cell] eq "NULL"} continue
+    if {[eco_output_slack $name slack_max] < 40} continue
+    lappend done $name [[$inst getMaster] getName]
+    replace_cell $name [lindex [get_lib_cells */$cell] 0]
+  }
+  lassign [eco_slacks] setup tns hold hold_ss
+  if {$setup < 0 && $setup < $setup_before} {
+    foreach {name master} $done {
+      replace_cell $name [lindex [get_lib_cells */$master] 0]
+    }
+    lassign [eco_slacks] setup tns hold hold_ss
+    puts $summary "shift-mode hold swaps undone: functional setup fell below zero"
+  } else {
+    puts $summary [format "%d cells to a slower Vt for the shift mode: setup %.1f ps (tns %.1f ps) at ss, hold %.1f ps at\
+      ff, %.1f ps at ss" [expr {[llength $done] / 2}] $setup $tns $hold $hold_ss]
+  }
 }
 if {$setup >= 0 && $hold >= 0 && $hold_ss >= 0 && ![llength $slew_nets] && ![llength $clock_nets] &&
     ![llength $marker_nets]} {

@@ -23,7 +23,7 @@ CTS_INPUTS = $(FLOW_BUILD)/3_place.odb flow/setup.tcl flow/kit.tcl flow/checks.t
 ROUTE_INPUTS = $(FLOW_BUILD)/4_cts.odb flow/setup.tcl flow/kit.tcl flow/checks.tcl flow/repair.tcl flow/route.tcl \
   $(FLOW_SDC)
 ECO_INPUTS = $(FLOW_BUILD)/5_route.odb flow/setup.tcl flow/kit.tcl flow/checks.tcl flow/repair.tcl flow/eco.tcl \
-  flow/eco_route.tcl flow/eco_extract.tcl flow/clock_leaves.tcl flow/clock_slew.tcl \
+  flow/eco_procs.tcl flow/eco_shift.tcl flow/eco_route.tcl flow/eco_extract.tcl constraints/tnr_shift.sdc flow/clock_leaves.tcl flow/clock_slew.tcl \
   $(FLOW_SDC)
 FINISH_INPUTS = $(FLOW_BUILD)/5_eco.odb flow/setup.tcl flow/kit.tcl flow/checks.tcl flow/finish.tcl \
   $(FLOW_SDC)
@@ -107,6 +107,9 @@ $(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/eco.digest
 	CLOCK_SLEW_STAGE=5_route CLOCK_SLEW_SPEF=$(FLOW_BUILD)/5_eco_before.spef $(call RUN_CLOCK_SLEW,5_route)
 	rm -f $@ $(FLOW_BUILD)/5_eco_edit.odb $(FLOW_BUILD)/5_eco_nets.txt $(FLOW_BUILD)/5_eco_access.txt \
 	  $(FLOW_BUILD)/5_eco_route_*.log
+	@# hold in the shift mode, which the other sessions do not time, see flow/eco_shift.tcl
+	$(RUN_OPENROAD) -log $(FLOW_BUILD)/5_eco_shift.log flow/eco_shift.tcl > /dev/null \
+	  && cat $(FLOW_BUILD)/reports/5_route_shift_summary.txt
 	$(RUN_OPENROAD) -log $(FLOW_BUILD)/5_eco.log flow/eco.tcl
 	@# a pin without an access point (DRT-1231) ends the routing session; its net loses its wires too, and the
 	@# routing starts again, three times at most
@@ -121,6 +124,8 @@ $(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/eco.digest
 	test -f $@
 	ECO_STAGE=5_eco ECO_SPEF=5_eco_after $(RUN_OPENROAD) -log $(FLOW_BUILD)/5_eco_after.log flow/eco_extract.tcl
 	CLOCK_SLEW_STAGE=5_eco CLOCK_SLEW_SPEF=$(FLOW_BUILD)/5_eco_after.spef $(call RUN_CLOCK_SLEW,5_eco)
+	ECO_STAGE=5_eco ECO_SPEF=5_eco_after $(RUN_OPENROAD) -log $(FLOW_BUILD)/5_eco_shift_after.log flow/eco_shift.tcl \
+	  > /dev/null && cat $(FLOW_BUILD)/reports/5_eco_shift_summary.txt
 
 # the final stage also writes the DEF that the GDS is streamed from, and the netlist
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/finish.digest
