@@ -151,7 +151,7 @@ already been fixed in the specification before the RTL, and the bench now has a 
 Findings from the runs
 ----------------------
 
-The runs up to backend-7 found nine more cases, each of which changed the RTL, the flow or the specification.
+The runs up to backend-8 found eleven more cases, each of which changed the RTL, the flow or the specification.
 
 .. list-table::
    :header-rows: 1
@@ -250,3 +250,24 @@ The runs up to backend-7 found nine more cases, each of which changed the RTL, t
      - The ECO stage, its extraction and the final stage read the constraints again after the SPEF.
      - the same database read that way: -7.6 ps on that path; register-to-register paths read -3.0 ps in the flow
        and in sign-off alike
+   * - 24
+     - Sign-off read hold -0.093 ps at FF in the shift mode on backend-8, from ``u_cfg_port.addr_hold_q[0]`` to
+       the enable of ``u_regs.g_weight[1].u_gate.u_icg``, a cfg_clk-to-core_clk path that only the shift mode
+       times. The flow times the functional mode alone, and a flow session of the shift mode read +12.0 ps,
+       since OpenSTA passes no rising edge through a clock gate whose SE is held at 1, which leaves every gated
+       register of that mode untimed.
+     - medium
+     - The ECO stage times the shift mode in a session of its own, with ``scan_en`` held on the scan flops' SE
+       pins only, and swaps the data cells of hold paths under 2 ps to slower twins where the functional setup
+       slack at their outputs is 40 ps or more.
+     - backend-8: that session read -0.1 ps before and +6.7 ps after 4 swaps, functional setup unchanged; the
+       final sign-off run (2ab6ffb)
+   * - 25
+     - Three gated write-queue clock leaves read 63.6 to 83.1 ps at TT after backend-8's routing, with the tree
+       and placement of backend-7, where they read under 48.3 ps; their routed wires carry a third more
+       capacitance. The ECO stage's detailed routing of the split leaves, started on the routed database, flagged
+       about 1,500 markers in its first pass, with or without the untouched nets' guides.
+     - medium
+     - Not fixed. The ECO stage keeps every wire with ``ECO_REROUTE=0``, and the pending list carries the slew
+       and the rerouting.
+     - open: sign-off ``clocks`` in backend-8, pending ``tnr:clocks`` and ``eco-stage``

@@ -2,9 +2,11 @@ Staffa-TNR integration notes
 ============================
 
 ``tnr`` is integrated into the SoC as one hard ASAP7 block with ten SRAM macros inside, closed at 1.0 GHz at SS
-(0.63 V, 100 C). The figures below come from run backend-6, the final database of ``make signoff`` on the frozen
-RTL (run record "Backend-6"), and from its sign-off run, unless another run is named. The block is **not signed
-off**: the sign-off run of backend-6 ended with SIGNOFF FAIL, and every open item is listed under Open items.
+(0.63 V, 100 C). The figures below come from run backend-8, the final database of ``make signoff`` at 2ab6ffb
+(run record "Backend-8"), and from its sign-off run, unless another run is named. The block is **not signed
+off**: the sign-off run of backend-8 ended with SIGNOFF OPEN (only the clock slew at TT fails, and it is on the pending list), and every open item is listed under Open items.
+The pin, keep-out, port-budget and scan tables below are measured on backend-6's views and netlist, as each says;
+the pins were placed by the same script, and the views of backend-8 were not read for them.
 
 Outline and pins
 ----------------
@@ -121,22 +123,21 @@ Clocks
      - 1.0 ns
      - 5.0 ns
      - 30 ps, 8 ps
-     - 362.0, 262.9, 209.1 ps
-     - 37.7, 25.9, 20.4 ps (50 ps)
+     - 367.5, 266.6, 211.5 ps
+     - 45.3, 35.8, 30.6 ps (50 ps)
    * - ``cfg_clk``
      - 4.0 ns
      - 5.0 ns
      - 120 ps, 8 ps
-     - 128.4, 92.5, 72.7 ps
-     - 5.1, 2.7, 1.4 ps (200 ps)
+     - 143.4, 103.5, 81.5 ps
+     - 4.6, 3.7, 3.5 ps (200 ps)
 
 The arrivals and the port-register spread are the sign-off run's for the ``func`` mode, with the pin driven by
-``BUFx2_ASAP7_75t_R``, whose own delay at the ``core_clk`` pin is 60.3 ps at SS. The spread is the largest distance
-of a register at a port from the mean arrival of all registers of its clock. The project's own clock report
-(``make clock-report``) on the same database measures the port registers against their own mean: 23.4 ps at SS and
-14.3 ps at FF for ``core_clk``, 8.3 ps and 2.6 ps for ``cfg_clk``. Without a driver, the timing models give a rising
-clock tree path from the pin of 246.1 to 370.2 ps at SS and 158.7 to 232.0 ps at FF for ``core_clk``, and 92.4 to
-105.8 ps and 57.0 to 62.5 ps for ``cfg_clk``.
+``BUFx2_ASAP7_75t_R``. The spread is the largest distance of a register at a port from the mean arrival of all
+registers of its clock. The project's own clock report (``make clock-report``) on the same database, with the final
+stage's extraction, measures the port registers against their own mean: 31.2 ps at SS and 21.0 ps at FF for
+``core_clk`` (the east group of ``out_tdata``), 4.4 ps and 3.5 ps for ``cfg_clk``. The clock tree paths of the
+timing models below are backend-6's.
 
 The two clocks are asynchronous in the ``func`` mode, and every crossing between them is synchronized inside the
 block. In the ``shift`` mode both come from the tester in phase. ``core_clk`` also clocks the ten SRAM macros,
@@ -260,8 +261,9 @@ Scan
 ----
 
 Scan is full, in 16 chains of ASAP7 ``SDFH`` flops, from ``scan_in[n]`` to ``scan_out[n]``. The table is the
-project's chain trace of ``tnr.v`` of backend-6. ``make scan-sim`` passed shift and capture on the final netlist of
-the same run and on ``tnr.v`` itself (``make scan-sim NETLIST=build/views/tnr.v``).
+project's chain trace of the final netlist of backend-8, on which ``make scan-sim`` (in ``make signoff``) passed
+shift and capture; on backend-6 it also passed on ``tnr.v`` of the views (``make scan-sim
+NETLIST=build/views/tnr.v``), which was not run on backend-8.
 
 .. list-table::
    :header-rows: 1
@@ -273,13 +275,13 @@ the same run and on ``tnr.v`` itself (``make scan-sim NETLIST=build/views/tnr.v`
    * - 0
      - 933
      - inverted
-     - 75 ``cfg_clk`` flops, then the lockup latch ``scan_lockup_0`` (``DLLx1_ASAP7_75t_L``, open while
+     - the ``cfg_clk`` flops, then the lockup latch ``scan_lockup_0`` (``DLLx1_ASAP7_75t_L``, open while
        ``cfg_clk`` is low), then ``core_clk`` flops
-   * - 1 to 13
+   * - 1 to 11
      - 933
      - inverted
      - ``core_clk`` flops
-   * - 14, 15
+   * - 12 to 15
      - 932
      - not inverted
      - ``core_clk`` flops
@@ -292,17 +294,16 @@ ports at 2,000 ps of the period.
 Timing and pointer loops
 ------------------------
 
-The sign-off run of backend-6 met setup in both modes with +24.5 ps at SS and hold with +8.8 ps at FF, on its own
-extraction with 5% OCV derates, the clock uncertainty above and a 10% derate on the SRAM macros. Its reports are
-handed over with the views.
+The sign-off run of backend-8 met setup in both modes with +1.9 ps at SS (functional mode) and hold with +6.8 ps
+at FF (functional) and +6.7 ps at FF (shift), on its own extraction with 5% OCV derates, the clock uncertainty above
+and a 10% derate on the SRAM macros. Its reports are handed over with the views.
 
 Pointer loops
 ~~~~~~~~~~~~~
 
-The tile decoders' pointer loops, at SS for setup and at FF for hold, on the sign-off parasitics of backend-6
-(``make pointer-loop``): ``u_dec0`` +167.3 ps and +43.7 ps, ``u_dec1`` +144.9 ps and +37.7 ps, with no SLVT cell.
-Each loop closes in one cycle. On the routed database of backend-7, with the flow's extraction, the same report
-gives +170.3 ps and +39.3 ps, and +198.4 ps and +39.0 ps.
+The tile decoders' pointer loops, at SS for setup and at FF for hold, on the final database of backend-8 with the
+final stage's extraction (``make pointer-loop``): ``u_dec0`` +166.1 ps and +39.4 ps, ``u_dec1`` +199.1 ps and
++39.1 ps, with no SLVT cell. Each loop closes in one cycle, in 17 and 18 levels.
 
 Power and IR drop
 -----------------
@@ -316,22 +317,22 @@ of read latency, 11,884.5 ns), in the ``func`` mode at TT, with activity from a 
    * - part
      - power (mW)
    * - SRAM macros
-     - 45.51
+     - 45.50
    * - sequential cells
-     - 7.42
+     - 6.78
    * - combinational cells
-     - 6.83
+     - 6.80
    * - clock tree
-     - 6.28
-   * - total, of which leakage 1.40
-     - 66.03
+     - 6.36
+   * - total, of which leakage 1.39
+     - 65.43
 
-The workload took 784.7 nJ. Glitch power is left out, and the SRAM power is what the macros' Liberty and the
+The workload took 777.7 nJ. Glitch power is left out, and the SRAM power is what the macros' Liberty and the
 specification's 1.5 mW for each window cache bank and 2.5 mW for each 64x256 buffer give, so it is an estimate.
 
-The static drop at TT (0.7 V) with this power is 6.55 mV (0.94%) on ``VDD`` and 7.46 mV (1.07%) on ``VSS``, against
-the specification's limit of 3%, with each net fed ideally over its ten M9 straps. The worst point is at the macro
-of ``u_wcache.g_bank[7]`` (x 210.7, y 22.3 um).
+The static drop at TT (0.7 V) with this power is 10.6 mV (1.52%) on ``VDD`` and 10.2 mV (1.45%) on ``VSS``, against
+the specification's limit of 3%, with each net fed ideally over its ten M9 straps and M5 straps every 10.8 um.
+The worst points are at ``clkbuf_sram_1`` (x 36.234, y 156.33 um) for ``VDD`` and ``clkbuf_3_0__f_core_clk_regs`` (x 103.14, y 9.72 um) for ``VSS``.
 
 Views
 -----
@@ -443,21 +444,19 @@ the macros for this reason, and that derate is not in the models. The SRAM power
 Open items
 ----------
 
-What follows is not signed off, from the sign-off run of backend-6 and the pending list of the sign-off
+What follows is not signed off, from the sign-off run of backend-8 and the pending list of the sign-off
 configuration (``signoff/pending``).
 
-* Clock slew at TT: 70.1 ps at ``u_wcache.row_q[179]_reg/CLK``, on 2 of 14,936 clock pins, against the
-  specification's 60 ps, in both modes. SS and FF pass. The register hung on a clock trunk; the tree stage now
-  moves such registers to a leaf and splits long leaves, and backend-7's routed database reads 48.3 ps worst at TT
-  on the flow's extraction, not yet judged by sign-off.
-* Data slew on one net, ``net2626``, which carries ``u_dec1.pointer_q[0]`` through ``place2642`` (``BUFx10``) to 97
-  loads: 60 pins over the specification's 0.32 ns at SS (worst 0.376 ns), 58 at TT and 63 at FF (worst 0.402 ns), in
-  both modes. Backend-7 has no net over 48 loads, but 521 pins on 35 nets behind the fanout repair's buffers are
-  over 0.32 ns after routing, on the flow's extraction.
-* Those nets are split by the ECO stage, whose rerouting has not yet ended on a full routed database without
-  markers or a stop.
+* Clock slew at TT: 83.1 ps at ``u_wcache.g_queue[1].u_queue.entry1_q[2]_reg/CLK``, on 39 of 14,934 clock pins,
+  against the specification's 60 ps, in both modes; SS and FF pass. The pins are the registers of three gated
+  write-queue clock leaves of the window cache (13 to 16 registers each behind one BUFx12f), whose routed wires
+  carry a third more capacitance than in backend-7, where the same tree read 48.3 ps at TT and passed sign-off.
+  The ECO stage would split those leaves, but its rerouting does not end clean yet, so the block was finished
+  without it.
+* Setup at SS has +1.9 ps of margin in the ``func`` mode, on a register path inside the block
+  (``u_sched.issue_tx_q[0]`` to ``u_tags.slot_idle_q[7]``).
 * The DRC deck ran on 74 of the die's 368 windows, as the sign-off check draws them. It took the SRAMs, which have
-  no layout, as their LEF pins, and set aside 40,099 markers in 17 rules that stock blocks break as well.
+  no layout, as their LEF pins, and set aside 32,754 markers in 17 rules that stock blocks break as well.
 * The SRAM timing and power are estimates (see Estimates), and the timing models were not compared with flat
   timing.
 * The abstract opens the monitor keep-out on M1 to M4 only, and these layers are blocked all around it, while M5 to

@@ -100,3 +100,14 @@ table.
      - 5 after the eighth pass
      - 11,322
      - backend7.rst
+   * - backend-8
+     - 1a47870, clean checkout, to the routed database; ECO (``ECO_REROUTE=0``), final stage and sign-off at
+       2ab6ffb
+     - sign-off: SIGNOFF OPEN (27 passed; clock slew at TT open)
+     - +1.9
+     - 0
+     - +6.8 (shift mode +6.7 after 4 Vt swaps)
+     - 0
+     - 0 after the sixth pass
+     - 11,370
+     - backend8.rst
