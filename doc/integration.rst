@@ -4,16 +4,16 @@ Staffa-TNR integration notes
 ``tnr`` is integrated into the SoC as one hard ASAP7 block with ten SRAM macros inside, closed at 1.0 GHz at SS
 (0.63 V, 100 C). The figures below come from run backend-8, the final database of ``make signoff`` at 2ab6ffb
 (run record "Backend-8"), and from its sign-off run, unless another run is named. The block is **not signed
-off**: the sign-off run of backend-8 ended with SIGNOFF OPEN (only the clock slew at TT fails, and it is on the pending list), and every open item is listed under Open items.
-The pin, keep-out, port-budget and scan tables below are measured on backend-6's views and netlist, as each says;
-the pins were placed by the same script, and the views of backend-8 were not read for them.
+off**: the sign-off run of backend-8 ended with SIGNOFF OPEN (only the clock slew at TT fails, and it is on the
+pending list), and every open item is listed under Open items. The port budgets and the keep-out's shapes in
+the GDS are measured on backend-6's views and GDS, as each says.
 
 Outline and pins
 ----------------
 
-The outline is 220.644 x 157.41 um (34,731.6 um2) with its origin at the lower left corner, and the abstract is
+The outline is 220.32 x 157.41 um (34,680.6 um2) with its origin at the lower left corner, and the abstract is
 of class ``BLOCK``. Every signal pin is one shape of 0.024 x 0.084 um on the outline. The table is measured on
-``tnr.lef`` of backend-6 by ``make views-check``, which prints it. Positions run from west to east on the north and
+``tnr.lef`` of backend-8 by ``make views-check``, which prints it. Positions run from west to east on the north and
 south edges and from south to north on the others.
 
 .. list-table::
@@ -28,37 +28,37 @@ south edges and from south to north on the others.
      - 324
      - north
      - M5
-     - 39.708 to 88.188
+     - 39.324 to 88.092
    * - ``cur_``
      - 67
      - west
      - M4
-     - 82.044 to 99.324
+     - 87.228 to 99.228
    * - ``mv_``
      - 16
      - west
      - M4
-     - 91.740 to 99.420
+     - 90.204 to 99.420
    * - ``out_``
      - 67
      - east
      - M4
      - 47.292 to 110.172
-   * - ``cfg_``, with ``cfg_clk`` at 57.564 and ``cfg_rst_n`` at 54.204
+   * - ``cfg_``
      - 78
      - south
      - M5
-     - 44.988 to 58.140
+     - 44.988 to 58.044
    * - ``core_clk``, ``core_rst_n``
      - 2
      - south
      - M5
-     - 103.740 and 116.892
-   * - ``scan_``, with ``scan_mode`` at 162.492 and ``scan_en`` at 164.124
+     - 103.548 and 116.700
+   * - ``scan_``
      - 34
      - south
      - M5
-     - 162.492 to 165.660
+     - 162.204 to 165.372
    * - ``VDD``, ``VSS``
      - 10 straps each
      - south to north
@@ -91,10 +91,10 @@ Keep-out
 --------
 
 The Staffa-TNR specification, section Floorplan, reserves a monitor keep-out of 20 x 20 um, which lies at
-x = 89.290 to 109.290 um and y = 84.446 to 104.446 um in the database of backend-6. It holds no cell and no row,
-and carries a hard placement blockage and routing blockages on M1 to M4. In the GDS of backend-6 it has no shape
-on M1 to M4. The block's signal wires on M5, M6 and M7 and its supply straps on M5 to M9 pass over it (33.8, 85.8
-and 44.2 um2 of its 400 um2 on M5, M6 and M7, 64 um2 on each of M8 and M9).
+x = 89.144 to 109.144 um and y = 84.446 to 104.446 um in the database of backend-8. It holds no cell and no row,
+and carries a hard placement blockage and routing blockages on M1 to M4. In the GDS of backend-6 it had no shape
+on M1 to M4. The block's signal wires on M5, M6 and M7 and its supply straps on M5 to M9 pass over it (in backend-6,
+33.8, 85.8 and 44.2 um2 of its 400 um2 on M5, M6 and M7, 64 um2 on each of M8 and M9).
 
 The abstract leaves the keep-out open on M1 to M4 for the SoC's monitor. On these layers its blockages cover the
 rest of the outline and end at the edges of the keep-out, whose box is taken from its placement blockage in the
@@ -332,7 +332,8 @@ specification's 1.5 mW for each window cache bank and 2.5 mW for each 64x256 buf
 
 The static drop at TT (0.7 V) with this power is 10.6 mV (1.52%) on ``VDD`` and 10.2 mV (1.45%) on ``VSS``, against
 the specification's limit of 3%, with each net fed ideally over its ten M9 straps and M5 straps every 10.8 um.
-The worst points are at ``clkbuf_sram_1`` (x 36.234, y 156.33 um) for ``VDD`` and ``clkbuf_3_0__f_core_clk_regs`` (x 103.14, y 9.72 um) for ``VSS``.
+The worst points are at ``clkbuf_sram_1`` (x 36.234, y 156.33 um) for ``VDD`` and at
+``clkbuf_3_0__f_core_clk_regs`` (x 103.14, y 9.72 um) for ``VSS``.
 
 Views
 -----
@@ -391,7 +392,7 @@ hold are single values and clock to output is a table against the load. The area
 The constraint files are written by ``write_sdc`` and hold the resolved commands, with each reference pin named,
 so they read against ``tnr.v`` alone.
 
-``make views`` runs the four OpenROAD sessions three at a time, one thread each (about 4.5 minutes on backend-6).
+``make views`` runs the four OpenROAD sessions three at a time, one thread each (101 s on backend-8).
 It fails when the database is missing, when the SPEF or GDS is older than the database, when a view is not
 written, or when the sign-off folder lacks its timing or IR reports or read another database or GDS. Another
 database is given as ``VIEWS_DB``, and it gets the flow's SPEF, GDS and sign-off reports only when they are named.
@@ -425,8 +426,9 @@ GDS, an abstract that blocks M4 over the whole block as ``write_abstract_lef`` w
 blockage north of the keep-out, one with an M3 blockage written twice, one with an M1 blockage 1 um beyond the
 outline, one with M5 opened over the keep-out like M1 to M4, a netlist without ``cfg_irq``, the plain netlist in
 place of the supply netlist, a SPEF without the ``cfg_irq`` port, a SPEF without one loaded net, a GDS 1 um wider
-than the abstract, a GDS whose top cell is misnamed, and a sign-off folder without timing reports. On backend-6
-every check passed and every bad copy was rejected (about 5 minutes).
+than the abstract, a GDS whose top cell is misnamed, and a sign-off folder without timing reports. On backend-8
+every check passed and all 19 bad copies were rejected, once the two outline cases took their expected messages
+from the abstract (the first run named backend-6's outline of 220.644 um and failed on those two).
 
 Not checked: the models' figures against flat timing of ``tnr.v`` with its SPEF, the GDS against the abstract
 beyond outline and top cell (pins, blockages), and ``tnr.pg.v`` against the layout, since sign-off's LVS reads its

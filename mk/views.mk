@@ -226,12 +226,14 @@ views_bad_make_supply = awk '/^    pg_pin \("VSS"\)/ { skip = 1 } skip { if ($$0
 
 views_bad_check_outline = lef
 views_bad_view_outline = tnr.lef
-views_bad_expect_outline = ERROR: tnr.lef is 221.644 x 157.410 um, the block 220.644 x 157.410 um
+# the expected messages take the outline from the abstract, since the die is not fixed in this file
+views_bad_expect_outline = ERROR: tnr.lef is $(shell awk '/^  SIZE / { printf "%.3f x %.3f", $$2 + 1, $$4 }' \
+  $(VIEWS_DIR)/tnr.lef) um, the block
 views_bad_make_outline = awk '/^  SIZE / { $$2 = $$2 + 1; print "  " $$0; next } { print }' $(VIEWS_DIR)/tnr.lef
 
 views_bad_check_lef_size = gds
 views_bad_view_lef_size = tnr.lef
-views_bad_expect_lef_size = tnr.lef SIZE 220.644 BY 158.41
+views_bad_expect_lef_size = tnr.lef SIZE $(shell awk '/^  SIZE / { print $$2, "BY", $$4 + 1 }' $(VIEWS_DIR)/tnr.lef)
 views_bad_make_lef_size = awk '/^  SIZE / { $$4 = $$4 + 1; print "  " $$0; next } { print }' $(VIEWS_DIR)/tnr.lef
 
 # the abstract as write_abstract_lef leaves it on M4, one blockage over the whole block

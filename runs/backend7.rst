@@ -139,8 +139,9 @@ Not run
 
 The ECO stage stopped in its third detailed pass, so backend-7 has no ECO database, and the project's own checks
 (scan simulation, clock report, pointer loop) did not run on a final database. The routed database itself was later
-judged by sign-off (section "Sign-off of the routed database as it stands"). The clock report and the pointer-loop report below ran on the routed database
-before the ECO, with the flow's extraction (one rules file, so SS and FF share the wires).
+judged by sign-off (section "Sign-off of the routed database as it stands"). The clock report and the
+pointer-loop report below ran on the routed database before the ECO, with the flow's extraction (one rules file,
+so SS and FF share the wires).
 
 Other figures
 -------------

@@ -14,8 +14,8 @@ is backend-8 (run record "Backend-8"): a clean checkout of 1a47870 built to the 
 ECO and final stages of 2ab6ffb by `make signoff ECO_REROUTE=0`, and judged by `signoff run` at 2ab6ffb:
 **SIGNOFF OPEN**. 27 checks passed, among them slack in both modes (setup +1.9 ps at SS, hold +6.7 ps at FF),
 electrical, routing, DRC, LVS, IR drop, equivalence, gate-level simulation, crossings, bench, coverage and
-mutants, and one check is open, `clocks` (slew at TT, on the pending list). `make signoff`'s own checks passed on the final database:
-scan simulation, clock report, pointer loops and the reset X check.
+mutants, and one check is open, `clocks` (slew at TT, on the pending list). `make signoff`'s own checks passed
+on the final database: scan simulation, clock report, pointer loops and the reset X check.
 
 Closed in backend-8 against the two misses of backend-6: no pin is over the 0.32 ns slew limit (the fanout bound and
 the route stage's repair of the `scan_en` tree), and detailed routing ended with no marker in 1 h 48 min at 12
