@@ -207,6 +207,16 @@ the fifth try above), the final stage and the GDS, and judged them in 12 minutes
      - +167.3 ps, +144.9 ps
      - +166.1 ps, +199.1 ps
 
+Views
+-----
+
+``make views`` built every hand-off view from the final database in 101 s, and ``make views-check`` read each back:
+abstract 220.320 x 157.410 um with 588 signal pins and the supplies on M9, both timing models, both netlists, both
+SPEF copies, the GDS against the abstract's outline and the sign-off reports (func SS setup +1.9 ps, shift FF hold
++6.7 ps, drop 1.52% and 1.45%). Its first run failed two of its 19 bad cases, whose expected messages named
+backend-6's outline of 220.644 um; they now take it from the abstract (200532e), and the second run rejected all
+19.
+
 Misses and next steps
 ---------------------
 
