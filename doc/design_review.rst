@@ -266,7 +266,9 @@ The runs up to backend-8 found eleven more cases, each of which changed the RTL,
      - Three gated write-queue clock leaves read 63.6 to 83.1 ps at TT after backend-8's routing, with the tree
        and placement of backend-7, where they read under 48.3 ps; their routed wires carry a third more
        capacitance. The ECO stage's detailed routing of the split leaves, started on the routed database, flagged
-       about 1,500 markers in its first pass, with or without the untouched nets' guides.
+       about 1,500 markers in its first pass, with or without the untouched nets' guides; a session on the
+       unchanged routed database flagged 1,082, every one between a clock net with the tree's non-default rule and
+       a rail or a neighbour.
      - medium
      - Not fixed. The ECO stage keeps every wire with ``ECO_REROUTE=0``, and the pending list carries the slew
        and the rerouting.

@@ -225,6 +225,9 @@ Misses and next steps
   database, which is open (next item). Another way is to split gated leaves of more than 12 registers and 30 um in
   the tree stage, which needs a new run from the clock tree.
 * The ECO stage's rerouting: a new router session on a routed database flags about 1,500 markers (314 M1 spacing)
-  whatever the change and whatever the guides; their places are not yet read, since the report of the first pass
-  is not written.
+  whatever the change and whatever the guides. A session on the unchanged routed database, with no wire destroyed
+  and one pass (``-droute_end_iter 0``, 20.8 minutes at 10 threads), flagged 1,082 markers, 315 M1 and 767 M2
+  spacing, and its report shows that every one lies between a clock net, which carries the tree's non-default
+  rule of double spacing, and a rail or a neighbouring net. The route stage ended with none, and sign-off, which
+  holds such nets to the LEF's spacing, found none. Rerouting without those markers is the next step.
 * Setup has +1.9 ps of margin at SS.
