@@ -268,7 +268,7 @@ The runs up to backend-8 found eleven more cases, each of which changed the RTL,
        capacitance. The ECO stage's detailed routing of the split leaves, started on the routed database, flagged
        about 1,500 markers in its first pass, with or without the untouched nets' guides; a session on the
        unchanged routed database flagged 1,082, every one between a clock net with the tree's non-default rule and
-       a rail or a neighbour.
+       a rail, a cell or another net.
      - medium
      - Not fixed. The ECO stage keeps every wire with ``ECO_REROUTE=0``, and the pending list carries the slew
        and the rerouting.

@@ -228,6 +228,6 @@ Misses and next steps
   whatever the change and whatever the guides. A session on the unchanged routed database, with no wire destroyed
   and one pass (``-droute_end_iter 0``, 20.8 minutes at 10 threads), flagged 1,082 markers, 315 M1 and 767 M2
   spacing, and its report shows that every one lies between a clock net, which carries the tree's non-default
-  rule of double spacing, and a rail or a neighbouring net. The route stage ended with none, and sign-off, which
+  rule of double spacing, and a rail, a cell or another net. The route stage ended with none, and sign-off, which
   holds such nets to the LEF's spacing, found none. Rerouting without those markers is the next step.
 * Setup has +1.9 ps of margin at SS.
