@@ -63,8 +63,8 @@ fifth of them, drawn by a seed; `--seed` draws others), so 294 windows were not 
 its rules, those that stock ASAP7 blocks also break are counted and not judged (17 rules with 32,754 markers in
 backend-8, 40,099 in backend-6); every other rule must have no marker. The SRAMs have no layout and are black
 boxes: their pins, and spacing and shorts to their metal, are checked, not their insides. LVS extracts no device.
-It holds each cell's layout to its library's, traces the metal and vias of the GDS to every pin, supplies included, and requires every
-n-well to reach a tap.
+It holds each cell's layout to its library's, traces the metal and vias of the GDS to every pin, supplies included,
+and requires every n-well to reach a tap.
 
 ## Layout of the repository
 
