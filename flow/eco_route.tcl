@@ -86,9 +86,26 @@ foreach net [$block getNets] {
 }
 note $summary "$guided of [dict size $route] nets to route have guides"
 
+# the nets that are not routed again lose their non-default rule while the router runs, and get it back after
+# A router session started on backend-8's routed database, with nothing changed, flagged 1,082 spacing markers on
+# M1 and M2, each involving a clock net that carries the tree's rule of double spacing, where the route stage had
+# ended with none; with the rule taken off the 563 nets that carry it, the same session flagged none. Sign-off
+# holds such nets to the LEF's spacing. Tried on that session only, not yet on an ECO that routes.
+set rules {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule eq "NULL" || [dict exists $route [$net getName]]} continue
+  dict set rules [$net getName] $rule
+  $net setNonDefaultRule NULL
+}
+note $summary "[dict size $rules] nets not routed again lose their non-default rule while the router runs"
+
 set start [clock seconds]
 detailed_route -output_drc $reports/5_eco_drc.rpt -drc_report_iter_step 1 -droute_end_iter 5 -verbose 1
 set violations [detailed_route_num_drvs]
+dict for {name rule} $rules {
+  [$block findNet $name] setNonDefaultRule $rule
+}
 note $summary [format "detailed route: %d violations, %.1f min" $violations [expr {([clock seconds] - $start) / 60.0}]]
 if {$violations || ![design_is_routed -verbose]} {
   puts "WARNING: routing is not clean after the ECO ($violations violations), see $reports/5_eco_drc.rpt"

@@ -229,5 +229,8 @@ Misses and next steps
   and one pass (``-droute_end_iter 0``, 20.8 minutes at 10 threads), flagged 1,082 markers, 315 M1 and 767 M2
   spacing, and its report shows that every one lies between a clock net, which carries the tree's non-default
   rule of double spacing, and a rail, a cell or another net. The route stage ended with none, and sign-off, which
-  holds such nets to the LEF's spacing, found none. Rerouting without those markers is the next step.
+  holds such nets to the LEF's spacing, found none. The same session with the rule taken off the 563 nets that
+  carry it flagged none (19 minutes at 11 threads). ``flow/eco_route.tcl`` now takes the rule off the nets that it
+  does not route while the router runs and gives it back after; this was tried on that session only, not yet on an
+  ECO that routes.
 * Setup has +1.9 ps of margin at SS.
