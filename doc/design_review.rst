@@ -271,5 +271,6 @@ The runs up to backend-8 found eleven more cases, each of which changed the RTL,
        a rail, a cell or another net.
      - medium
      - Not fixed. The ECO stage keeps every wire with ``ECO_REROUTE=0``, and the pending list carries the slew
-       and the rerouting.
+       and the rerouting. The same no-change session with the rule taken off those 563 nets flagged none, so the
+       routing session now does that for the nets it does not route; not yet tried on an ECO that routes.
      - open: sign-off ``clocks`` in backend-8, pending ``tnr:clocks`` and ``eco-stage``
