@@ -23,7 +23,7 @@ views_ff = tnr_ff.lib
 views_func = tnr_func.sdc tnr.lef tnr.v tnr.pg.v
 views_shift = tnr_shift.sdc
 
-.PHONY: views views-copy views-reports views-check $(addprefix views-step-,$(VIEWS_STEPS))
+.PHONY: views views-copy views-reports views-check views-budgets $(addprefix views-step-,$(VIEWS_STEPS))
 
 # each corner and each mode is a session of its own, and they run side by side
 views:
@@ -105,6 +105,19 @@ views-reports:
 	  && cp $(VIEWS_SIGNOFF)/report.json $(VIEWS_REPORTS)/ || exit 1; \
 	echo "views: timing and IR drop reports copied from $(VIEWS_SIGNOFF), which read this database and GDS"
 
+# port budgets of the timing models and the block's shapes at the monitor keep-out, for the integration notes
+# The keep-out's box comes from the final DEF, so only the final database's views are measured.
+VIEWS_BUDGETS := $(VIEWS_DIR)/logs/budgets.txt
+views-budgets:
+	@test -n "$(VIEWS_FINAL)" || { echo "views-budgets: $(VIEWS_DB) is not the flow's final database"; exit 1; }
+	@for file in $(VIEWS_DIR)/tnr_ss.lib $(VIEWS_DIR)/tnr_ff.lib $(VIEWS_DIR)/tnr.gds $(FLOW_BUILD)/6_final.def; do \
+	  test -f $$file || { echo "views-budgets: no file $$file, made by make views"; exit 1; }; \
+	done
+	@mkdir -p $(dir $(VIEWS_BUDGETS))
+	@$(PYTHON_EXE) scripts/port_budgets.py $(VIEWS_DIR)/tnr_ss.lib $(VIEWS_DIR)/tnr_ff.lib > $(VIEWS_BUDGETS) \
+	  && $(PYTHON_EXE) scripts/keepout_shapes.py $(FLOW_BUILD)/6_final.def $(VIEWS_DIR)/tnr.gds >> $(VIEWS_BUDGETS); \
+	code=$$?; cat $(VIEWS_BUDGETS); exit $$code
+
 # read-back
 # the block's ports, outline and cells come from the database, and each view is read in a session of its
 # own against them; the GDS is read by KLayout against the abstract's outline
@@ -178,6 +191,7 @@ views-check:
 	@$(MAKE) --no-print-directory -k -j$(VIEWS_JOBS) $(addprefix views-bad-,$(VIEWS_BAD_CASES)) views-bad-reports \
 	  || { echo "views-check: a bad copy was not rejected as it must be"; exit 1; }
 	@echo "views-check: passed, and $(words $(VIEWS_BAD_CASES) reports) bad copies were rejected"
+	@$(if $(VIEWS_FINAL),$(MAKE) --no-print-directory views-budgets,echo "views-check: no port budgets measured")
 
 views-check-%:
 	@start=$$(date +%s); \
