@@ -270,7 +270,8 @@ The runs up to backend-8 found eleven more cases, each of which changed the RTL,
        unchanged routed database flagged 1,082, every one between a clock net with the tree's non-default rule and
        a rail, a cell or another net.
      - medium
-     - Not fixed. The ECO stage keeps every wire with ``ECO_REROUTE=0``, and the pending list carries the slew
-       and the rerouting. The same no-change session with the rule taken off those 563 nets flagged none, so the
-       routing session now does that for the nets it does not route; not yet tried on an ECO that routes.
-     - open: sign-off ``clocks`` in backend-8, pending ``tnr:clocks`` and ``eco-stage``
+     - The ECO's routing session takes the rule off the nets that it does not route while the router runs, and
+       gives it back after; the same no-change session with the rule taken off those 563 nets had flagged none.
+       The stage then splits the slow leaves and routes the touched nets again, which is its default.
+     - backend-9 (f97702b): 482 markers after the first pass, none on M1, and none after the fourth, in 13.0
+       minutes; clock slew at TT 53.0 ps; sign-off ``clocks`` passed, SIGNOFF PASS

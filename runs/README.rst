@@ -111,3 +111,14 @@ table.
      - 0 after the sixth pass
      - 11,370
      - backend8.rst
+   * - backend-9
+     - f97702b, on backend-8's routed database (route stage inputs unchanged); ECO with rerouting, final stage and
+       sign-off
+     - sign-off: SIGNOFF PASS (28 passed), and PASS with ``--release``
+     - +1.5
+     - 0
+     - +6.5 (shift mode +6.1)
+     - 0
+     - 0 after the ECO's fourth pass (482 after its first)
+     - 11,372
+     - backend9.rst

@@ -6,24 +6,24 @@ that the local 3x3 SAD selects. Reference tiles are fetched compressed over a 25
 tile decoders and held in an eight-bank window cache. The block is one flat ASAP7 level, `tnr`, with ten SRAM
 macros, closed at 1.0 GHz at SS (0.63 V, 100 C).
 
-![routed block (run backend-8), registers and clock gates coloured by unit](runs/images/backend8_route.png)
+![final block (run backend-9), registers and clock gates coloured by unit](runs/images/backend9_final.png)
 
-The block is **not signed off**. RTL freeze is declared at commit 9e67bfc (specification, "RTL freeze"), with the
-die of 220.6 x 157.4 um, and clock gating throughout was added after freeze at 1b4c4a4. The last whole sign-off run
-is backend-8 (run record "Backend-8"): a clean checkout of 1a47870 built to the routed database, finished with the
-ECO and final stages of 2ab6ffb by `make signoff ECO_REROUTE=0`, and judged by `signoff run` at 2ab6ffb:
-**SIGNOFF OPEN**. 27 checks passed, among them slack in both modes (setup +1.9 ps at SS, hold +6.7 ps at FF),
-electrical, routing, DRC, LVS, IR drop, equivalence, gate-level simulation, crossings, bench, coverage and
-mutants, and one check is open, `clocks` (slew at TT, on the pending list). `make signoff`'s own checks passed
-on the final database: scan simulation, clock report, pointer loops and the reset X check.
+The block is **signed off**. `make signoff` at f97702b (run backend-9, run record "Backend-9") gave **SIGNOFF PASS**
+for `tnr`, with 28 checks passed and nothing on the pending list, and `signoff run signoff/tnr.toml --release` on the
+same database passed as well (29 checks). The project's own checks in `make signoff` passed on the final database:
+scan simulation, clock report, pointer loops and the reset X check. Release 1.0 is described in the Staffa-TNR release 1.0 notes,
+and the hand-off views in the Staffa-TNR integration notes.
 
-Closed in backend-8 against the two misses of backend-6: no pin is over the 0.32 ns slew limit (the fanout bound and
-the route stage's repair of the `scan_en` tree), and detailed routing ended with no marker in 1 h 48 min at 12
-threads. Open: clock-pin slew at TT on three gated write-queue leaves, 83.1 ps on 39 pins against 60 ps, whose
-routed wires carry a third more capacitance than in backend-7, where the same tree read 48.3 ps and passed sign-off.
-The ECO stage would split those leaves, but its detailed routing, started on a routed database, flags about 1,500
-markers in its first pass whatever it changes, so the stage ran with `ECO_REROUTE=0` (Vt swaps only). What is open
-is listed in `signoff/pending`, each row with its figure and the run that made it. Release 1.0 is not made.
+RTL freeze is declared at commit 9e67bfc (specification, "RTL freeze"), with the die of 220.6 x 157.4 um, and clock
+gating throughout was added after freeze at 1b4c4a4. Backend-9 kept backend-8's stages up to routing, since make
+found their inputs' content unchanged (backend-8 built them from a clean checkout of 1a47870), and redid the ECO
+stage with rerouting, the final stage and sign-off. The ECO split the three gated write-queue clock leaves whose
+pins read 83.1 ps at TT in backend-8, routed its 27 nets clean in 13 minutes, and left the worst clock pin at
+53.0 ps against 60 ps.
+
+Weak points that sign-off passes: setup at SS has +1.5 ps of margin, hold at FF +6.5 ps (functional) and +6.1 ps
+(shift); the SRAMs' timing and power rest on a typical-only Liberty view and are estimates; the DRC deck runs on 74
+of the die's 368 windows (see below); the abstract gives the SoC no path into the monitor keep-out below M5.
 
 ## Targets and results
 
@@ -31,28 +31,28 @@ Figures come from the runs named, at the commit given. Routed timing is extracte
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| stripe rate, 1,920 x 16 luma, 80 cycles of read latency | >= 3.0 samples a cycle (<= 10,240 cycles) | 3.114 (9,865 cycles) | bench `test=workload`, sign-off of backend-8 at 2ab6ffb |
-| stripe at the tolerated read latency (110 cycles) | >= 3.0 samples a cycle | 3.105 (9,895 cycles) | bench `test=latency`, sign-off of backend-8 at 2ab6ffb |
+| stripe rate, 1,920 x 16 luma, 80 cycles of read latency | >= 3.0 samples a cycle (<= 10,240 cycles) | 3.114 (9,865 cycles) | bench `test=workload`, sign-off of backend-9 at f97702b |
+| stripe at the tolerated read latency (110 cycles) | >= 3.0 samples a cycle | 3.105 (9,895 cycles) | bench `test=latency`, sign-off of backend-9 at f97702b |
 | decoder latency, first read beat to last row written | <= 26 cycles | 21 | `make unit-fill`, c2e7cdb |
 | decoder rate | one group a cycle, 16 cycles a tile | 16 cycles a tile back to back | `make unit-decoder`, 2c0e42e |
-| core clock at SS, setup | >= 0 ps | +1.9 ps in both the flow's extraction and sign-off (`u_sched.issue_tx_q[0]` to `u_tags.slot_idle_q[7]`); shift mode +1,964.8 ps | backend-8, 2ab6ffb (sign-off) |
-| pointer loop | one cycle | setup at SS +166.1 ps (`u_dec0`, 17 levels) and +199.1 ps (`u_dec1`, 18 levels), no SLVT cell; hold at FF +39.4 ps and +39.1 ps | `make pointer-loop` on the final database of backend-8, with the final stage's extraction |
-| hold at FF | >= 0 ps | functional +6.8 ps at FF, +14.5 ps at TT; shift +6.7 ps at FF after 4 Vt swaps by the ECO stage (-0.093 ps in the first sign-off run, de92216) | backend-8, 2ab6ffb (sign-off) |
+| core clock at SS, setup | >= 0 ps | +1.5 ps in both the flow's extraction and sign-off (`u_sched.issue_tx_q[0]` to `u_tags.slot_idle_q[11]`); shift mode +1,967.1 ps | backend-9, f97702b (sign-off) |
+| pointer loop | one cycle | setup at SS +166.1 ps (`u_dec0`, 17 levels) and +199.1 ps (`u_dec1`, 18 levels), no SLVT cell; hold at FF +39.4 ps and +39.1 ps | `make pointer-loop` on the final database of backend-9, with the final stage's extraction |
+| hold at FF | >= 0 ps | functional +6.5 ps at FF, +14.2 ps at TT; shift +6.1 ps at FF after 4 Vt swaps by the ECO stage | backend-9, f97702b (sign-off) |
 | setup and hold after the clock tree, with scan | >= 0 ps | +14.6 ps at SS, +5.4 ps at FF | backend-7, c16cdd4 |
 | after global routing, with scan | no overflow, timing met | overflow 0, +15.9 ps at SS, +14.0 ps at FF after a second hold round (backend-7: +9.7 ps, +6.3 ps) | backend-8, 1a47870 |
-| port registers | within 5% of the period or 30 ps of their mean | core_clk 31.2 ps at SS (east group, within 5% of the period), 21.0 ps at FF; cfg_clk 4.4 ps, 3.5 ps (`make clock-report`); sign-off `clocks` passed these items | backend-8 final |
-| scan | 16 chains within one flop, lockup latch at the clock change | 16 chains of 932 or 933 flops, one lockup latch; shift and reset capture pass on the final netlist | backend-8, `make scan-sim` in `make signoff` |
-| detailed routing | clean, within 2 h at 12 threads | 1 h 47 min 41 s, no marker (backend-7: 2 h 24 min, 5 markers) | backend-8, 1a47870 |
-| cells | about 67,000 synthesized, the specification's corrected size (limit 100,000) | 66,764 synthesized (sign-off counts 66,754); 72,359 after the clock tree; 73,980 placed in the final block, taps and fill aside | backend-8, 1a47870 and 2ab6ffb |
+| port registers | within 5% of the period or 30 ps of their mean | sign-off: core_clk 45.3 ps from the mean of all its registers at SS (limit 50 ps); `make clock-report`: 31.1 ps at SS from the port registers' own mean (east group), 20.9 ps at FF; cfg_clk 4.4 ps, 3.5 ps | backend-9 final |
+| scan | 16 chains within one flop, lockup latch at the clock change | 16 chains of 932 or 933 flops, one lockup latch; shift and reset capture pass on the final netlist and on the views' netlist | backend-9, `make scan-sim` in `make signoff` and on `tnr.v` |
+| detailed routing | clean, within 2 h at 12 threads | 1 h 47 min 41 s, no marker (backend-7: 2 h 24 min, 5 markers); the ECO's routing of 27 nets 13.0 min, no marker | backend-8, 1a47870; backend-9, f97702b |
+| cells | about 67,000 synthesized, the specification's corrected size (limit 100,000) | 66,764 synthesized (sign-off counts 66,754); 72,359 after the clock tree; 73,995 standard cells in the final block, taps and fill aside | backend-8, 1a47870; backend-9, f97702b |
 | outline, fixed at RTL freeze | 1.4:1, 53% at floorplan | 220.6 x 157.4 um die, 53.0% at floorplan; placed with scan 56% (19,043 um2), 60% after the clock tree | trial-1, d4dd5ab; backend-6, 4819f28 |
-| SLVT share | <= 32% | 0.39% (290 of 73,980 cells) | backend-8 final, `make clock-report` |
-| clock gating | throughout; no ungated enable group of four bits or more | 90.1% of 15,144 flops in the RTL and 90.5% of 14,933 in the final block behind a clock gate; 180 ungated groups, all under four bits (210 flops) | `make clock-report`, backend-8 final |
-| bench, coverage | every run passes, 90% lines and branches | 12 of 12 runs; 100% of lines (1,322) and branches (505) | sign-off of backend-8, 2ab6ffb |
-| mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 (seed 1); survivors 98 and 111 argued equivalent under legal inputs in the mutant record | sign-off of backend-8, 2ab6ffb |
-| IR drop, DRC, LVS | 3% drop, clean | 1.52% with M5 straps every 10.8 um (backend-6, 5.4 um: 0.94%); DRC clean on the 74 of 368 windows that the deck ran on; LVS clean | sign-off, backend-8, 2ab6ffb |
-| slew | <= 0.32 ns, clocks <= 60 ps | data: no pin over 0.32 ns (backend-7: 521 pins on the `scan_en` tree); clocks: 83.1 ps at TT on 39 pins of three gated write-queue leaves (backend-7: 48.3 ps, passed) | sign-off, backend-8, 2ab6ffb (clocks open) |
+| SLVT share | <= 32% | 0.39% (290 of 73,995 cells) | backend-9 final, `make clock-report` |
+| clock gating | throughout; no ungated enable group of four bits or more | 90.1% of 15,144 flops in the RTL and 90.5% of 14,933 in the final block behind a clock gate; 180 ungated groups, all under four bits (210 flops) | `make clock-report`, backend-9 final |
+| bench, coverage | every run passes, 90% lines and branches | 12 of 12 runs; 100% of lines (1,322) and branches (505) | sign-off of backend-9, f97702b |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 (seed 1); survivors 98 and 111 argued equivalent under legal inputs in the mutant record | sign-off of backend-9, f97702b |
+| IR drop, DRC, LVS | 3% drop, clean | 1.52% with M5 straps every 10.8 um (backend-6, 5.4 um: 0.94%); DRC clean on the 74 of 368 windows that the deck ran on; LVS clean | sign-off, backend-9, f97702b |
+| slew | <= 0.32 ns, clocks <= 60 ps | data: worst 0.300 ns at SS, no pin over 0.32 ns; clocks: 53.0 ps at TT, no pin over 60 ps (backend-8 without the ECO's rerouting: 83.1 ps) | sign-off, backend-9, f97702b |
 
-What is open is listed in `signoff/pending`, each row with its figure and reason.
+The pending list, `signoff/pending`, is empty.
 
 ### What DRC and LVS check
 
@@ -60,8 +60,8 @@ Sign-off streams nothing itself. It reads the GDS that `make gds` streams from t
 it to that database whole: the same cells in the same places, and every wire and via. The DRC deck is the flow's
 KLayout deck for ASAP7, since the kit has no sign-off deck. It runs on 74 of the die's 368 windows of 10 um (a
 fifth of them, drawn by a seed; `--seed` draws others), so 294 windows were not checked by the deck in any run. Of
-its rules, those that stock ASAP7 blocks also break are counted and not judged (17 rules with 32,754 markers in
-backend-8, 40,099 in backend-6); every other rule must have no marker. The SRAMs have no layout and are black
+its rules, those that stock ASAP7 blocks also break are counted and not judged (17 rules with 32,759 markers in
+backend-9, 40,099 in backend-6); every other rule must have no marker. The SRAMs have no layout and are black
 boxes: their pins, and spacing and shorts to their metal, are checked, not their insides. LVS extracts no device.
 It holds each cell's layout to its library's, traces the metal and vias of the GDS to every pin, supplies included,
 and requires every n-well to reach a tap.
@@ -70,7 +70,7 @@ and requires every n-well to reach a tap.
 
 | folder | contents |
 |---|---|
-| `doc/` | specification, interface, fill protocol, design review |
+| `doc/` | specification, interface, fill protocol, design review, integration notes, release notes |
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `model/` | Python reference model, case generator, Murphi models of the tile fill protocol |
 | `tb/`, `tests/` | top-level testbench, SRAM models, unit benches, generated test cases |
@@ -115,7 +115,7 @@ ee0ccad it took 15 min 24 s, and 41 to 46 minutes before the targets ran side by
 | `make signoff` | the flow to GDS, then `signoff run signoff/tnr.toml` in full and the project's own checks on the final database |
 | `make place`, `make cts`, `make route`, `make eco`, `make final`, `make gds` | the flow up to that stage; a stage reruns only when its inputs' content changes. The flow runs at `THREADS=12` unless told otherwise, and repeats exactly only at a fixed count. `make cts` and `make eco` also report the clock pin slew at TT, which the stages do not time. `make eco` extracts the routed design in a session of its own, swaps Vt on failing setup and hold paths of the functional mode and on hold paths of the shift mode, which a session of its own times (no wire moves), then splits every net over 288 ps of slew and every clock leaf with a pin over 54 ps at TT, moves registers off clock trunks, legalizes the new cells and routes again only the nets it touched and the nets at detailed routing's last markers, in sessions of its own (a stop on a pin without access point, DRT-1231, starts the routing again with that pin's net too, three times at most); `ECO_REROUTE=0` keeps every wire and only reports what would need one; `ROUTE_ITERATIONS=1 make route` stops detailed routing after its first pass |
 | `make synth-units` | cells by unit, from a synthesis that keeps the units apart |
-| `make views`, `make views-check` | hand-off views for integration: abstract LEF (open on M1 to M4 over the monitor keep-out, M5 to M7 blocked), Liberty at SS and FF, netlists with and without supplies, SPEF by corner, SDC by mode, GDS and the sign-off run's reports; `make views-check` reads each back against the database and requires 19 bad copies to be rejected |
+| `make views`, `make views-check` | hand-off views for integration: abstract LEF (open on M1 to M4 over the monitor keep-out, M5 to M7 blocked), Liberty at SS and FF, netlists with and without supplies, SPEF by corner, SDC by mode, GDS and the sign-off run's reports; `make views-check` reads each back against the database, requires 19 bad copies to be rejected, and ends with `make views-budgets`, which prints the models' port budgets by group and the block's shapes at the monitor keep-out |
 | `make scan-sim NETLIST=...` | scan shift and capture simulation of a netlist |
 | `make clock-report DB=...` | clock arrivals, port-register spread, SLVT share, and the share of flops behind a clock gate by unit with every ungated enable group; fails on an ungated group of four bits or more |
 | `make pointer-loop DB=... SPEF_SS=... SPEF_FF=...` | worst setup and hold path of each decoder's pointer loop at SS and at FF, with levels and SLVT share; fails when the loop takes more than one cycle |
