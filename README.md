@@ -102,10 +102,10 @@ own checks also runs on broken inputs, which it must reject. The bench also runs
 (`make check-survivors`, `make check-pair-bad`, `make check-pin-bound`), and each such run must fail.
 
 The targets run side by side, each in a make of its own, and a table of their wall and processor times ends the
-run. At 3202edf, `make ci` took 10 min 14 s on the 15-core machine from a clean clone with an empty HOME, of which
-7 min 22 s were the flow to global placement and 2 min 52 s the scan simulation and early sign-off of its database
-that follow it; the function sign-off run (3 min 1 s), the unit benches (2 min 52 s) and the three bench checks on
-changed RTL ran beside the flow, with a views check and a detailed-routing trial of 10 threads on the machine. At
+run. At 62a2fc9, `make ci` took 10 min 10 s on the 15-core machine from a clean clone with an empty HOME, of which
+7 min 17 s were the flow to global placement and 2 min 52 s the scan simulation and early sign-off of its database
+that follow it; the function sign-off run (3 min 12 s), the unit benches (3 min 6 s) and the three bench checks on
+changed RTL ran beside the flow, with the route stage of a 12-thread flow run on the machine. At
 ee0ccad it took 15 min 24 s, and 41 to 46 minutes before the targets ran side by side.
 
 ## Other targets
