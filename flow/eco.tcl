@@ -269,31 +269,35 @@ if {$hold < 0 || $hold_ss < 0} {
     $swaps $setup $tns $hold $hold_ss]
 }
 # then hold in the shift mode, by threshold voltage alone, where the functional setup slack at a cell's outputs is
-# 40 ps or more; the swaps are undone together if they leave functional setup negative and worse
+# 40 ps or more
+# Each swap is timed on its own and undone if it leaves functional setup negative and worse: in backend-10, the
+# RVT twin of a hold delay cell (hold7083, HB4xp67) took setup at SS from +40.8 ps below zero, and undoing the
+# three swaps together also undid the two buffers of the failing path.
 if {[llength $shift_swaps]} {
   if {[[ord::get_db] findMaster HB4xp67_ASAP7_75t_R] eq "NULL"} {
     read_lef -library $lef_dir/asap7sc7p5t_28_R_1x_220121a.lef
   }
-  set setup_before $setup
-  set done {}
+  set done 0
   foreach {name cell} $shift_swaps {
     set inst [$block findInst $name]
     if {$inst eq "NULL" || [[ord::get_db] findMaster $cell] eq "NULL"} continue
     if {[eco_output_slack $name slack_max] < 40} continue
-    lappend done $name [[$inst getMaster] getName]
+    set master [[$inst getMaster] getName]
+    set setup_before $setup
     replace_cell $name [lindex [get_lib_cells */$cell] 0]
-  }
-  lassign [eco_slacks] setup tns hold hold_ss
-  if {$setup < 0 && $setup < $setup_before} {
-    foreach {name master} $done {
-      replace_cell $name [lindex [get_lib_cells */$master] 0]
-    }
     lassign [eco_slacks] setup tns hold hold_ss
-    puts $summary "shift-mode hold swaps undone: functional setup fell below zero"
-  } else {
-    puts $summary [format "%d cells to a slower Vt for the shift mode: setup %.1f ps (tns %.1f ps) at ss, hold %.1f ps at\
-      ff, %.1f ps at ss" [expr {[llength $done] / 2}] $setup $tns $hold $hold_ss]
+    if {$setup < 0 && $setup < $setup_before} {
+      set worse $setup
+      replace_cell $name [lindex [get_lib_cells */$master] 0]
+      lassign [eco_slacks] setup tns hold hold_ss
+      puts $summary [format "shift-mode hold swap of %s to %s undone: functional setup %.1f ps with it" $name $cell \
+        $worse]
+      continue
+    }
+    incr done
   }
+  puts $summary [format "%d cells to a slower Vt for the shift mode: setup %.1f ps (tns %.1f ps) at ss, hold %.1f ps at\
+    ff, %.1f ps at ss" $done $setup $tns $hold $hold_ss]
 }
 if {$setup >= 0 && $hold >= 0 && $hold_ss >= 0 && ![llength $slew_nets] && ![llength $clock_nets] &&
     ![llength $marker_nets]} {
