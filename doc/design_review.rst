@@ -275,3 +275,12 @@ The runs up to backend-8 found eleven more cases, each of which changed the RTL,
        The stage then splits the slow leaves and routes the touched nets again, which is its default.
      - backend-9 (f97702b): 482 markers after the first pass, none on M1, and none after the fourth, in 13.0
        minutes; clock slew at TT 53.0 ps; sign-off ``clocks`` passed, SIGNOFF PASS
+   * - 26
+     - The first ECO of backend-10 listed three cells of shift-mode hold paths for slower twins, timed the three
+       swaps together, read functional setup at SS below zero and undid all three, so the cfg_clk-to-clock-gate
+       path of finding 24 kept -1.0 ps at FF and sign-off failed on it.
+     - medium
+     - The ECO stage times each shift-mode swap on its own and undoes only one that leaves functional setup
+       negative and worse. The same three swaps, timed one at a time, kept setup at +40.8 ps; why the first reading
+       differed was not found.
+     - backend-10 at c3fc8a2: shift-mode hold +2.9 ps at FF, SIGNOFF PASS

@@ -2,9 +2,10 @@ Staffa-TNR integration notes
 ============================
 
 ``tnr`` is integrated into the SoC as one hard ASAP7 block with ten SRAM macros inside, closed at 1.0 GHz at SS
-(0.63 V, 100 C). The figures below come from run backend-9, the final database of ``make signoff`` at f97702b
-(run record "Backend-9"), from its sign-off run and from the views built on it, unless another run is named. The
-block is signed off: that run gave SIGNOFF PASS, and so did ``signoff run --release`` on the same database. What
+(0.63 V, 100 C). The figures below come from run backend-10, the final database of ``make signoff`` from a clean
+checkout of f97702b with the ECO stage and everything after it redone at c3fc8a2 (run record "Backend-10"), from its
+sign-off run and from the views built on it, unless another run is named. The block is signed off: that run gave
+SIGNOFF PASS, and so did ``signoff run --release`` on the same database. What
 sign-off does not cover is listed under Open items.
 
 Outline and pins
@@ -12,7 +13,7 @@ Outline and pins
 
 The outline is 220.32 x 157.41 um (34,680.6 um2) with its origin at the lower left corner, and the abstract is
 of class ``BLOCK``. Every signal pin is one shape of 0.024 x 0.084 um on the outline. The table is measured on
-``tnr.lef`` of backend-9 by ``make views-check``, which prints it. Positions run from west to east on the north and
+``tnr.lef`` of backend-10 by ``make views-check``, which prints it. Positions run from west to east on the north and
 south edges and from south to north on the others.
 
 .. list-table::
@@ -90,9 +91,9 @@ Keep-out
 --------
 
 The Staffa-TNR specification, section Floorplan, reserves a monitor keep-out of 20 x 20 um, which lies at
-x = 89.144 to 109.144 um and y = 84.446 to 104.446 um in the database of backend-9. It holds no cell and no row,
-and carries a hard placement blockage and routing blockages on M1 to M4. In the GDS of backend-9 it has no shape
-on M1 to M4. The block's signal wires on M5, M6 and M7 and its supply straps on M5 to M9 pass over it (23.8, 77.4
+x = 89.144 to 109.144 um and y = 84.446 to 104.446 um in the database of backend-10. It holds no cell and no row,
+and carries a hard placement blockage and routing blockages on M1 to M4. In the GDS of backend-10 it has no shape
+on M1 to M4. The block's signal wires on M5, M6 and M7 and its supply straps on M5 to M9 pass over it (24.3, 77.8
 and 43.7 um2 of its 400 um2 on M5, M6 and M7, 64.0 um2 on each of M8 and M9, measured by ``make views-budgets``).
 
 The abstract leaves the keep-out open on M1 to M4 for the SoC's monitor. On these layers its blockages cover the
@@ -102,7 +103,7 @@ only on the block's straps.
 
 The block's M1 and M2 rails stop at the keep-out's edges, and none of its straps comes down to M4 or below inside
 it, so the monitor's supply must come from the SoC's own grid. The block's shapes come to within 0.035 um (M1),
-0.021 um (M2), 0.026 um (M3) and 0.032 um (M4) of the edges in the GDS of backend-9, so the monitor must keep each
+0.021 um (M2), 0.026 um (M3) and 0.032 um (M4) of the edges in the GDS of backend-10, so the monitor must keep each
 layer's spacing from the edges.
 Note that with M1 to M4 blocked around the keep-out and M5 to M7 over it, the abstract leaves the SoC no path into
 the keep-out for the monitor's supply or signals (see Open items).
@@ -123,22 +124,22 @@ Clocks
      - 1.0 ns
      - 5.0 ns
      - 30 ps, 8 ps
-     - 369.0, 267.5, 212.2 ps
-     - 45.3, 35.7, 30.6 ps (50 ps)
+     - 367.7, 266.9, 211.9 ps
+     - 49.0, 38.7, 32.9 ps (50 ps)
    * - ``cfg_clk``
      - 4.0 ns
      - 5.0 ns
      - 120 ps, 8 ps
-     - 143.5, 103.6, 81.5 ps
-     - 4.6, 3.7, 3.5 ps (200 ps)
+     - 143.6, 103.7, 81.6 ps
+     - 4.6, 3.8, 3.5 ps (200 ps)
 
 The arrivals and the port-register spread are the sign-off run's for the ``func`` mode, with the pin driven by
 ``BUFx2_ASAP7_75t_R``. The spread is the largest distance of a register at a port from the mean arrival of all
 registers of its clock. The project's own clock report (``make clock-report``) on the same database, with the final
-stage's extraction, measures the port registers against their own mean: 31.1 ps at SS and 20.9 ps at FF for
+stage's extraction, measures the port registers against their own mean: 28.3 ps at SS and 18.9 ps at FF for
 ``core_clk`` (the east group of ``out_tdata``), 4.4 ps and 3.5 ps for ``cfg_clk``. The timing models give the
-clock tree path from the pin to the registers as 251.8 to 399.2 ps at SS and 160.4 to 247.4 ps at FF for
-``core_clk``, and 99.4 to 126.8 ps and 60.5 to 71.6 ps for ``cfg_clk``.
+clock tree path from the pin to the registers as 251.4 to 398.9 ps at SS and 161.0 to 247.0 ps at FF for
+``core_clk``, and 99.4 to 126.9 ps and 60.5 to 71.6 ps for ``cfg_clk``.
 
 The two clocks are asynchronous in the ``func`` mode, and every crossing between them is synchronized inside the
 block. In the ``shift`` mode both come from the tester in phase. ``core_clk`` also clocks the ten SRAM macros,
@@ -214,7 +215,7 @@ arrivals given under Clocks. The minimum delay is 0 everywhere.
 
 ``scan_mode`` and ``scan_en`` are held at 0 in the ``func`` mode and at 1 in ``shift``.
 
-The timing models of backend-9 give what the block needs at its pins in the ``func`` mode, measured from the clock
+The timing models of backend-10 give what the block needs at its pins in the ``func`` mode, measured from the clock
 edge at the pin, so hold and clock to output include the clock tree's insertion delay. The worst figures of each
 group, with clock to output into 5.76 fF, are in the table, as ``make views-budgets`` prints them with the port
 where each lies. Outputs that no register drives (the constant ``axi_araddr[6:0]``, ``axi_arburst``,
@@ -230,47 +231,47 @@ where each lies. Outputs that no register drives (the constant ``axi_araddr[6:0]
      - clock to output at SS
      - clock to output at FF
    * - ``axi_``
-     - 16.2 ps
-     - 205.5 ps
-     - 138.4 ps
-     - 458.4 to 569.3 ps
-     - 270.2 to 321.6 ps
+     - 13.5 ps
+     - 203.4 ps
+     - 136.7 ps
+     - 457.5 to 565.7 ps
+     - 269.0 to 319.6 ps
    * - ``mv_``
-     - -97.2 ps
-     - 227.0 ps
-     - 140.4 ps
-     - 561.4 to 574.8 ps
-     - 326.1 to 328.9 ps
+     - -83.9 ps
+     - 231.2 ps
+     - 143.5 ps
+     - 555.0 to 567.1 ps
+     - 322.3 to 324.7 ps
    * - ``cur_``
-     - 89.2 ps
-     - 196.6 ps
-     - 134.0 ps
-     - 557.3 to 568.1 ps
-     - 327.1 to 331.2 ps
+     - 88.5 ps
+     - 195.8 ps
+     - 133.0 ps
+     - 551.3 to 562.1 ps
+     - 323.3 to 326.9 ps
    * - ``out_``
-     - 152.6 ps (``out_tready``)
-     - 195.4 ps
-     - 124.5 ps
-     - 442.3 to 584.8 ps
-     - 259.3 to 327.2 ps
+     - 159.1 ps (``out_tready``)
+     - 188.1 ps
+     - 119.3 ps
+     - 444.3 to 577.9 ps
+     - 259.7 to 324.3 ps
    * - ``cfg_``
-     - 89.1 ps
-     - 34.3 ps
-     - 30.9 ps
-     - 227.3 to 268.4 ps
-     - 127.4 to 147.7 ps
+     - 89.2 ps
+     - 33.6 ps
+     - 30.6 ps
+     - 227.8 to 269.0 ps
+     - 127.7 to 148.0 ps
    * - ``scan_``
-     - 22.7 ps
-     - 257.4 ps
-     - 149.6 ps
-     - 457.5 to 724.2 ps
-     - 266.9 to 433.9 ps
+     - 22.5 ps
+     - 260.4 ps
+     - 151.5 ps
+     - 458.7 to 728.2 ps
+     - 267.9 to 436.2 ps
 
 Scan
 ----
 
 Scan is full, in 16 chains of ASAP7 ``SDFH`` flops, from ``scan_in[n]`` to ``scan_out[n]``. The table is the
-project's chain trace of the final netlist of backend-9, on which ``make scan-sim`` (in ``make signoff``) passed
+project's chain trace of the final netlist of backend-10, on which ``make scan-sim`` (in ``make signoff``) passed
 shift and capture; it also passed on ``tnr.v`` of the views (``make scan-sim NETLIST=build/views/tnr.v``).
 
 .. list-table::
@@ -302,16 +303,16 @@ ports at 2,000 ps of the period.
 Timing and pointer loops
 ------------------------
 
-The sign-off run of backend-9 met setup in both modes with +1.5 ps at SS (functional mode) and hold with +6.5 ps
-at FF (functional) and +6.1 ps at FF (shift), on its own extraction with 5% OCV derates, the clock uncertainty above
+The sign-off run of backend-10 met setup in both modes with +43.7 ps at SS (functional mode) and hold with +2.9 ps
+at FF in both modes, on its own extraction with 5% OCV derates, the clock uncertainty above
 and a 10% derate on the SRAM macros. Its reports are handed over with the views.
 
 Pointer loops
 ~~~~~~~~~~~~~
 
-The tile decoders' pointer loops, at SS for setup and at FF for hold, on the final database of backend-9 with the
-final stage's extraction (``make pointer-loop``): ``u_dec0`` +166.1 ps and +39.4 ps, ``u_dec1`` +199.1 ps and
-+39.1 ps, with no SLVT cell. Each loop closes in one cycle, in 17 and 18 levels.
+The tile decoders' pointer loops, at SS for setup and at FF for hold, on the final database of backend-10 with the
+final stage's extraction (``make pointer-loop``): ``u_dec0`` +178.6 ps and +39.3 ps, ``u_dec1`` +198.1 ps and
++39.2 ps, with no SLVT cell. Each loop closes in one cycle, in 17 and 18 levels.
 
 Power and IR drop
 -----------------
@@ -329,7 +330,7 @@ of read latency, 11,884.5 ns), in the ``func`` mode at TT, with activity from a 
    * - sequential cells
      - 6.78
    * - combinational cells
-     - 6.80
+     - 6.79
    * - clock tree
      - 6.36
    * - total, of which leakage 1.39
@@ -338,7 +339,7 @@ of read latency, 11,884.5 ns), in the ``func`` mode at TT, with activity from a 
 The workload took 777.7 nJ. Glitch power is left out, and the SRAM power is what the macros' Liberty and the
 specification's 1.5 mW for each window cache bank and 2.5 mW for each 64x256 buffer give, so it is an estimate.
 
-The static drop at TT (0.7 V) with this power is 10.6 mV (1.52%) on ``VDD`` and 10.2 mV (1.45%) on ``VSS``, against
+The static drop at TT (0.7 V) with this power is 10.6 mV (1.52%) on ``VDD`` and 10.2 mV (1.46%) on ``VSS``, against
 the specification's limit of 3%, with each net fed ideally over its ten M9 straps and M5 straps every 10.8 um.
 The worst points are at ``clkbuf_sram_1`` (x 36.234, y 156.33 um) for ``VDD`` and at
 ``clkbuf_3_0__f_core_clk_regs`` (x 103.14, y 9.72 um) for ``VSS``.
@@ -400,7 +401,7 @@ hold are single values and clock to output is a table against the load. The area
 The constraint files are written by ``write_sdc`` and hold the resolved commands, with each reference pin named,
 so they read against ``tnr.v`` alone.
 
-``make views`` runs the four OpenROAD sessions three at a time, one thread each (97 s on backend-9).
+``make views`` runs the four OpenROAD sessions three at a time, one thread each (98 s on backend-10).
 It fails when the database is missing, when the SPEF or GDS is older than the database, when a view is not
 written, or when the sign-off folder lacks its timing or IR reports or read another database or GDS. Another
 database is given as ``VIEWS_DB``, and it gets the flow's SPEF, GDS and sign-off reports only when they are named.
@@ -434,7 +435,7 @@ GDS, an abstract that blocks M4 over the whole block as ``write_abstract_lef`` w
 blockage north of the keep-out, one with an M3 blockage written twice, one with an M1 blockage 1 um beyond the
 outline, one with M5 opened over the keep-out like M1 to M4, a netlist without ``cfg_irq``, the plain netlist in
 place of the supply netlist, a SPEF without the ``cfg_irq`` port, a SPEF without one loaded net, a GDS 1 um wider
-than the abstract, a GDS whose top cell is misnamed, and a sign-off folder without timing reports. On backend-9
+than the abstract, a GDS whose top cell is misnamed, and a sign-off folder without timing reports. On backend-10
 every check passed and all 19 bad copies were rejected. ``make views-check`` ends with ``make views-budgets``,
 which prints the port budgets of the models and the shapes at the keep-out given above.
 
@@ -454,14 +455,15 @@ the macros for this reason, and that derate is not in the models. The SRAM power
 Open items
 ----------
 
-The sign-off run of backend-9 left nothing open, and the pending list of the sign-off configuration
+The sign-off run of backend-10 left nothing open, and the pending list of the sign-off configuration
 (``signoff/pending``) is empty. What sign-off did not judge, or judged on estimates:
 
-* Setup at SS has +1.5 ps of margin in the ``func`` mode, on a register path inside the block
-  (``u_sched.issue_tx_q[0]`` to ``u_tags.slot_idle_q[11]``), and hold at FF +6.5 ps (``func``) and +6.1 ps
-  (``shift``). Flat timing of the block inside the SoC was not run, and these margins leave it little room.
+* Hold at FF has +2.9 ps of margin in both modes, from ``u_wcache.g_queue[1].u_queue.entry0_q[2]`` to the write
+  data of bank 1's SRAM, whose timing is an estimate, and the ``core_clk`` port registers lie 49.0 ps from the mean
+  arrival at SS against 50 ps. Flat timing of the block inside the SoC was not run, and these margins leave it
+  little room.
 * The DRC deck ran on 74 of the die's 368 windows, as the sign-off check draws them. It took the SRAMs, which have
-  no layout, as their LEF pins, and set aside 32,759 markers in 17 rules that stock blocks break as well.
+  no layout, as their LEF pins, and set aside 32,690 markers in 17 rules that stock blocks break as well.
 * The SRAM timing and power are estimates (see Estimates), and the timing models were not compared with flat
   timing.
 * The abstract opens the monitor keep-out on M1 to M4 only, and these layers are blocked all around it, while M5 to

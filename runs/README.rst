@@ -122,3 +122,15 @@ table.
      - 0 after the ECO's fourth pass (482 after its first)
      - 11,372
      - backend9.rst
+   * - backend-10
+     - f97702b, clean checkout, to the routed database and a first sign-off; ECO, final stage and sign-off again at
+       c3fc8a2
+     - sign-off: SIGNOFF FAIL at f97702b (shift-mode hold -1.0 ps at FF), then SIGNOFF PASS (28 passed) at c3fc8a2,
+       and PASS with ``--release``; release 1.0
+     - +43.7 (-14.5 before the ECO)
+     - 0
+     - +2.9 (shift mode +2.9)
+     - 0
+     - 0 after the eighth pass; ECO 0 after its fourth
+     - 11,372
+     - backend10.rst

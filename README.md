@@ -6,24 +6,26 @@ that the local 3x3 SAD selects. Reference tiles are fetched compressed over a 25
 tile decoders and held in an eight-bank window cache. The block is one flat ASAP7 level, `tnr`, with ten SRAM
 macros, closed at 1.0 GHz at SS (0.63 V, 100 C).
 
-![final block (run backend-9), registers and clock gates coloured by unit](runs/images/backend9_final.png)
+![final block (run backend-10), registers and clock gates coloured by unit](runs/images/backend10_final.png)
 
-The block is **signed off**. `make signoff` at f97702b (run backend-9, run record "Backend-9") gave **SIGNOFF PASS**
-for `tnr`, with 28 checks passed and nothing on the pending list, and `signoff run signoff/tnr.toml --release` on the
-same database passed as well (29 checks). The project's own checks in `make signoff` passed on the final database:
-scan simulation, clock report, pointer loops and the reset X check. Release 1.0 is described in the Staffa-TNR release 1.0 notes,
-and the hand-off views in the Staffa-TNR integration notes.
+The block is **signed off**, and this is release 1.0. `make signoff` from a clean checkout (run backend-10, run
+record "Backend-10") gave **SIGNOFF PASS** for `tnr`, with 28 checks passed and nothing on the pending list, and
+`signoff run signoff/tnr.toml --release` on the same database passed as well (29 checks). The project's own checks
+in `make signoff` passed on the final database: scan simulation, clock report, pointer loops and the reset X check.
+Backend-10 built f97702b from an empty build folder; its first ECO left shift-mode hold at -1.0 ps, the ECO stage
+was fixed at c3fc8a2, and `make signoff` at c3fc8a2 redid the ECO stage and everything after it. Every figure
+below is that run's unless another run is named. The release is described in the Staffa-TNR release 1.0 notes, and
+the hand-off views in the Staffa-TNR integration notes.
 
 RTL freeze is declared at commit 9e67bfc (specification, "RTL freeze"), with the die of 220.6 x 157.4 um, and clock
-gating throughout was added after freeze at 1b4c4a4. Backend-9 kept backend-8's stages up to routing, since make
-found their inputs' content unchanged (backend-8 built them from a clean checkout of 1a47870), and redid the ECO
-stage with rerouting, the final stage and sign-off. The ECO split the three gated write-queue clock leaves whose
-pins read 83.1 ps at TT in backend-8, routed its 27 nets clean in 13 minutes, and left the worst clock pin at
-53.0 ps against 60 ps.
+gating throughout was added after freeze at 1b4c4a4. The first SIGNOFF PASS was backend-9 (run record "Backend-9"),
+the ECO stage with rerouting on backend-8's routed database, which split the three gated write-queue clock leaves
+that read 83.1 ps at TT in backend-8.
 
-Weak points that sign-off passes: setup at SS has +1.5 ps of margin, hold at FF +6.5 ps (functional) and +6.1 ps
-(shift); the SRAMs' timing and power rest on a typical-only Liberty view and are estimates; the DRC deck runs on 74
-of the die's 368 windows (see below); the abstract gives the SoC no path into the monitor keep-out below M5.
+Weak points that sign-off passes: hold at FF has +2.9 ps of margin in both modes, on a path into an SRAM's write
+data whose timing is an estimate; the `core_clk` port registers sit 49.0 ps from the mean arrival against 50 ps;
+the SRAMs' timing and power rest on a typical-only Liberty view; the DRC deck runs on 74 of the die's 368 windows
+(see below); the abstract gives the SoC no path into the monitor keep-out below M5.
 
 ## Targets and results
 
@@ -31,26 +33,26 @@ Figures come from the runs named, at the commit given. Routed timing is extracte
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| stripe rate, 1,920 x 16 luma, 80 cycles of read latency | >= 3.0 samples a cycle (<= 10,240 cycles) | 3.114 (9,865 cycles) | bench `test=workload`, sign-off of backend-9 at f97702b |
-| stripe at the tolerated read latency (110 cycles) | >= 3.0 samples a cycle | 3.105 (9,895 cycles) | bench `test=latency`, sign-off of backend-9 at f97702b |
+| stripe rate, 1,920 x 16 luma, 80 cycles of read latency | >= 3.0 samples a cycle (<= 10,240 cycles) | 3.114 (9,865 cycles) | bench `test=workload`, sign-off of backend-10 at c3fc8a2 |
+| stripe at the tolerated read latency (110 cycles) | >= 3.0 samples a cycle | 3.105 (9,895 cycles) | bench `test=latency`, sign-off of backend-10 at c3fc8a2 |
 | decoder latency, first read beat to last row written | <= 26 cycles | 21 | `make unit-fill`, c2e7cdb |
 | decoder rate | one group a cycle, 16 cycles a tile | 16 cycles a tile back to back | `make unit-decoder`, 2c0e42e |
-| core clock at SS, setup | >= 0 ps | +1.5 ps in both the flow's extraction and sign-off (`u_sched.issue_tx_q[0]` to `u_tags.slot_idle_q[11]`); shift mode +1,967.1 ps | backend-9, f97702b (sign-off) |
-| pointer loop | one cycle | setup at SS +166.1 ps (`u_dec0`, 17 levels) and +199.1 ps (`u_dec1`, 18 levels), no SLVT cell; hold at FF +39.4 ps and +39.1 ps | `make pointer-loop` on the final database of backend-9, with the final stage's extraction |
-| hold at FF | >= 0 ps | functional +6.5 ps at FF, +14.2 ps at TT; shift +6.1 ps at FF after 4 Vt swaps by the ECO stage | backend-9, f97702b (sign-off) |
-| setup and hold after the clock tree, with scan | >= 0 ps | +14.6 ps at SS, +5.4 ps at FF | backend-7, c16cdd4 |
-| after global routing, with scan | no overflow, timing met | overflow 0, +15.9 ps at SS, +14.0 ps at FF after a second hold round (backend-7: +9.7 ps, +6.3 ps) | backend-8, 1a47870 |
-| port registers | within 5% of the period or 30 ps of their mean | sign-off: core_clk 45.3 ps from the mean of all its registers at SS (limit 50 ps); `make clock-report`: 31.1 ps at SS from the port registers' own mean (east group), 20.9 ps at FF; cfg_clk 4.4 ps, 3.5 ps | backend-9 final |
-| scan | 16 chains within one flop, lockup latch at the clock change | 16 chains of 932 or 933 flops, one lockup latch; shift and reset capture pass on the final netlist and on the views' netlist | backend-9, `make scan-sim` in `make signoff` and on `tnr.v` |
-| detailed routing | clean, within 2 h at 12 threads | 1 h 47 min 41 s, no marker (backend-7: 2 h 24 min, 5 markers); the ECO's routing of 27 nets 13.0 min, no marker | backend-8, 1a47870; backend-9, f97702b |
-| cells | about 67,000 synthesized, the specification's corrected size (limit 100,000) | 66,764 synthesized (sign-off counts 66,754); 72,359 after the clock tree; 73,995 standard cells in the final block, taps and fill aside | backend-8, 1a47870; backend-9, f97702b |
+| core clock at SS, setup | >= 0 ps | +43.7 ps (`axi_arready` to `u_fetch.queue_read_q[3]`) after 34 Vt swaps by the ECO stage (-14.5 ps on the routed database); shift mode +1,951.1 ps | backend-10, c3fc8a2 (sign-off) |
+| pointer loop | one cycle | setup at SS +178.6 ps (`u_dec0`, 17 levels) and +198.1 ps (`u_dec1`, 18 levels), no SLVT cell; hold at FF +39.3 ps and +39.2 ps | `make pointer-loop` on the final database of backend-10, with the final stage's extraction |
+| hold at FF | >= 0 ps | functional +2.9 ps at FF (into an SRAM's write data), +15.0 ps at TT; shift +2.9 ps at FF after 3 Vt swaps by the ECO stage | backend-10, c3fc8a2 (sign-off) |
+| setup and hold after the clock tree, with scan | >= 0 ps | +14.6 ps at SS, +5.4 ps at FF | backend-7, c16cdd4, and the same database in backend-10 |
+| after global routing, with scan | no overflow, timing met | overflow 0, +16.5 ps at SS, +14.6 ps at FF after a second hold round | backend-10, f97702b |
+| port registers | within 5% of the period or 30 ps of their mean | sign-off: core_clk 49.0 ps from the mean of all its registers at SS (limit 50 ps); `make clock-report`: 28.3 ps at SS from the port registers' own mean (east group), 18.9 ps at FF; cfg_clk 4.4 ps, 3.5 ps | backend-10 final |
+| scan | 16 chains within one flop, lockup latch at the clock change | 16 chains of 932 or 933 flops, one lockup latch; shift and reset capture pass on the final netlist and on the views' netlist | backend-10, `make scan-sim` in `make signoff` and on `tnr.v` |
+| detailed routing | clean, within 2 h at 12 threads | 1 h 41 min 12 s, no marker; the ECO's routing of 31 nets 11.6 min, no marker; clean checkout to routed database 2 h 9 min, whole `make signoff` about 2 h 50 min | backend-10, f97702b and c3fc8a2 |
+| cells | about 67,000 synthesized, the specification's corrected size (limit 100,000) | 66,764 synthesized (sign-off counts 66,754); 72,359 after the clock tree; 73,991 standard cells in the final block, taps and fill aside | backend-10 |
 | outline, fixed at RTL freeze | 1.4:1, 53% at floorplan | 220.6 x 157.4 um die, 53.0% at floorplan; placed with scan 56% (19,043 um2), 60% after the clock tree | trial-1, d4dd5ab; backend-6, 4819f28 |
-| SLVT share | <= 32% | 0.39% (290 of 73,995 cells) | backend-9 final, `make clock-report` |
-| clock gating | throughout; no ungated enable group of four bits or more | 90.1% of 15,144 flops in the RTL and 90.5% of 14,933 in the final block behind a clock gate; 180 ungated groups, all under four bits (210 flops) | `make clock-report`, backend-9 final |
-| bench, coverage | every run passes, 90% lines and branches | 12 of 12 runs; 100% of lines (1,322) and branches (505) | sign-off of backend-9, f97702b |
-| mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 (seed 1); survivors 98 and 111 argued equivalent under legal inputs in the mutant record | sign-off of backend-9, f97702b |
-| IR drop, DRC, LVS | 3% drop, clean | 1.52% with M5 straps every 10.8 um (backend-6, 5.4 um: 0.94%); DRC clean on the 74 of 368 windows that the deck ran on; LVS clean | sign-off, backend-9, f97702b |
-| slew | <= 0.32 ns, clocks <= 60 ps | data: worst 0.300 ns at SS, no pin over 0.32 ns; clocks: 53.0 ps at TT, no pin over 60 ps (backend-8 without the ECO's rerouting: 83.1 ps) | sign-off, backend-9, f97702b |
+| SLVT share | <= 32% | 0.43% (315 of 73,991 cells) | backend-10 final, `make clock-report` |
+| clock gating | throughout; no ungated enable group of four bits or more | 90.1% of 15,144 flops in the RTL and 90.5% of 14,933 in the final block behind a clock gate; 180 ungated groups, all under four bits (210 flops) | `make clock-report`, backend-10 final |
+| bench, coverage | every run passes, 90% lines and branches | 12 of 12 runs; 100% of lines (1,322) and branches (505) | sign-off of backend-10, c3fc8a2 |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 (seed 1); survivors 98 and 111 argued equivalent under legal inputs in the mutant record | sign-off of backend-10, c3fc8a2 |
+| IR drop, DRC, LVS | 3% drop, clean | 1.52% with M5 straps every 10.8 um (backend-6, 5.4 um: 0.94%); DRC clean on the 74 of 368 windows that the deck ran on; LVS clean | sign-off, backend-10, c3fc8a2 |
+| slew | <= 0.32 ns, clocks <= 60 ps | data: worst 0.304 ns at SS, no pin over 0.32 ns; clocks: 48.0 ps at TT after the ECO split three gated leaves (80.5 ps on the routed database) | sign-off, backend-10, c3fc8a2 |
 
 The pending list, `signoff/pending`, is empty.
 
@@ -60,8 +62,8 @@ Sign-off streams nothing itself. It reads the GDS that `make gds` streams from t
 it to that database whole: the same cells in the same places, and every wire and via. The DRC deck is the flow's
 KLayout deck for ASAP7, since the kit has no sign-off deck. It runs on 74 of the die's 368 windows of 10 um (a
 fifth of them, drawn by a seed; `--seed` draws others), so 294 windows were not checked by the deck in any run. Of
-its rules, those that stock ASAP7 blocks also break are counted and not judged (17 rules with 32,759 markers in
-backend-9, 40,099 in backend-6); every other rule must have no marker. The SRAMs have no layout and are black
+its rules, those that stock ASAP7 blocks also break are counted and not judged (17 rules with 32,690 markers in
+backend-10, 40,099 in backend-6); every other rule must have no marker. The SRAMs have no layout and are black
 boxes: their pins, and spacing and shorts to their metal, are checked, not their insides. LVS extracts no device.
 It holds each cell's layout to its library's, traces the metal and vias of the GDS to every pin, supplies included,
 and requires every n-well to reach a tap.
