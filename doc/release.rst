@@ -6,7 +6,8 @@ Release 1.0 is the ``tnr`` block, the temporal noise reduction engine, as one ha
 figures come from run backend-10 (run record "Backend-10"): ``make signoff`` from a clean checkout of f97702b into
 an empty build folder, and again at c3fc8a2, which changed the ECO stage, so that make redid the ECO stage and
 everything after it. That run gave SIGNOFF PASS for ``tnr``. Between c3fc8a2 and the tagged commit only documents,
-run records and recorded figures changed, so every input of the flow and of sign-off is the same at both.
+run records and the recorded figures changed, and the recorded figures are those that backend-10 wrote and its
+release run compared, so every input of the flow and of sign-off is the same as in that run.
 
 Sign-off
 --------
