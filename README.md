@@ -107,8 +107,8 @@ The targets run side by side, each in a make of its own, and a table of their wa
 run. At 62a2fc9, `make ci` took 10 min 10 s on the 15-core machine from a clean clone with an empty HOME, of which
 7 min 17 s were the flow to global placement and 2 min 52 s the scan simulation and early sign-off of its database
 that follow it; the function sign-off run (3 min 12 s), the unit benches (3 min 6 s) and the three bench checks on
-changed RTL ran beside the flow, with the route stage of a 12-thread flow run on the machine. At
-ee0ccad it took 15 min 24 s, and 41 to 46 minutes before the targets ran side by side.
+changed RTL ran beside the flow, with the route stage of a 12-thread flow run on the machine. At 2cbdc0d, with
+nothing else running, it took 8 min 42 s. At ee0ccad it took 15 min 24 s, and 41 to 46 minutes before the targets ran side by side.
 
 ## Other targets
 
