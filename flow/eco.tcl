@@ -270,9 +270,9 @@ if {$hold < 0 || $hold_ss < 0} {
 }
 # then hold in the shift mode, by threshold voltage alone, where the functional setup slack at a cell's outputs is
 # 40 ps or more
-# Each swap is timed on its own and undone if it leaves functional setup negative and worse: in backend-10, the
-# RVT twin of a hold delay cell (hold7083, HB4xp67) took setup at SS from +40.8 ps below zero, and undoing the
-# three swaps together also undid the two buffers of the failing path.
+# Each swap is timed on its own and only one that leaves functional setup negative and worse is undone. In
+# backend-10's first ECO the three listed swaps, timed together, read setup at SS below zero and were all undone,
+# which left shift-mode hold at -1.0 ps at FF; timed one at a time, the same three kept setup at +40.8 ps.
 if {[llength $shift_swaps]} {
   if {[[ord::get_db] findMaster HB4xp67_ASAP7_75t_R] eq "NULL"} {
     read_lef -library $lef_dir/asap7sc7p5t_28_R_1x_220121a.lef

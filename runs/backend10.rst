@@ -61,8 +61,9 @@ second ECO the same three swaps, timed one at a time, kept setup at +40.8 ps and
     3 cells to a slower Vt for the shift mode: setup 40.8 ps (tns 0.0 ps) at ss, hold 2.9 ps at ff, 17.6 ps at ss
 
 So the first ECO's reading of functional setup after the three swaps together was not repeated; which of the two
-readings was wrong was not found, and the comment at that step of ``flow/eco.tcl`` blames the delay cell's twin,
-which the second ECO does not bear out. Both ECOs then routed their nets in two sessions. The first stopped at pin
+readings was wrong was not found. The comment at that step of ``flow/eco.tcl`` at c3fc8a2 and in release 1.0
+blames the delay cell's twin, which the second ECO does not bear out; it was corrected after the tag, which changes
+the ECO stage's inputs, so a rebuild after that commit redoes the ECO stage. Both ECOs then routed their nets in two sessions. The first stopped at pin
 access on a pin of an untouched net (``[ERROR DRT-1231] Pin u_out.g_entry\[20\].value_q\[20\]_reg/SE does not have
 access point``), and the make rule started routing again with that net (``net5412``) unwired too::
 
