@@ -5,8 +5,8 @@ Staffa-TNR integration notes
 (0.63 V, 100 C). The figures below come from run backend-10, the final database of ``make signoff`` from a clean
 checkout of f97702b with the ECO stage and everything after it redone at c3fc8a2 (run record "Backend-10"), from its
 sign-off run and from the views built on it, unless another run is named. The block is signed off: that run gave
-SIGNOFF PASS, and so did ``signoff run --release`` on the same database. What
-sign-off does not cover is listed under Open items.
+SIGNOFF PASS, and so did ``signoff run --release`` on the same database. What sign-off does not cover is listed
+under Open items.
 
 Outline and pins
 ----------------
