@@ -53,9 +53,22 @@ set keepout_box [list \
   [expr {round($keepout_x1 * $dbu)}] [expr {round($keepout_y1 * $dbu)}] \
   [expr {round($keepout_x2 * $dbu)}] [expr {round($keepout_y2 * $dbu)}]]
 set blockage [odb::dbBlockage_create $block {*}$keepout_box]
-foreach name [dict get $keepout layers] {
+
+# monitor corridor
+# the SoC reaches the monitor on the corridor's layers from the nearest edge and drops its vias over the
+# keep-out, so those layers are blocked over both; the grid below is built around them
+source $flow_dir/monitor.tcl
+set corridor [dict get $plan corridor]
+set corridor_box [monitor_corridor_box $block $keepout_box $corridor]
+foreach name [concat [dict get $keepout layers] [dict get $corridor layers]] {
   odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $name] {*}$keepout_box
 }
+foreach name [dict get $corridor layers] {
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $name] {*}$corridor_box
+}
+puts [format "monitor corridor: %s edge, %.3f %.3f %.3f %.3f um on %s" \
+  [lindex [monitor_nearest_edge $block $keepout_box] 0] {*}[lmap value $corridor_box {expr {double($value) / $dbu}}] \
+  [join [dict get $corridor layers] {, }]]
 
 # rows end at the keep-out, so no cell, tap or rail lands inside it
 foreach row [$block getRows] {
@@ -86,6 +99,19 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
 
 source $flow_dir/pdn.tcl
 source $flow_dir/pins.tcl
+
+# no signal pin in the corridor's span of its edge
+lassign $corridor_box corridor_x1 corridor_y1 corridor_x2 corridor_y2
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  foreach pin [$bterm getBPins] {
+    set box [$pin getBBox]
+    if {[$box xMin] < $corridor_x2 && [$box xMax] > $corridor_x1 && [$box yMin] < $corridor_y2 && [$box yMax] > $corridor_y1} {
+      puts "ERROR: pin [$bterm getName] lies in the monitor corridor"
+      exit 1
+    }
+  }
+}
 
 check_macros
 check_supplies

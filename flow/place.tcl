@@ -14,9 +14,28 @@ estimate_parasitics -placement
 repair_design
 global_connect
 
+# spare cells
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+source $flow_dir/monitor.tcl
+source $flow_dir/spares.tcl
+
 # legal placement
 detailed_placement
 optimize_mirroring
+
+# spares fixed before the tree; the flops stay free of dont_touch, which stops the tree builder
+foreach inst [concat $spare_cells $spare_flops] {
+  $inst setPlacementStatus FIRM
+}
+foreach inst $spare_cells {
+  $inst setDoNotTouch 1
+}
+foreach net [$block getNets] {
+  if {[string match spare_* [$net getName]]} {
+    $net setDoNotTouch 1
+  }
+}
 check_placement -verbose
 check_supplies
 estimate_parasitics -placement

@@ -12,10 +12,10 @@ TOP_MODULE = $(shell $(PYTHON) -c 'import json, sys; print(json.load(open(sys.ar
 FLOW_SDC = constraints/tnr_func.sdc constraints/tnr_common.sdc
 SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl flow/kit.tcl flow/abc.script
 FLOORPLAN_INPUTS = $(FLOW_BUILD)/synth.v flow/setup.tcl flow/kit.tcl flow/checks.tcl flow/floorplan.json \
-  flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl $(FLOW_SDC)
+  flow/floorplan.tcl flow/monitor.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl $(FLOW_SDC)
 GLOBAL_INPUTS = $(FLOW_BUILD)/2_floorplan.odb flow/setup.tcl flow/kit.tcl flow/checks.tcl flow/floorplan.json \
   flow/global_place.tcl flow/scan.tcl flow/pins.tcl $(FLOW_SDC)
-PLACE_INPUTS = $(FLOW_BUILD)/3_gpl.odb flow/setup.tcl flow/kit.tcl flow/checks.tcl flow/place.tcl \
+PLACE_INPUTS = $(FLOW_BUILD)/3_gpl.odb flow/setup.tcl flow/kit.tcl flow/checks.tcl flow/place.tcl flow/monitor.tcl flow/spares.tcl \
   $(FLOW_SDC)
 CTS_INPUTS = $(FLOW_BUILD)/3_place.odb flow/setup.tcl flow/kit.tcl flow/checks.tcl flow/repair.tcl flow/cts.tcl flow/scan.tcl \
   flow/scan_reorder.tcl flow/gated_leaves.tcl flow/clock_leaves.tcl flow/clock_slew.tcl flow/density.tcl \
