@@ -145,6 +145,90 @@ set ::clock_tree_built 1
 read_constraints func
 estimate_parasitics -placement
 
+# port registers near the mean arrival
+# sign-off holds the registers at ports to within 50 ps of the mean arrival of all registers of their clock, and
+# the routed block reads about twice the spread of this estimate (backend-10: 49.0 ps). A leaf whose port
+# registers arrive early by more than balance_limit ps at SS puts them behind delay buffers of their own, one at
+# a time, while that brings them nearer the mean.
+source $flow_dir/port_registers.tcl
+set balance_limit 8
+proc leaf_mean {pins clock} {
+  set total 0.0
+  foreach entry $pins {
+    set total [expr {$total + [clock_arrival [lindex $entry 1] $clock ss]}]
+  }
+  expr {$total / [llength $pins]}
+}
+set balance_stages 3
+set registers [clock_registers]
+set port_set [port_registers $registers {axi axi_* west {mv_* cur_*} east out_* cfg cfg_*}]
+foreach clock {core_clk cfg_clk} {
+  set total 0.0
+  set count 0
+  dict for {name entry} $registers {
+    lassign $entry pin register_clock
+    if {$register_clock ne $clock} continue
+    set total [expr {$total + [clock_arrival $pin $clock ss]}]
+    incr count
+  }
+  set mean [expr {$total / $count}]
+  set leaves {}
+  dict for {name groups} $port_set {
+    lassign [dict get $registers $name] pin register_clock
+    if {$register_clock ne $clock} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    dict lappend leaves [[$iterm getNet] getName] [list $iterm $pin]
+  }
+  set delayed 0
+  dict for {leaf pins} $leaves {
+    set early [expr {$mean - [leaf_mean $pins $clock]}]
+    for {set stage 0} {$stage < $balance_stages && $early > $balance_limit} {incr stage} {
+      set net [[lindex $pins 0 0] getNet]
+      set index 0
+      while {[$block findInst clkbuf_port_$index] ne "NULL"} {
+        incr index
+      }
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] clkbuf_port_$index]
+      set port_net [odb::dbNet_create $block clknet_port_$index]
+      $port_net setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $port_net
+      set sum_x 0
+      set sum_y 0
+      foreach entry $pins {
+        set iterm [lindex $entry 0]
+        lassign [$iterm getAvgXY] found x y
+        incr sum_x $x
+        incr sum_y $y
+        $iterm disconnect
+        $iterm connect $port_net
+      }
+      $buffer setLocation [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
+      $buffer setPlacementStatus PLACED
+      estimate_parasitics -placement
+      set after [expr {$mean - [leaf_mean $pins $clock]}]
+      if {abs($after) >= abs($early)} {
+        foreach entry $pins {
+          [lindex $entry 0] disconnect
+          [lindex $entry 0] connect $net
+        }
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $port_net
+        estimate_parasitics -placement
+        break
+      }
+      puts [format "port registers: %d on %s, %.1f ps before the mean of %s at ss, %.1f ps after a delay buffer" \
+        [llength $pins] $leaf $early $clock $after]
+      set early $after
+      incr delayed
+    }
+  }
+  puts [format "port registers: %s mean arrival %.1f ps at ss over %d registers, %d delay buffers on %d port leaves" \
+    $clock $mean $count $delayed [dict size $leaves]]
+}
+global_connect
+detailed_placement
+
 set reports $build_dir/reports
 file mkdir $reports
 report_clock_latency -digits 1 > $reports/4_cts_latency_pre_repair.txt

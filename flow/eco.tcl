@@ -12,7 +12,10 @@ set block [ord::get_db_block]
 set reports $build_dir/reports
 file mkdir $reports
 
+# every reading after a swap follows a full timing update, since the incremental one is the suspect in two
+# readings of the same three swaps that differed by over 40 ps (backend-10)
 proc eco_slacks {} {
+  sta::find_timing -full_update
   return [list [worst_slack -corner ss -max] [total_negative_slack -corner ss -max] [worst_slack -corner ff -min] \
     [worst_slack -corner ss -min]]
 }
@@ -123,6 +126,7 @@ proc eco_hold_swap {max_rounds {hold_target 2} {setup_keep 40}} {
       replace_cell $name $cell
     }
     set count [expr {[llength $chosen] / 3}]
+    sta::find_timing -full_update
     set setup [worst_slack -corner ss -max]
     puts [format "eco: hold swap round %d, %d cells to a slower Vt, setup %.1f ps at ss, hold %.1f ps at ff, %.1f ps at ss" \
       $round $count $setup [worst_slack -corner ff -min] [worst_slack -corner ss -min]]
@@ -196,6 +200,8 @@ foreach corner {ss ff} {
 # pin; on backend-7's final database that left input hold at FF 13.3 ps optimistic against sign-off
 # (scan_in[4] to a tag register's SI: +5.6 ps before, -7.6 ps after, sign-off -7.9 ps)
 read_constraints func
+# hold at both corners is kept at hold_floor ps or more, the margin that the block leaves for flat timing at the top
+set hold_floor 5
 lassign [eco_slacks] setup tns hold hold_ss
 puts [format "eco: before, setup %.1f ps (tns %.1f ps) at ss, hold %.1f ps at ff, %.1f ps at ss" $setup $tns $hold \
   $hold_ss]
@@ -245,7 +251,7 @@ foreach line [split [read $channel] \n] {
 close $channel
 puts $summary "[expr {[llength $shift_swaps] / 2}] cells on hold paths of the shift mode with a slower twin"
 
-if {$setup >= 0 && $hold >= 0 && $hold_ss >= 0 && ![llength $slew_nets] && ![llength $clock_nets] &&
+if {$setup >= 0 && $hold >= $hold_floor && $hold_ss >= $hold_floor && ![llength $slew_nets] && ![llength $clock_nets] &&
     ![llength $marker_nets] && ![llength $shift_swaps]} {
   puts $summary "nothing to repair"
   close $summary
@@ -262,8 +268,8 @@ if {$setup < 0} {
     $swaps $setup $tns $hold $hold_ss]
 }
 # then hold, by threshold voltage alone
-if {$hold < 0 || $hold_ss < 0} {
-  set swaps [eco_hold_swap 5]
+if {$hold < $hold_floor || $hold_ss < $hold_floor} {
+  set swaps [eco_hold_swap 5 [expr {$hold_floor + 2}]]
   lassign [eco_slacks] setup tns hold hold_ss
   puts $summary [format "%d cells to a slower Vt: setup %.1f ps (tns %.1f ps) at ss, hold %.1f ps at ff, %.1f ps at ss" \
     $swaps $setup $tns $hold $hold_ss]

@@ -9,7 +9,7 @@ source $flow_dir/eco_procs.tcl
 # cells of every hold path under hold_target ps at FF or SS with their slower twins. flow/eco.tcl swaps them where
 # the functional setup slack at their outputs allows.
 # ECO_STAGE and ECO_SPEF name another database and SPEF, as after the ECO, where only the summary counts
-set hold_target 2
+set hold_target 7
 set stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "5_route"}]
 set spef [expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : "5_eco_before"}]
 load_design $stage

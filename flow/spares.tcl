@@ -4,8 +4,8 @@ set spare_pitch 20.0
 set spare_reach 20.0
 set spare_mix {
   dff DFFHQNx1_ASAP7_75t_L 2
-  nand NAND2x1_ASAP7_75t_L 2
-  nor NOR2x1_ASAP7_75t_L 2
+  nand NAND2x1_ASAP7_75t_L 1
+  nor NOR2x1_ASAP7_75t_L 1
   xor XOR2x2_ASAP7_75t_L 1
   and AND2x2_ASAP7_75t_L 1
   ao AO21x1_ASAP7_75t_L 1

@@ -18,7 +18,7 @@ GLOBAL_INPUTS = $(FLOW_BUILD)/2_floorplan.odb flow/setup.tcl flow/kit.tcl flow/c
 PLACE_INPUTS = $(FLOW_BUILD)/3_gpl.odb flow/setup.tcl flow/kit.tcl flow/checks.tcl flow/place.tcl flow/monitor.tcl flow/spares.tcl \
   $(FLOW_SDC)
 CTS_INPUTS = $(FLOW_BUILD)/3_place.odb flow/setup.tcl flow/kit.tcl flow/checks.tcl flow/repair.tcl flow/cts.tcl flow/scan.tcl \
-  flow/scan_reorder.tcl flow/gated_leaves.tcl flow/clock_leaves.tcl flow/clock_slew.tcl flow/density.tcl \
+  flow/scan_reorder.tcl flow/port_registers.tcl flow/gated_leaves.tcl flow/clock_leaves.tcl flow/clock_slew.tcl flow/density.tcl \
   $(FLOW_SDC)
 ROUTE_INPUTS = $(FLOW_BUILD)/4_cts.odb flow/setup.tcl flow/kit.tcl flow/checks.tcl flow/repair.tcl flow/route.tcl \
   $(FLOW_SDC)

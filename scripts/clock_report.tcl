@@ -380,21 +380,7 @@ if {$spef_ss ne ""} {
   set parasitics "placement estimate"
 }
 
-# late arrival of the clock's rising edge at a register clock pin
-proc arrival {pin clock corner} {
-  tee -quiet -variable text [list report_arrival -scene $corner -digits 2 $pin]
-  foreach line [split $text "\n"] {
-    if {[regexp "^\\($clock \\^\\) r (\\S+):(\\S+) f (\\S+):(\\S+)" $line -> rise_early rise_late fall_early fall_late]} {
-      if {[string is double -strict $rise_late]} {
-        return $rise_late
-      }
-      if {[string is double -strict $fall_late]} {
-        return $fall_late
-      }
-    }
-  }
-  fail "no arrival of $clock at [get_full_name $pin] at $corner"
-}
+source [file join $::env(PROJECT_DIR) flow port_registers.tcl]
 
 proc summary {values} {
   set sorted [lsort -real $values]
@@ -405,99 +391,14 @@ proc summary {values} {
   list [lindex $sorted 0] [expr {$total / [llength $values]}] [lindex $sorted end]
 }
 
-# register clock pins by clock, the SRAM macros aside
+# register clock pins by clock and port registers by group; the spare flops have no clock and are left out
 set clock_names {}
 foreach clock [all_clocks] {
   lappend clock_names [get_name $clock]
 }
-set registers {}
-foreach pin [all_registers -clock_pins] {
-  set cell [get_cells -of_objects $pin]
-  if {[get_property $cell is_memory] || [get_property $cell is_macro]} continue
-  set clocks [get_property $pin clocks]
-  if {[llength $clocks] != 1} {
-    fail "[get_full_name $pin] is reached by [llength $clocks] clocks"
-  }
-  dict set registers [get_full_name $cell] [list $pin [get_name [lindex $clocks 0]]]
-}
-
-# port registers
-# a register is on a port path when it is reached from an input port, or reaches an output port,
-# through buffers and at most one other cell
+set registers [clock_registers]
 set groups {axi axi_* west {mv_* cur_*} east out_* cfg cfg_*}
-set ignored {scan_* *_rst_n}
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] {
-    lappend ignored [get_full_name $source]
-  }
-}
-
-proc is_buffer {cell} {
-  get_property [get_lib_cells -of_objects $cell] is_buffer
-}
-
-proc port_net {port} {
-  set net [[[ord::get_db_block] findBTerm [get_full_name $port]] getNet]
-  if {$net eq "NULL"} {
-    return {}
-  }
-  get_nets [$net getName]
-}
-
-# walk: "input" follows loads towards registers, "output" follows drivers back to them
-proc walk_registers {net cells toward} {
-  global registers
-  if {$net eq ""} {
-    return {}
-  }
-  set found {}
-  set near [expr {$toward eq "input" ? "input" : "output"}]
-  set far [expr {$toward eq "input" ? "output" : "input"}]
-  foreach pin [get_pins -quiet -of_objects $net -filter "direction == $near"] {
-    set cell [get_cells -of_objects $pin]
-    set name [get_full_name $cell]
-    if {[dict exists $registers $name]} {
-      lappend found $name
-      continue
-    }
-    if {[get_property $cell is_memory] || [get_property $cell is_macro]} continue
-    set buffer [is_buffer $cell]
-    if {!$buffer && $cells == 0} continue
-    set left [expr {$buffer ? $cells : $cells - 1}]
-    foreach next [get_pins -quiet -of_objects $cell -filter "direction == $far"] {
-      lappend found {*}[walk_registers [get_nets -quiet -of_objects $next] $left $toward]
-    }
-  }
-  return $found
-}
-
-set port_registers {}
-foreach port [get_ports *] {
-  set name [get_full_name $port]
-  set direction [get_property $port direction]
-  if {$direction ni {input output}} continue
-  set skip 0
-  foreach pattern $ignored {
-    if {[string match $pattern $name]} {
-      set skip 1
-    }
-  }
-  if {$skip} continue
-  set group {}
-  foreach {label patterns} $groups {
-    foreach pattern $patterns {
-      if {[string match $pattern $name]} {
-        set group $label
-      }
-    }
-  }
-  if {$group eq {}} {
-    fail "port $name is in no interface group"
-  }
-  foreach register [walk_registers [port_net $port] 1 $direction] {
-    dict set port_registers $register $group 1
-  }
-}
+set port_registers [port_registers $registers $groups]
 if {[dict size $port_registers] == 0} {
   fail "no port registers found"
 }
@@ -515,7 +416,7 @@ foreach corner $corners {
   set by_clock {}
   dict for {register entry} $registers {
     lassign $entry pin clock
-    set value [arrival $pin $clock $corner]
+    set value [clock_arrival $pin $clock $corner]
     dict set arrivals $register $value
     dict lappend by_clock $clock $value
   }
@@ -634,9 +535,14 @@ foreach cell [all_registers -edge_triggered -cells] {
 }
 set db_units {}
 set db_gated {}
+set spare_flops 0
 foreach inst [$block getInsts] {
   if {![dict exists $flop_masters [[$inst getMaster] getName]]} continue
   set name [string map {\\ {}} [$inst getName]]
+  if {[string match spare_* $name]} {
+    incr spare_flops
+    continue
+  }
   if {![regexp {^(u_[^.]+)\.} $name -> unit]} {
     set register [regsub {\[\d+\]$} [regsub {_reg$} $name ""] ""]
     set unit [expr {[dict exists $unit_of_name $register] ? [dict get $unit_of_name $register] : "(not in the RTL)"}]
@@ -672,6 +578,7 @@ foreach unit [lsort [dict keys $db_units]] {
 }
 set db_share [expr {100.0 * $db_gated_all / $db_flops}]
 puts [format "%-17s %7d %7d %6.1f%%" all $db_flops $db_gated_all $db_share]
+puts "spare flops (spare_*), clock pins tied low, not counted above: $spare_flops"
 
 puts ""
 set slvt_pass [expr {$slvt_share <= $slvt_limit}]
@@ -680,5 +587,5 @@ puts [format "SLVT share: %d of %d standard cells, %.2f%%, limit %s%%: %s" $slvt
 if {!$slvt_pass} {
   fail [format "SLVT share %.2f%% is over %s%%" $slvt_share $slvt_limit]
 }
-puts [format "CLOCK-REPORT DONE: %d corners, %d port registers, %.1f%% of %d flops behind a clock gate" \
-  [llength $corners] [dict size $port_registers] $db_share $db_flops]
+puts [format "CLOCK-REPORT DONE: %d corners, %d port registers, %.1f%% of %d flops behind a clock gate, %d spare flops\
+  apart" [llength $corners] [dict size $port_registers] $db_share $db_flops $spare_flops]
