@@ -147,21 +147,73 @@ estimate_parasitics -placement
 
 # port registers near the mean arrival
 # sign-off holds the registers at ports to within 50 ps of the mean arrival of all registers of their clock, and
-# the routed block reads about twice the spread of this estimate (backend-10: 49.0 ps). A leaf whose port
-# registers arrive early by more than balance_limit ps at SS puts them behind delay buffers of their own, one at
-# a time, while that brings them nearer the mean.
+# the routed block reads about twice the spread of this estimate (backend-10: 49.0 ps). The port registers of a
+# leaf that arrive more than balance_limit ps from the mean at SS move to a buffer of their own: fed from the leaf
+# net when early, or from one or two buffer levels higher up when late, whichever lands nearest the mean.
 source $flow_dir/port_registers.tcl
 set balance_limit 8
-proc leaf_mean {pins clock} {
+proc leaf_offset {pins clock mean} {
   set total 0.0
   foreach entry $pins {
     set total [expr {$total + [clock_arrival [lindex $entry 1] $clock ss]}]
   }
-  expr {$total / [llength $pins]}
+  expr {$total / [llength $pins] - $mean}
 }
-set balance_stages 3
+
+# the port registers on a buffer of their own fed from net feed, and their offset from the mean
+proc balance_trial {pins feed master clock mean} {
+  set block [ord::get_db_block]
+  set index 0
+  while {[$block findInst clkbuf_port_$index] ne "NULL"} {
+    incr index
+  }
+  set buffer [odb::dbInst_create $block $master clkbuf_port_$index]
+  set port_net [odb::dbNet_create $block clknet_port_$index]
+  $port_net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $port_net
+  set sum_x 0
+  set sum_y 0
+  foreach entry $pins {
+    set iterm [lindex $entry 0]
+    lassign [$iterm getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+    $iterm disconnect
+    $iterm connect $port_net
+  }
+  $buffer setLocation [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
+  $buffer setPlacementStatus PLACED
+  estimate_parasitics -placement
+  list $buffer $port_net [leaf_offset $pins $clock $mean]
+}
+
+proc balance_undo {pins net buffer port_net} {
+  foreach entry $pins {
+    [lindex $entry 0] disconnect
+    [lindex $entry 0] connect $net
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $port_net
+  estimate_parasitics -placement
+}
+
+# nets one and two buffer levels above a leaf net, through plain buffers only, so that no gate or inversion is passed
+proc balance_feeds {net} {
+  set feeds {}
+  for {set level 0} {$level < 2} {incr level} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+    set net [[[$driver getInst] findITerm A] getNet]
+    if {$net eq "NULL"} break
+    lappend feeds $net
+  }
+  return $feeds
+}
+
 set registers [clock_registers]
 set port_set [port_registers $registers {axi axi_* west {mv_* cur_*} east out_* cfg cfg_*}]
+set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 foreach clock {core_clk cfg_clk} {
   set total 0.0
   set count 0
@@ -179,52 +231,41 @@ foreach clock {core_clk cfg_clk} {
     set iterm [sta::sta_to_db_pin $pin]
     dict lappend leaves [[$iterm getNet] getName] [list $iterm $pin]
   }
-  set delayed 0
+  set moved 0
   dict for {leaf pins} $leaves {
-    set early [expr {$mean - [leaf_mean $pins $clock]}]
-    for {set stage 0} {$stage < $balance_stages && $early > $balance_limit} {incr stage} {
-      set net [[lindex $pins 0 0] getNet]
-      set index 0
-      while {[$block findInst clkbuf_port_$index] ne "NULL"} {
-        incr index
+    set offset [leaf_offset $pins $clock $mean]
+    if {abs($offset) <= $balance_limit} continue
+    set net [$block findNet $leaf]
+    if {$offset < 0} {
+      set trials [list [list $net $delay_master]]
+    } else {
+      set trials {}
+      foreach feed [balance_feeds $net] {
+        lappend trials [list $feed [[[$net getFirstOutput] getInst] getMaster]]
       }
-      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] clkbuf_port_$index]
-      set port_net [odb::dbNet_create $block clknet_port_$index]
-      $port_net setSigType CLOCK
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $port_net
-      set sum_x 0
-      set sum_y 0
-      foreach entry $pins {
-        set iterm [lindex $entry 0]
-        lassign [$iterm getAvgXY] found x y
-        incr sum_x $x
-        incr sum_y $y
-        $iterm disconnect
-        $iterm connect $port_net
-      }
-      $buffer setLocation [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
-      $buffer setPlacementStatus PLACED
-      estimate_parasitics -placement
-      set after [expr {$mean - [leaf_mean $pins $clock]}]
-      if {abs($after) >= abs($early)} {
-        foreach entry $pins {
-          [lindex $entry 0] disconnect
-          [lindex $entry 0] connect $net
-        }
-        odb::dbInst_destroy $buffer
-        odb::dbNet_destroy $port_net
-        estimate_parasitics -placement
-        break
-      }
-      puts [format "port registers: %d on %s, %.1f ps before the mean of %s at ss, %.1f ps after a delay buffer" \
-        [llength $pins] $leaf $early $clock $after]
-      set early $after
-      incr delayed
     }
+    set best {}
+    foreach trial $trials {
+      lassign $trial feed master
+      lassign [balance_trial $pins $feed $master $clock $mean] buffer port_net after
+      balance_undo $pins $net $buffer $port_net
+      if {abs($after) < abs($offset) && ($best eq {} || abs($after) < abs([lindex $best 2]))} {
+        set best [list $feed $master $after]
+      }
+    }
+    if {$best eq {}} {
+      puts [format "port registers: %d on %s stay %.1f ps from the mean of %s at ss" [llength $pins] $leaf $offset \
+        $clock]
+      continue
+    }
+    lassign $best feed master
+    lassign [balance_trial $pins $feed $master $clock $mean] buffer port_net after
+    puts [format "port registers: %d on %s from %.1f to %.1f ps off the mean of %s at ss, on %s fed from %s" \
+      [llength $pins] $leaf $offset $after $clock [$buffer getName] [$feed getName]]
+    incr moved
   }
-  puts [format "port registers: %s mean arrival %.1f ps at ss over %d registers, %d delay buffers on %d port leaves" \
-    $clock $mean $count $delayed [dict size $leaves]]
+  puts [format "port registers: %s mean arrival %.1f ps at ss over %d registers, %d of %d port leaves moved" \
+    $clock $mean $count $moved [dict size $leaves]]
 }
 global_connect
 detailed_placement

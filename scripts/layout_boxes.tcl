@@ -5,10 +5,10 @@ set out [open $::env(OUT) w]
 set die [$block getDieArea]
 puts $out "die [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
 
-foreach blockage [$block getBlockages] {
-  set box [$blockage getBBox]
-  if {[$blockage isSoft]} continue
-  puts $out "keepout [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+source [file join [file dirname [info script]] .. flow monitor.tcl]
+puts $out "keepout [monitor_keepout $block]"
+if {![catch {monitor_corridor $block} corridor]} {
+  puts $out "corridor [lindex $corridor 0]"
 }
 
 foreach inst [$block getInsts] {
@@ -21,6 +21,9 @@ foreach inst [$block getInsts] {
   } else {
     set group [lindex [split [$inst getName] .] 0]
     regsub {\\?\[[0-9]+\\?\]$} $group {} group
+    if {[string match spare_* $group]} {
+      set group spare
+    }
   }
   puts $out "$group [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
 }

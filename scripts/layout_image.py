@@ -8,12 +8,13 @@ groups = [
     ("u_cur_in", 0x2aa1a1), ("u_sched", 0x7fb069), ("u_tags", 0x3a7d44), ("u_fetch", 0xf0b040),
     ("u_dec0", 0xe07b00), ("u_dec1", 0xc05800), ("u_wcache", 0x4a6fa5), ("u_window", 0x8e6bbf),
     ("u_lane", 0xb54d9b), ("u_out", 0xd981c7), ("macro", 0x404040), ("keepout", 0xd03030),
-    ("label", 0x000000),
+    ("corridor", 0xff7f00), ("spare", 0x000000), ("label", 0x000000),
 ]
 numbers = {name: index + 1 for index, (name, _) in enumerate(groups)}
 
 # legend rows, units first; groups that share a colour share a row
-special = {"macro": "SRAM macros", "keepout": "placement keepout", "other": "other cells"}
+special = {"macro": "SRAM macros", "keepout": "monitor keep-out", "corridor": "monitor corridor, M5 to M7",
+           "spare": "spare cells", "other": "other cells"}
 rows = []
 for name, colour in groups:
     if name in ("die", "label") or name in special:
@@ -22,7 +23,7 @@ for name, colour in groups:
         rows[-1] = (rows[-1][0], rows[-1][1] + ", " + name, colour)
     else:
         rows.append((name, name, colour))
-rows += [(name, special[name], None) for name in ("macro", "keepout", "other")]
+rows += [(name, special[name], None) for name in ("macro", "keepout", "corridor", "spare", "other")]
 
 layout = db.Layout()
 layout.dbu = 0.001
@@ -83,8 +84,8 @@ for node in view.each_layer():
     node.fill_color = colour[number]
     node.frame_color = colour[number]
     node.dither_pattern = 0
-    node.width = 1 if number == numbers["keepout"] else 0
-    if number == numbers["keepout"]:
+    node.width = 1 if number in (numbers["keepout"], numbers["corridor"]) else 0
+    if number in (numbers["keepout"], numbers["corridor"]):
         node.dither_pattern = 1
 view.save_image_with_options(out, round(frame.width() * scale), height, 1, 1, 0.5,
                              frame.to_dtype(layout.dbu), False)
