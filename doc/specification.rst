@@ -649,6 +649,60 @@ The monitor keep-out is 20 x 20 um, centred 45% across and 60% up from the south
 hard placement blockage with routing blockages on M1 to M4, and the power rails stop at its edges. Macros keep halos
 wide enough for the five hold buffers that an input on their M4 pins can need.
 
+The SoC reaches the monitor through a corridor from the keep-out to the north edge, the nearest one (53.0 um, against
+84.4 um to the south edge). The corridor is 3.78 um wide, centred on the keep-out, and runs on M5, M6 and M7. The
+same three layers are also kept clear over the keep-out, so that the SoC can drop its vias from the corridor to the
+monitor's pins on M1 to M4. The block has routing blockages on M5 to M7 over both boxes, and its power grid is
+built around them. The width holds 16 signal wires at the M7 pitch of 0.064 um and a supply pair of 0.544 um wires
+with 0.544 um spacing, which is the block's own M7 strap. The ``axi_`` pins end 9 um west of the corridor, and the
+floorplan stage fails if any signal pin lies in the corridor's span of the edge.
+
+The layers follow the block's own routing. In the GDS of backend-10, the block's shapes covered 24.3, 77.8 and
+43.7 um2 of the keep-out's 400 um2 on M5, M6 and M7, against 64.0 um2 of supply straps on each of M8 and M9.
+Clearing M8 and M9 would cut the supply grid, while M5 to M7 carry signal wires that can go round a 20 um square.
+The AXI port, the staging buffer, the fetch unit and the decoders lie west of the corridor, so the path from the
+port to the decoders does not cross it. The cost is the wires that crossed over the keep-out on M5 to M7, which now
+go round it, and the M5 to M7 straps over the corridor, whose rows take their supply from the straps on either side.
+The figures of the run that first built the corridor are in the run record of release 1.1.
+
+Spare cells
+~~~~~~~~~~~
+
+Groups of spare cells are placed on a 20 um grid over the standard-cell rows, and further groups where a row lies
+more than 20 um from the grid's groups (beside the macros and the keep-out), so that every row has a group within
+20 um (Manhattan distance). They are placed after the first global placement, legalized with the rest and then
+fixed, before the clock tree is built. Each group has its own tie-low cell, which holds every input and clock pin
+of the group low, and the outputs are open. Every name starts with ``spare_``. The spare flops are not scan flops
+and are in no chain, and their clock pins are on the tie net, so they are on no clock tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - per group
+     - reason
+   * - ``DFFHQNx1_ASAP7_75t_L``
+     - 2
+     - every register of the RTL maps to this flop; a register with reset adds the AND2 below, since resets are
+       synchronous
+   * - ``AO21x1``, ``AND2x2``, ``NAND2x1``, ``NOR2x1``, ``XOR2x2``
+     - 1 each
+     - the most common gates of the synthesized netlist (AO21 11,913, NOR2 5,146, XOR2 2,883, NAND2 2,457 and AND2
+       2,253 of 66,754 cells)
+   * - ``AOI21x1``, ``OAI21x1``
+     - 1 each
+     - inverting complex gates
+   * - ``INVx1``, ``BUFx2``
+     - 2 and 1
+     - polarity and drive
+   * - ``TIELOx1``
+     - 1
+     - holds the group's inputs low
+
+A group has 13 cells of 1.7 um2 in all. The count follows from the grid: 59 groups on the grid and 16 more beside
+the macros and the keep-out, 75 groups and 975 cells, about 1.3% of the block's cells. A metal-only change connects
+a spare's inputs and outputs in place of the tie net, on the routing layers only.
+
 The tag array is placed where its connections pull it. Its registers have 130 direct nets to the scheduler, 22 to
 fetch, 17 to the window cache, 15 to the lanes and 11 to the windows, and under 10 to any other unit, so the placer
 puts it beside the scheduler in the east third, with its centre at about 84% of the width and 47% of the height

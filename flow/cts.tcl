@@ -249,7 +249,7 @@ foreach clock {core_clk cfg_clk} {
       lassign $trial feed master
       lassign [balance_trial $pins $feed $master $clock $mean] buffer port_net after
       balance_undo $pins $net $buffer $port_net
-      if {abs($after) < abs($offset) && ($best eq {} || abs($after) < abs([lindex $best 2]))} {
+      if {abs($after) < abs($offset) - 3 && ($best eq {} || abs($after) < abs([lindex $best 2]))} {
         set best [list $feed $master $after]
       }
     }
@@ -269,6 +269,8 @@ foreach clock {core_clk cfg_clk} {
 }
 global_connect
 detailed_placement
+# the buffers tried and removed above leave the estimator out of step with the database (EST-0104 in repair)
+estimate_parasitics -placement
 
 set reports $build_dir/reports
 file mkdir $reports
