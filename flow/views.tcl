@@ -4,6 +4,7 @@ set out_dir $::env(VIEWS_DIR)
 set work_dir [expr {[info exists ::env(VIEWS_WORK)] ? $::env(VIEWS_WORK) : "$out_dir/work"}]
 set top $::env(TOP)
 set generator "flow/views.tcl"
+source $flow_dir/monitor.tcl
 
 proc fail {message} {
   puts "ERROR: $message"
@@ -112,18 +113,29 @@ proc physical_masters {block} {
   return [lsort [dict keys $names]]
 }
 
-# the monitor keep-out is the block's one hard placement blockage without an instance
-proc monitor_keepout {block} {
-  set boxes {}
-  foreach blockage [$block getBlockages] {
-    if {[$blockage isSoft] || [$blockage getInstance] ne "NULL"} continue
-    set box [$blockage getBBox]
-    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+# the monitor keep-out and its corridor, in database units from the die's corner, with the layers that the
+# block's routing blockages close over each
+proc monitor_openings {block} {
+  if {[catch {list [monitor_keepout $block] [monitor_corridor $block]} found]} {
+    fail $found
   }
-  if {[llength $boxes] != 1} {
-    fail "the block has [llength $boxes] hard placement blockages, and the monitor keep-out must be the only one"
+  lassign $found keepout corridor
+  set keepout_layers {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] eq $keepout} {
+      lappend keepout_layers [[$box getTechLayer] getName]
+    }
   }
-  return [lindex $boxes 0]
+  if {![llength $keepout_layers]} {
+    fail "no routing blockage of the block covers the monitor keep-out"
+  }
+  set die [$block getDieArea]
+  set origin [list [$die xMin] [$die yMin] [$die xMin] [$die yMin]]
+  dict create keepout [lmap value $keepout offset $origin {expr {$value - $offset}}] \
+    keepout_layers [lsort -unique $keepout_layers] \
+    corridor [lmap value [lindex $corridor 0] offset $origin {expr {$value - $offset}}] \
+    corridor_layers [lindex $corridor 1]
 }
 
 proc supply_ports {block} {
@@ -290,40 +302,75 @@ if {$step in {func shift}} {
     fail "the abstract has no whole-block blockage on M8 or M9 to replace"
   }
 
-  # monitor keep-out
-  # the layers that the block's own routing blockages close over the keep-out (M1 to M4) are opened there
-  # for the SoC's monitor. The layers above stay whole, since the block's wires pass over the keep-out.
+  # monitor keep-out and corridor
+  # each layer that the block's routing blockages close over the keep-out (M1 to M7) or the corridor (M5 to
+  # M7) is opened there for the SoC's monitor, and its blockages cover the rest of the outline once
+  set openings [monitor_openings $block]
   set die [$block getDieArea]
-  set keepout [monitor_keepout $block]
-  set layers {}
-  foreach obstruction [$block getObstructions] {
-    set box [$obstruction getBBox]
-    if {[list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] eq $keepout} {
-      lappend layers [[$box getTechLayer] getName]
-    }
-  }
-  if {![llength $layers]} {
-    fail "no routing blockage of the block covers the monitor keep-out"
-  }
-  set layers [lsort -unique $layers]
-  lassign [lmap value $keepout offset [list [$die xMin] [$die yMin] [$die xMin] [$die yMin]] \
-    {expr {$value - $offset}}] keepout_x1 keepout_y1 keepout_x2 keepout_y2
   set die_x [$die dx]
   set die_y [$die dy]
-  set bands ""
-  foreach band [list [list 0 0 $keepout_x1 $die_y] [list $keepout_x2 0 $die_x $die_y] \
-      [list $keepout_x1 0 $keepout_x2 $keepout_y1] [list $keepout_x1 $keepout_y2 $keepout_x2 $die_y]] {
-    lassign $band band_x1 band_y1 band_x2 band_y2
-    if {$band_x1 >= $band_x2 || $band_y1 >= $band_y2} continue
-    append bands [format "     RECT  %.3f %.3f %.3f %.3f ;\n" {*}[lmap value $band {expr {double($value) / $scale}}]]
-  }
-  foreach layer $layers {
-    if {![regsub "    LAYER $layer ;$whole" $abstract "    LAYER $layer ;\n$bands" abstract]} {
-      fail "the abstract has no whole-block blockage on $layer to open over the monitor keep-out"
+  foreach layer [lsort -unique [concat [dict get $openings keepout_layers] [dict get $openings corridor_layers]]] {
+    set holes {}
+    foreach place {keepout corridor} {
+      if {$layer in [dict get $openings ${place}_layers]} {
+        lappend holes [dict get $openings $place]
+      }
+    }
+
+    # the outline less the open boxes, in x-slabs; an interval that the next slab shares grows into it
+    set edges [list 0 $die_x]
+    foreach hole $holes {
+      lappend edges [lindex $hole 0] [lindex $hole 2]
+    }
+    set edges [lsort -integer -unique $edges]
+    set growing {}
+    set rects {}
+    foreach left [lrange $edges 0 end-1] right [lrange $edges 1 end] {
+      set cuts {}
+      foreach hole $holes {
+        lassign $hole x1 y1 x2 y2
+        if {$x1 < $right && $x2 > $left} {
+          lappend cuts [list $y1 $y2]
+        }
+      }
+      set free {}
+      set y 0
+      foreach cut [lsort -integer -index 0 $cuts] {
+        lassign $cut y1 y2
+        if {$y1 > $y} {
+          lappend free [list $y $y1]
+        }
+        set y [expr {max($y, $y2)}]
+      }
+      if {$y < $die_y} {
+        lappend free [list $y $die_y]
+      }
+      set next {}
+      foreach interval $free {
+        dict set next $interval [expr {[dict exists $growing $interval] ? [dict get $growing $interval] : $left}]
+      }
+      dict for {interval start} $growing {
+        if {![dict exists $next $interval]} {
+          lappend rects [list $start [lindex $interval 0] $left [lindex $interval 1]]
+        }
+      }
+      set growing $next
+    }
+    dict for {interval start} $growing {
+      lappend rects [list $start [lindex $interval 0] $die_x [lindex $interval 1]]
+    }
+    set blockages ""
+    foreach rect [lsort -integer -index 0 [lsort -integer -index 1 $rects]] {
+      append blockages [format "     RECT  %.3f %.3f %.3f %.3f ;\n" {*}[lmap value $rect {expr {double($value) / $scale}}]]
+    }
+    if {![regsub "    LAYER $layer ;$whole" $abstract "    LAYER $layer ;\n$blockages" abstract]} {
+      fail "the abstract has no whole-block blockage on $layer to open over the monitor keep-out or corridor"
     }
   }
-  puts [format "views: tnr.lef open on %s over the monitor keep-out, %.3f %.3f %.3f %.3f um" [join $layers {, }] \
-    {*}[lmap value [list $keepout_x1 $keepout_y1 $keepout_x2 $keepout_y2] {expr {double($value) / $scale}}]]
+  puts [format "views: tnr.lef open on %s over the monitor keep-out (%.3f %.3f %.3f %.3f um) and on %s over the\
+    monitor corridor (%.3f %.3f %.3f %.3f um)" \
+    [join [dict get $openings keepout_layers] {, }] {*}[lmap value [dict get $openings keepout] {expr {double($value) / $scale}}] \
+    [join [dict get $openings corridor_layers] {, }] {*}[lmap value [dict get $openings corridor] {expr {double($value) / $scale}}]]
 
   write_text $out_dir/tnr.lef.tmp $abstract
   finish_view tnr.lef "# $top abstract from [file tail $database], written by $generator"
@@ -364,7 +411,13 @@ proc reference {} {
       outline { dict set found outline [lrange $line 1 2] }
       cells { dict set found cells [lindex $line 1] }
       keepout { dict set found keepout [lrange $line 1 4]; dict set found keepout_layers [lrange $line 5 end] }
+      corridor { dict set found corridor [lrange $line 1 4]; dict set found corridor_layers [lrange $line 5 end] }
       physical { dict set found physical [lrange $line 2 end]; dict set found physical_cells [lindex $line 1] }
+    }
+  }
+  foreach key {outline cells physical_cells keepout corridor} {
+    if {![dict exists $found $key]} {
+      fail "the reference $path has no $key record"
     }
   }
   return $found
@@ -451,18 +504,35 @@ if {$step eq "check-block"} {
   }
   lappend lines "cells [llength [$block getInsts]]" "physical $count $physical"
 
-  # keep-out box from the database, its open layers from the floorplan settings
+  # keep-out and corridor from the database, held against the floorplan settings
   set plan [json::json2dict [read_text [file join $::env(PROJECT_DIR) flow floorplan.json]]]
-  set keepout [lmap value [monitor_keepout $block] offset [list [$die xMin] [$die yMin] [$die xMin] [$die yMin]] \
-    {expr {double($value - $offset) / $scale}}]
-  lappend lines [format "keepout %.3f %.3f %.3f %.3f %s" {*}$keepout [dict get $plan keepout layers]]
+  set openings [monitor_openings $block]
+  set problems {}
+  set planned [lsort -unique [concat [dict get $plan keepout layers] [dict get $plan corridor layers]]]
+  if {[dict get $openings keepout_layers] ne $planned} {
+    lappend problems "the block closes [dict get $openings keepout_layers] over the monitor keep-out, the floorplan\
+      settings $planned"
+  }
+  if {[dict get $openings corridor_layers] ne [lsort [dict get $plan corridor layers]]} {
+    lappend problems "the block closes [dict get $openings corridor_layers] over the monitor corridor, the\
+      floorplan settings [dict get $plan corridor layers]"
+  }
+  foreach place {keepout corridor} {
+    lappend lines [format "$place %.3f %.3f %.3f %.3f %s" \
+      {*}[lmap value [dict get $openings $place] {expr {double($value) / $scale}}] [dict get $openings ${place}_layers]]
+  }
+
+  if {[llength $problems]} {
+    finish_check block $problems {}
+  }
   file mkdir $work_dir
   write_text $work_dir/block.txt "[join $lines \n]\n"
   set reference [reference]
   finish_check block {} [list "the block has [dict size [dict get $reference ports]] signal ports, supplies\
     [join [dict keys [dict get $reference supplies]] {, }], clocks [join [dict get $reference clocks] {, }],\
-    [dict get $reference cells] cells of which $count have no signal pin, outline [join [dict get $reference outline] { x }] um,\
-    monitor keep-out [join [dict get $reference keepout] { }] um open on [join [dict get $reference keepout_layers] {, }]"]
+    [dict get $reference cells] cells of which $count have no signal pin, outline [join [dict get $reference outline] { x }] um" \
+    "monitor keep-out [join [dict get $reference keepout] { }] um open on [join [dict get $reference keepout_layers] {, }],\
+    monitor corridor [join [dict get $reference corridor] { }] um open on [join [dict get $reference corridor_layers] {, }]"]
 }
 
 if {$step eq "check-lef"} {
@@ -549,11 +619,14 @@ if {$step eq "check-lef"} {
     }
   }
 
-  # blockages: M1 to M7 whole but for the monitor keep-out on its open layers, M8 only where the straps
-  # run, none on M9
-  set keepout [lmap value [dict get $reference keepout] {expr {round($value * $scale)}}]
-  lassign $keepout keepout_x1 keepout_y1 keepout_x2 keepout_y2
-  set open_layers [dict get $reference keepout_layers]
+  # blockages: M1 to M7 whole but over the monitor keep-out and corridor on their open layers, M8 only
+  # where the straps run, none on M9
+  set places {}
+  foreach {place title} {keepout "monitor keep-out" corridor "monitor corridor"} {
+    dict set places $place [list $title [lmap value [dict get $reference $place] {expr {round($value * $scale)}}] \
+      [dict get $reference ${place}_layers]]
+  }
+  set open_layers [lsort -unique [concat [dict get $reference keepout_layers] [dict get $reference corridor_layers]]]
   set covered {}
   set parts {}
   foreach layer $open_layers {
@@ -581,18 +654,26 @@ if {$step eq "check-lef"} {
     }
   }
 
-  # on the open layers the blockages must not touch the keep-out's inside and must cover the rest of the
-  # block once, which holds when they lie inside the outline, do not overlap and add up to its area less
-  # the keep-out's
-  set keepout_area [expr {($keepout_x2 - $keepout_x1) * ($keepout_y2 - $keepout_y1)}]
+  # on an open layer no blockage may touch the inside of a box that the layer opens, a box that it does not
+  # open must be blocked whole, and the blockages must cover the rest of the block once. The last holds when
+  # they lie inside the outline, do not overlap and add up to its area less the open boxes', which only abut.
   dict for {layer shapes} $parts {
     set area 0
+    set inside {}
     for {set index 0} {$index < [llength $shapes]} {incr index} {
       set shape [lindex $shapes $index]
       lassign $shape x1 y1 x2 y2
       set microns [join [lmap value $shape {format %.3f [expr {double($value) / $scale}]}] { }]
-      if {$x1 < $keepout_x2 && $x2 > $keepout_x1 && $y1 < $keepout_y2 && $y2 > $keepout_y1} {
-        lappend problems "tnr.lef blocks $layer over the monitor keep-out ($microns um)"
+      dict for {place entry} $places {
+        lassign $entry title box layers
+        lassign $box box_x1 box_y1 box_x2 box_y2
+        set overlap [expr {max(0, min($x2, $box_x2) - max($x1, $box_x1)) * max(0, min($y2, $box_y2) - max($y1, $box_y1))}]
+        if {!$overlap} continue
+        if {$layer in $layers} {
+          lappend problems "tnr.lef blocks $layer over the $title ($microns um)"
+        } else {
+          dict incr inside $place $overlap
+        }
       }
       if {$x1 < 0 || $y1 < 0 || $x2 > $width || $y2 > $height} {
         lappend problems "tnr.lef has a blockage on $layer outside the block ($microns um)"
@@ -605,10 +686,23 @@ if {$step eq "check-lef"} {
       }
       set area [expr {$area + ($x2 - $x1) * ($y2 - $y1)}]
     }
-    set missing [expr {$width * $height - $keepout_area - $area}]
+    set open_area 0
+    set opened {}
+    dict for {place entry} $places {
+      lassign $entry title box layers
+      lassign $box box_x1 box_y1 box_x2 box_y2
+      set box_area [expr {($box_x2 - $box_x1) * ($box_y2 - $box_y1)}]
+      if {$layer in $layers} {
+        set open_area [expr {$open_area + $box_area}]
+        lappend opened $title
+      } elseif {![dict exists $inside $place] || [dict get $inside $place] < $box_area} {
+        lappend problems "tnr.lef leaves $layer open over the $title, which only [join $layers {, }] may be"
+      }
+    }
+    set missing [expr {$width * $height - $open_area - $area}]
     if {$missing > 0} {
-      lappend problems [format "tnr.lef leaves %.3f um2 of %s open outside the monitor keep-out" \
-        [expr {double($missing) / $scale / $scale}] $layer]
+      lappend problems [format "tnr.lef leaves %.3f um2 of %s open outside the %s" \
+        [expr {double($missing) / $scale / $scale}] $layer [join $opened " and the "]]
     }
   }
 
@@ -622,7 +716,10 @@ if {$step eq "check-lef"} {
   }
   set summary [list "tnr.lef: [join [dict get $reference outline] { x }] um, [dict size $ports] signal pins,\
     blockages on [join [lsort -unique $covered] { }] over the whole block, on [join $open_layers { }] around the\
-    monitor keep-out ([join [dict get $reference keepout] { }] um)"]
+    open boxes" \
+    "tnr.lef: open on [join [dict get $reference keepout_layers] { }] over the monitor keep-out\
+    ([join [dict get $reference keepout] { }] um), on [join [dict get $reference corridor_layers] { }] over the\
+    monitor corridor ([join [dict get $reference corridor] { }] um)"]
   dict for {key positions} $groups {
     lassign $key group side layer
     set positions [lsort -real $positions]

@@ -206,7 +206,8 @@ views-check-%:
 # each case replaces one view in a folder of links to the others, and its check must fail with the message given
 VIEWS_BAD := $(VIEWS_DIR)/bad
 VIEWS_BAD_CASES := port clock pin parse supply outline lef_size keepout keepout_band keepout_overlap \
-  keepout_outside keepout_m5 netlist_port pg_supply spef_port spef_net gds_outline gds_top
+  keepout_outside corridor_blocked corridor_narrowed corridor_m4 netlist_port pg_supply \
+  spef_port spef_net gds_outline gds_top
 
 views_bad_check_port = lib_ss
 views_bad_view_port = tnr_ss.lib
@@ -261,7 +262,7 @@ views_bad_check_keepout_band = lef
 views_bad_view_keepout_band = tnr.lef
 views_bad_expect_keepout_band = um2 of M2 open outside the monitor keep-out
 views_bad_make_keepout_band = awk '/^    LAYER / { layer = $$2; rects = 0 } \
-  layer == "M2" && /^     RECT / && ++rects == 4 { next } { print }' $(VIEWS_DIR)/tnr.lef
+  layer == "M2" && /^     RECT / && ++rects == 3 { next } { print }' $(VIEWS_DIR)/tnr.lef
 
 views_bad_check_keepout_overlap = lef
 views_bad_view_keepout_overlap = tnr.lef
@@ -272,14 +273,31 @@ views_bad_make_keepout_overlap = awk '/^    LAYER / { layer = $$2; rects = 0 } \
 views_bad_check_keepout_outside = lef
 views_bad_view_keepout_outside = tnr.lef
 views_bad_expect_keepout_outside = ERROR: tnr.lef has a blockage on M1 outside the block
-views_bad_make_keepout_outside = awk '/^    LAYER / { layer = $$2; rects = 0 } \
-  layer == "M1" && /^     RECT / && ++rects == 2 { $$4 = $$4 + 1; print "     " $$0; next } { print }' $(VIEWS_DIR)/tnr.lef
+views_bad_make_keepout_outside = awk '/^  SIZE / { width = $$2 } /^    LAYER / { layer = $$2 } \
+  layer == "M1" && /^     RECT / && $$4 == width { $$4 = $$4 + 1; print "     " $$0; next } { print }' $(VIEWS_DIR)/tnr.lef
 
-views_bad_check_keepout_m5 = lef
-views_bad_view_keepout_m5 = tnr.lef
-views_bad_expect_keepout_m5 = ERROR: tnr.lef does not block M5 over the whole block
-views_bad_make_keepout_m5 = awk '/^    LAYER / { layer = $$2 } layer == "M4" && /^     RECT / { bands = bands $$0 "\n" } \
-  layer == "M5" && /^     RECT / { printf "%s", bands; next } { print }' $(VIEWS_DIR)/tnr.lef
+# the corridor's layers blocked over it as M4 is
+views_bad_check_corridor_blocked = lef
+views_bad_view_corridor_blocked = tnr.lef
+views_bad_expect_corridor_blocked = ERROR: tnr.lef blocks M5 over the monitor corridor
+views_bad_make_corridor_blocked = awk '/^    LAYER / { layer = $$2 } layer == "M4" && /^     RECT / { bands = bands $$0 "\n" } \
+  layer ~ /^M[567]$$/ && /^     RECT / { if (!copied[layer]++) printf "%s", bands; next } { print }' $(VIEWS_DIR)/tnr.lef
+
+# the M6 blockage west of the corridor 0.5 um wider
+views_bad_check_corridor_narrowed = lef
+views_bad_view_corridor_narrowed = tnr.lef
+views_bad_expect_corridor_narrowed = ERROR: tnr.lef blocks M6 over the monitor corridor
+views_bad_make_corridor_narrowed = awk '/^    LAYER / { layer = $$2; rects = 0 } \
+  layer == "M6" && /^     RECT / && $$3 > 0 && !rects++ { $$4 = $$4 + 0.5; print "     " $$0; next } { print }' \
+  $(VIEWS_DIR)/tnr.lef
+
+# M4 opened over the corridor as M5 is
+views_bad_check_corridor_m4 = lef
+views_bad_view_corridor_m4 = tnr.lef
+views_bad_expect_corridor_m4 = ERROR: tnr.lef leaves M4 open over the monitor corridor
+views_bad_make_corridor_m4 = awk 'FNR == NR { if (/^    LAYER /) layer = $$2; if (layer == "M5" && /^     RECT /) bands = bands $$0 "\n"; \
+  next } /^    LAYER / { layer = $$2 } layer == "M4" && /^     RECT / { if (!copied++) printf "%s", bands; next } { print }' \
+  $(VIEWS_DIR)/tnr.lef $(VIEWS_DIR)/tnr.lef
 
 views_bad_check_netlist_port = netlist
 views_bad_view_netlist_port = tnr.v
