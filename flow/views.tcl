@@ -396,7 +396,7 @@ proc reference {} {
   if {![file exists $path]} {
     fail "no reference $path, made by the block check"
   }
-  set found [dict create ports {} supplies {} clocks {} physical {}]
+  set found [dict create ports {} supplies {} clocks {} physical {} spares {}]
   foreach line [split [read_text $path] \n] {
     switch -- [lindex $line 0] {
       port {
@@ -413,14 +413,84 @@ proc reference {} {
       keepout { dict set found keepout [lrange $line 1 4]; dict set found keepout_layers [lrange $line 5 end] }
       corridor { dict set found corridor [lrange $line 1 4]; dict set found corridor_layers [lrange $line 5 end] }
       physical { dict set found physical [lrange $line 2 end]; dict set found physical_cells [lindex $line 1] }
+      spares { dict set found spare_count [lindex $line 1] }
+      spare { dict set found spares [lindex $line 1] [lrange $line 2 3] }
     }
   }
-  foreach key {outline cells physical_cells keepout corridor} {
+  foreach key {outline cells physical_cells keepout corridor spare_count} {
     if {![dict exists $found $key]} {
       fail "the reference $path has no $key record"
     }
   }
+  if {[dict size [dict get $found spares]] != [dict get $found spare_count]} {
+    fail "the reference $path lists [dict size [dict get $found spares]] spare cells of [dict get $found spare_count]"
+  }
   return $found
+}
+
+proc spare_counts {spares} {
+  set groups {}
+  set flops 0
+  dict for {name cell} $spares {
+    regexp {^(spare_[0-9]+)_} $name -> group
+    dict set groups $group 1
+    if {[lindex $cell 1] eq "flop"} {
+      incr flops
+    }
+  }
+  return "[dict size $spares] spare cells in [dict size $groups] groups ($flops flops)"
+}
+
+# spare cells of a netlist against the block's: each with its master, every input and the tie cell's output on
+# the group's own net, which nothing else touches, and every other output open
+proc spare_problems {name block reference problems_name} {
+  upvar $problems_name problems
+  set spares [dict get $reference spares]
+  set found {}
+  set nets {}
+  foreach inst [$block getInsts] {
+    set cell [$inst getName]
+    if {![string match spare_* $cell]} continue
+    set master [[$inst getMaster] getName]
+    if {![dict exists $spares $cell]} {
+      lappend problems "$name has a spare cell $cell that the block lacks"
+      continue
+    }
+    dict set found $cell 1
+    lassign [dict get $spares $cell] expected kind
+    if {$master ne $expected} {
+      lappend problems "spare cell $cell is $master in $name, $expected in the block"
+    }
+    regexp {^(spare_[0-9]+)_} $cell -> group
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] in {POWER GROUND}} continue
+      set net [expr {[$iterm getNet] eq "NULL" ? "" : [[$iterm getNet] getName]}]
+      if {[$mterm getIoType] eq "INPUT" || $kind eq "tie"} {
+        if {$net ne "${group}_low"} {
+          lappend problems "pin [$mterm getName] of spare cell $cell is on '$net' in $name, not ${group}_low"
+        }
+      } elseif {$net ne ""} {
+        lappend problems "output [$mterm getName] of spare cell $cell is on $net in $name, not open"
+      }
+      if {$net ne ""} {
+        dict set nets $net [list $group [$iterm getNet]]
+      }
+    }
+  }
+  dict for {net place} $nets {
+    lassign $place group object
+    foreach other [$object getITerms] {
+      if {![string match ${group}_* [[$other getInst] getName]]} {
+        lappend problems "$net of the spare cells of $group reaches [[$other getInst] getName] in $name"
+      }
+    }
+  }
+  dict for {cell -} $spares {
+    if {![dict exists $found $cell]} {
+      lappend problems "spare cell $cell is missing from $name"
+    }
+  }
 }
 
 proc header_problem {name} {
@@ -522,6 +592,25 @@ if {$step eq "check-block"} {
       {*}[lmap value [dict get $openings $place] {expr {double($value) / $scale}}] [dict get $openings ${place}_layers]]
   }
 
+  # spare cells by name, with the tie cell of each group and the flops by the scan settings' masters
+  set spares {}
+  foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} continue
+    set master [$inst getMaster]
+    set kind tie
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] ni {POWER GROUND} && [$mterm getIoType] eq "INPUT"} {
+        set kind gate
+      }
+    }
+    foreach pattern [dict get $plan scan flop_masters] {
+      if {[string match $pattern [$master getName]]} {
+        set kind flop
+      }
+    }
+    lappend spares "spare [$inst getName] [$master getName] $kind"
+  }
+  lappend lines "spares [llength $spares]" {*}[lsort $spares]
   if {[llength $problems]} {
     finish_check block $problems {}
   }
@@ -532,7 +621,8 @@ if {$step eq "check-block"} {
     [join [dict keys [dict get $reference supplies]] {, }], clocks [join [dict get $reference clocks] {, }],\
     [dict get $reference cells] cells of which $count have no signal pin, outline [join [dict get $reference outline] { x }] um" \
     "monitor keep-out [join [dict get $reference keepout] { }] um open on [join [dict get $reference keepout_layers] {, }],\
-    monitor corridor [join [dict get $reference corridor] { }] um open on [join [dict get $reference corridor_layers] {, }]"]
+    monitor corridor [join [dict get $reference corridor] { }] um open on [join [dict get $reference corridor_layers] {, }]" \
+    [spare_counts [dict get $reference spares]]]
 }
 
 if {$step eq "check-lef"} {
@@ -882,8 +972,11 @@ if {$step eq "check-netlist"} {
       lappend problems "tnr_$mode.sdc creates clocks on [list $sources], the block's clocks are [dict get $reference clocks]"
     }
   }
+  spare_problems tnr.v $block $reference problems
   finish_check netlist $problems [list "tnr.v: [llength [$block getInsts]] cells, [llength [get_ports *]] ports;\
-    tnr_func.sdc and tnr_shift.sdc read on it with clocks on [join [dict get $reference clocks] {, }]"]
+    tnr_func.sdc and tnr_shift.sdc read on it with clocks on [join [dict get $reference clocks] {, }]" \
+    "tnr.v: [spare_counts [dict get $reference spares]] as in the block, inputs held by their group's tie cell,\
+    outputs open"]
 }
 
 if {$step eq "check-pg"} {
@@ -944,8 +1037,11 @@ if {$step eq "check-pg"} {
       lappend problems "$tied of [dict get $reference cells] cells in tnr.pg.v tie $supply to $supply"
     }
   }
+  spare_problems tnr.pg.v $block $reference problems
   finish_check pg $problems [list "tnr.pg.v: [llength [$block getInsts]] cells, $physical of them taps and fillers,\
-    every cell tied to [join [dict keys [dict get $reference supplies]] { and }]"]
+    every cell tied to [join [dict keys [dict get $reference supplies]] { and }]" \
+    "tnr.pg.v: [spare_counts [dict get $reference spares]] as in the block, inputs held by their group's tie cell,\
+    outputs open"]
 }
 
 if {[regexp {^check-spef_(ss|ff)$} $step -> corner]} {

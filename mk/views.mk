@@ -206,7 +206,7 @@ views-check-%:
 # each case replaces one view in a folder of links to the others, and its check must fail with the message given
 VIEWS_BAD := $(VIEWS_DIR)/bad
 VIEWS_BAD_CASES := port clock pin parse supply outline lef_size keepout keepout_band keepout_overlap \
-  keepout_outside corridor_blocked corridor_narrowed corridor_m4 netlist_port pg_supply \
+  keepout_outside corridor_blocked corridor_narrowed corridor_m4 netlist_port spare_missing spare_output pg_supply \
   spef_port spef_net gds_outline gds_top
 
 views_bad_check_port = lib_ss
@@ -303,6 +303,17 @@ views_bad_check_netlist_port = netlist
 views_bad_view_netlist_port = tnr.v
 views_bad_expect_netlist_port = ERROR: port cfg_irq is missing from tnr.v
 views_bad_make_netlist_port = sed 's/\<cfg_irq\>/cfg_interrupt/g' $(VIEWS_DIR)/tnr.v
+
+views_bad_check_spare_missing = netlist
+views_bad_view_spare_missing = tnr.v
+views_bad_expect_spare_missing = ERROR: spare cell spare_00_buf0 is missing from tnr.v
+views_bad_make_spare_missing = grep -v '^ BUFx2_ASAP7_75t_L spare_00_buf0 ' $(VIEWS_DIR)/tnr.v
+
+views_bad_check_spare_output = netlist
+views_bad_view_spare_output = tnr.v
+views_bad_expect_spare_output = ERROR: output Y of spare cell spare_00_inv0 is on spare_00_low in tnr.v, not open
+views_bad_make_spare_output = sed 's/^\( INVx1_ASAP7_75t_L spare_00_inv0 (.A(spare_00_low)\));/\1, .Y(spare_00_low));/' \
+  $(VIEWS_DIR)/tnr.v
 
 views_bad_check_pg_supply = pg
 views_bad_view_pg_supply = tnr.pg.v
