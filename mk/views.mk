@@ -105,18 +105,47 @@ views-reports:
 	  && cp $(VIEWS_SIGNOFF)/report.json $(VIEWS_REPORTS)/ || exit 1; \
 	echo "views: timing and IR drop reports copied from $(VIEWS_SIGNOFF), which read this database and GDS"
 
-# port budgets of the timing models and the block's shapes at the monitor keep-out, for the integration notes
-# The keep-out's box comes from the final DEF, so only the final database's views are measured.
+# port budgets of the timing models and the block's shapes at the monitor keep-out and corridor, for the
+# integration notes; the boxes come from the final DEF, so another database is measured only with a DEF named
 VIEWS_BUDGETS := $(VIEWS_DIR)/logs/budgets.txt
+VIEWS_DEF ?= $(if $(VIEWS_FINAL),$(FLOW_BUILD)/6_final.def)
+VIEWS_TECH_LEF := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef
 views-budgets:
-	@test -n "$(VIEWS_FINAL)" || { echo "views-budgets: $(VIEWS_DB) is not the flow's final database"; exit 1; }
-	@for file in $(VIEWS_DIR)/tnr_ss.lib $(VIEWS_DIR)/tnr_ff.lib $(VIEWS_DIR)/tnr.gds $(FLOW_BUILD)/6_final.def; do \
+	@test -n "$(VIEWS_DEF)" \
+	  || { echo "views-budgets: $(VIEWS_DB) is not the flow's final database, and no VIEWS_DEF is named"; exit 1; }
+	@for file in $(VIEWS_DIR)/tnr_ss.lib $(VIEWS_DIR)/tnr_ff.lib $(VIEWS_DIR)/tnr.gds $(VIEWS_DEF); do \
 	  test -f $$file || { echo "views-budgets: no file $$file, made by make views"; exit 1; }; \
 	done
-	@mkdir -p $(dir $(VIEWS_BUDGETS))
+	@mkdir -p $(dir $(VIEWS_BUDGETS)) $(VIEWS_BAD)
 	@$(PYTHON_EXE) scripts/port_budgets.py $(VIEWS_DIR)/tnr_ss.lib $(VIEWS_DIR)/tnr_ff.lib > $(VIEWS_BUDGETS) \
-	  && $(PYTHON_EXE) scripts/keepout_shapes.py $(FLOW_BUILD)/6_final.def $(VIEWS_DIR)/tnr.gds >> $(VIEWS_BUDGETS); \
-	code=$$?; cat $(VIEWS_BUDGETS); exit $$code
+	  && $(PYTHON_EXE) scripts/keepout_shapes.py $(VIEWS_DEF) $(VIEWS_DIR)/tnr.gds $(VIEWS_TECH_LEF) >> $(VIEWS_BUDGETS); \
+	code=$$?; cat $(VIEWS_BUDGETS); test $$code -eq 0 || exit $$code
+	@# bad copy: M6 over the whole outline
+	@expected="of M6 inside the corridor, which reserves it"; \
+	GDS=$(VIEWS_DIR)/tnr.gds LAYER=60 OUT=$(VIEWS_BAD)/budgets.gds $(PYTHON_EXE) -c "$$VIEWS_GDS_COVER" \
+	  || { echo "views-budgets: the corridor case could not be made"; exit 1; }; \
+	if $(PYTHON_EXE) scripts/keepout_shapes.py $(VIEWS_DEF) $(VIEWS_BAD)/budgets.gds $(VIEWS_TECH_LEF) \
+	    > $(VIEWS_BAD)/budgets.log 2>&1; then \
+	  echo "views-budgets: the corridor case passed, but it must fail"; exit 1; \
+	elif grep -qF -- "$$expected" $(VIEWS_BAD)/budgets.log; then \
+	  echo "views-budgets: the corridor case failed as expected ($$expected)"; \
+	else \
+	  echo "views-budgets: the corridor case failed without '$$expected', see $(VIEWS_BAD)/budgets.log"; exit 1; \
+	fi
+
+# a GDS with one more box over its top cell's whole extent on one layer
+define VIEWS_GDS_COVER
+import os
+
+import klayout.db as kdb
+
+layout = kdb.Layout()
+layout.read(os.environ["GDS"])
+top = layout.top_cells()[0]
+top.shapes(layout.layer(int(os.environ["LAYER"]), 0)).insert(top.bbox())
+layout.write(os.environ["OUT"])
+endef
+export VIEWS_GDS_COVER
 
 # read-back
 # the block's ports, outline and cells come from the database, and each view is read in a session of its
@@ -191,7 +220,7 @@ views-check:
 	@$(MAKE) --no-print-directory -k -j$(VIEWS_JOBS) $(addprefix views-bad-,$(VIEWS_BAD_CASES)) views-bad-reports \
 	  || { echo "views-check: a bad copy was not rejected as it must be"; exit 1; }
 	@echo "views-check: passed, and $(words $(VIEWS_BAD_CASES) reports) bad copies were rejected"
-	@$(if $(VIEWS_FINAL),$(MAKE) --no-print-directory views-budgets,echo "views-check: no port budgets measured")
+	@$(if $(VIEWS_DEF),$(MAKE) --no-print-directory views-budgets,echo "views-check: no port budgets measured")
 
 views-check-%:
 	@start=$$(date +%s); \
