@@ -284,3 +284,42 @@ The runs up to backend-8 found eleven more cases, each of which changed the RTL,
        negative and worse. The same three swaps, timed one at a time, kept setup at +40.8 ps; why the first reading
        differed was not found.
      - backend-10 at c3fc8a2: shift-mode hold +2.9 ps at FF, SIGNOFF PASS
+   * - 27
+     - The monitor keep-out could not be reached. Release 1.0 blocked M1 to M4 all round it, the block's wires
+       on M5 to M7 passed over it and M8 and M9 carry the supply, so the abstract left the SoC no path to bring
+       the monitor a supply or a signal.
+     - high
+     - A corridor of 3.78 um on M5 to M7 runs from the keep-out to the north edge, and the same layers are kept
+       clear over the keep-out. Both are routing blockages written at floorplan from the keep-out found by query,
+       and both are open in the abstract.
+     - ``make views-check`` (bad copies: corridor blocked, corridor narrowed, M4 open over the corridor) and
+       ``make views-budgets`` (no shape on a reserved layer), run on the clock-tree database of aafe076 only; not
+       yet on a final database
+   * - 28
+     - The block had no spare cells, so a functional change after the SoC freezes its base layers would need
+       every layer of the block again.
+     - medium
+     - 75 groups of 13 spare cells (975 cells, 114.8 um2) on a 20 um grid and beside the macros, placed after the
+       first global placement and fixed before the tree; inputs and clocks on a tie-low cell of their group,
+       outputs open, names ``spare_*``.
+     - placement of aafe076 (every row within 20 um of a group); ``make views-check`` counts them in the database,
+       ``tnr.v`` and ``tnr.pg.v``; ``make clock-report`` lists the spare flops apart; not yet through sign-off
+   * - 29
+     - Hold at FF had +2.9 ps of margin in both modes in release 1.0, into an SRAM's write data whose timing is
+       an estimate, while flat timing of a block inside a top reads hold 4 to 6 ps worse on this kit. The
+       ``core_clk`` port registers sat 49.0 ps from the mean arrival against sign-off's 50 ps.
+     - medium
+     - The ECO stage holds hold at 5 ps or more at both corners and in the shift mode. The tree stage moves the
+       port registers of a leaf that arrives more than 8 ps from the mean at SS onto a buffer of their own, one or
+       two buffer levels higher when late, or behind a delay buffer when early. A hold repair margin of 20 ps in
+       the tree stage was tried and dropped (8,983 hold buffers against 3,978, setup -86.7 ps after repair).
+     - open: the routed database of the first clean run with these changes is not yet built (signoff/pending,
+       ``hold-margin`` and ``port-skew``)
+   * - 30
+     - Release 1.0 came from two ``make signoff`` runs, the second after a fix to the ECO stage, and the cause of
+       two differing readings of the same three swaps and of backend-8's differing clock-tree database was not
+       found.
+     - medium
+     - The ECO stage reads slack after a full timing update, since the incremental update is the suspect. No
+       cause of the clock-tree difference was found.
+     - open: release 1.1 is to be one clean run (signoff/pending, ``one-run``)
