@@ -6,7 +6,8 @@ Staffa-TNR integration notes
 checkout of f97702b with the ECO stage and everything after it redone at c3fc8a2 (run record "Backend-10"), from its
 sign-off run and from the views built on it, unless another run is named. The block is signed off: that run gave
 SIGNOFF PASS, and so did ``signoff run --release`` on the same database. What sign-off does not cover is listed
-under Open items.
+under Open items. The sections Keep-out and Spare cells describe release 1.1, whose run has not yet ended; every
+other section is release 1.0's.
 
 Outline and pins
 ----------------
@@ -90,23 +91,55 @@ supply over its whole length, so the SoC's own drop down to the straps adds to t
 Keep-out
 --------
 
-The Staffa-TNR specification, section Floorplan, reserves a monitor keep-out of 20 x 20 um, which lies at
-x = 89.144 to 109.144 um and y = 84.446 to 104.446 um in the database of backend-10. It holds no cell and no row,
-and carries a hard placement blockage and routing blockages on M1 to M4. In the GDS of backend-10 it has no shape
-on M1 to M4. The block's signal wires on M5, M6 and M7 and its supply straps on M5 to M9 pass over it (24.3, 77.8
-and 43.7 um2 of its 400 um2 on M5, M6 and M7, 64.0 um2 on each of M8 and M9, measured by ``make views-budgets``).
+The Staffa-TNR specification, section Floorplan, reserves a monitor keep-out of 20 x 20 um for the SoC's process and
+thermal monitor, at x = 89.144 to 109.144 um and y = 84.446 to 104.446 um from the die's south-west corner. It holds
+no cell and no row, and the block has no shape on M1 to M7 inside it. The monitor is reached through a corridor from
+the keep-out's north edge to the block's north edge, at x = 97.254 to 101.034 um and y = 104.446 to 157.410 um,
+on M5, M6 and M7. The block has no shape on M5 to M7 in the corridor, and its abstract leaves M1 to M7 open over the
+keep-out and M5 to M7 open over the corridor. Everything else on M1 to M7 is blocked, and M8 and M9 are blocked only
+on the block's supply straps, which pass over both boxes.
 
-The abstract leaves the keep-out open on M1 to M4 for the SoC's monitor. On these layers its blockages cover the
-rest of the outline and end at the edges of the keep-out, whose box is taken from its placement blockage in the
-database. M5 to M7 stay blocked over the keep-out, because the block's wires pass over it, and M8 and M9 are blocked
-only on the block's straps.
+.. list-table::
+   :header-rows: 1
 
-The block's M1 and M2 rails stop at the keep-out's edges, and none of its straps comes down to M4 or below inside
-it, so the monitor's supply must come from the SoC's own grid. The block's shapes come to within 0.035 um (M1),
-0.021 um (M2), 0.026 um (M3) and 0.032 um (M4) of the edges in the GDS of backend-10, so the monitor must keep each
-layer's spacing from the edges.
-Note that with M1 to M4 blocked around the keep-out and M5 to M7 over it, the abstract leaves the SoC no path into
-the keep-out for the monitor's supply or signals (see Open items).
+   * - layer
+     - direction
+     - tracks across the corridor
+     - use
+   * - M5
+     - vertical
+     - 78 at 0.048 um
+     - signals along the corridor
+   * - M6
+     - horizontal
+     - none along it
+     - jogs and via landings
+   * - M7
+     - vertical
+     - 59 at 0.064 um
+     - signals and the supply pair along the corridor
+
+The corridor is sized for 16 signal wires and a supply pair of 0.544 um wires with 0.544 um spacing on M7. The SoC
+enters the corridor at the north edge on M5 or M7, runs south to the keep-out and drops its vias to the monitor's
+pins on M1 to M4 over the keep-out. No signal pin of the block lies in the corridor's span of the north edge; the
+nearest ``axi_`` pin is about 9 um to the west. The block's M1 and M2 rails stop at the keep-out's edges and run
+under the corridor, and the block's M8 straps cross the corridor, so the SoC's vias from M8 down must land between
+them. The monitor's supply comes from the SoC, not from the block's grid.
+
+The corridor and the cleared layers are new in release 1.1. The views of release 1.0 (backend-10) still block M5 to
+M7 over the keep-out. The tracks above were measured by ``make views-budgets`` on the clock-tree database of
+aafe076, and the run that builds release 1.1 has not yet ended (see Open items).
+
+Spare cells
+-----------
+
+The block holds 75 groups of 13 spare cells (975 cells, 114.8 um2, on the placement of aafe076), on a 20 um grid
+and beside the macros and the keep-out, so that every standard-cell row has a group within 20 um. Each group is
+``spare_NN_*`` with two ``DFFHQNx1`` flops, one each of ``NAND2x1``, ``NOR2x1``, ``XOR2x2``, ``AND2x2``,
+``AO21x1``, ``AOI21x1`` and ``OAI21x1``, two ``INVx1`` and one ``BUFx2`` (all LVT), and a ``TIELOx1`` cell whose
+net ``spare_NN_low`` holds every input and clock pin of the group. The outputs are open. The spares are fixed, in
+no scan chain and on no clock tree, and they are in ``tnr.v`` and ``tnr.pg.v``. A metal-only change reconnects
+them on the routing layers and keeps the base layers.
 
 Clocks
 ------
@@ -466,6 +499,6 @@ The sign-off run of backend-10 left nothing open, and the pending list of the si
   no layout, as their LEF pins, and set aside 32,690 markers in 17 rules that stock blocks break as well.
 * The SRAM timing and power are estimates (see Estimates), and the timing models were not compared with flat
   timing.
-* The abstract opens the monitor keep-out on M1 to M4 only, and these layers are blocked all around it, while M5 to
-  M7 are blocked over it. The SoC therefore has no path in the abstract to bring the monitor's supply and signals
-  into the keep-out. The specification does not say how they are to reach it.
+* Release 1.0's abstract opens the monitor keep-out on M1 to M4 only, and the SoC has no path in it to reach the
+  monitor. Release 1.1 adds the corridor of section Keep-out, but its run has not yet ended, so no final database,
+  sign-off or views of it exist. Its open items are listed in ``signoff/pending``.

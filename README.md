@@ -8,7 +8,15 @@ macros, closed at 1.0 GHz at SS (0.63 V, 100 C).
 
 ![final block (run backend-10), registers and clock gates coloured by unit](runs/images/backend10_final.png)
 
-The block is **signed off**, and this is release 1.0. `make signoff` from a clean checkout (run backend-10, run
+Release 1.0 (tag `v1.0`, commit fae8ff8) is **signed off**, and the figures of this page are its own unless
+marked otherwise. Main holds the work towards release 1.1, which is not yet built or signed off: a corridor on M5 to
+M7 from the monitor keep-out to the north edge, cleared on the same layers over the keep-out and open in the
+abstract; 75 groups of spare cells; an ECO stage that keeps 5 ps of hold and reads slack after a full timing update;
+and a tree stage that moves port registers towards the mean clock arrival. The first clean `make signoff` with these
+changes, at aafe076, had not reached the routed database when this page was written, so `signoff/pending` lists
+release 1.1's open items (one clean run, hold margin, port-register spread, Liberty models against flat timing).
+
+The design of release 1.0 is as follows. `make signoff` from a clean checkout (run backend-10, run
 record "Backend-10") gave **SIGNOFF PASS** for `tnr`, with 28 checks passed and nothing on the pending list, and
 `signoff run signoff/tnr.toml --release` on the same database passed as well (29 checks). The project's own checks
 in `make signoff` passed on the final database: scan simulation, clock report, pointer loops and the reset X check.
@@ -54,7 +62,8 @@ Figures come from the runs named, at the commit given. Routed timing is extracte
 | IR drop, DRC, LVS | 3% drop, clean | 1.52% with M5 straps every 10.8 um (backend-6, 5.4 um: 0.94%); DRC clean on the 74 of 368 windows that the deck ran on; LVS clean | sign-off, backend-10, c3fc8a2 |
 | slew | <= 0.32 ns, clocks <= 60 ps | data: worst 0.304 ns at SS, no pin over 0.32 ns; clocks: 48.0 ps at TT after the ECO split three gated leaves (80.5 ps on the routed database) | sign-off, backend-10, c3fc8a2 |
 
-The pending list, `signoff/pending`, is empty.
+The pending list, `signoff/pending`, was empty at release 1.0. It now holds the open items of release 1.1:
+`one-run`, `hold-margin`, `port-skew` and `liberty-flat`, each with its last figure and reason.
 
 ### What DRC and LVS check
 
