@@ -146,18 +146,37 @@ read_constraints func
 estimate_parasitics -placement
 
 # port registers near the mean arrival
-# sign-off holds the registers at ports to within 50 ps of the mean arrival of all registers of their clock, and
-# the routed block reads about twice the spread of this estimate (backend-10: 49.0 ps). The port registers of a
-# leaf that arrive more than balance_limit ps from the mean at SS move to a buffer of their own: fed from the leaf
-# net when early, or from one or two buffer levels higher up when late, whichever lands nearest the mean.
+# sign-off holds the registers at ports to within 50 ps of the mean arrival of all registers of their clock. The
+# port registers of a leaf that arrive more than balance_window ps from the mean at SS move: early ones to a buffer
+# of their own fed from the leaf net; late ones to a buffer fed from one or two buffer levels higher up, or, behind
+# a clock gate, the gate's clock pin to a net one or two levels higher up. A move is taken only if it lands within
+# the window and leaves the worst setup slack at the moved registers' data pins no lower than before or zero: on
+# the clean run of aafe076, moving the late axi leaves 54 ps to 16 ps early (a window of 8 ps) took the input path
+# from axi_arready its margin, and setup after the tree read -87.6 ps.
 source $flow_dir/port_registers.tcl
-set balance_limit 8
+set balance_window 20
 proc leaf_offset {pins clock mean} {
   set total 0.0
   foreach entry $pins {
     set total [expr {$total + [clock_arrival [lindex $entry 1] $clock ss]}]
   }
   expr {$total / [llength $pins] - $mean}
+}
+
+# worst setup slack at the data pins (inputs and outputs) of the registers of pins
+proc leaf_slack {pins} {
+  set worst 1e9
+  foreach entry $pins {
+    set cell [get_cells -of_objects [lindex $entry 1]]
+    foreach pin [get_pins -of_objects $cell] {
+      if {[get_full_name $pin] eq [get_full_name [lindex $entry 1]]} continue
+      set slack [get_property $pin slack_max]
+      if {[string is double -strict $slack] && $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
 }
 
 # the port registers on a buffer of their own fed from net feed, and their offset from the mean
@@ -185,7 +204,7 @@ proc balance_trial {pins feed master clock mean} {
   $buffer setLocation [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
   $buffer setPlacementStatus PLACED
   estimate_parasitics -placement
-  list $buffer $port_net [leaf_offset $pins $clock $mean]
+  list $buffer $port_net [leaf_offset $pins $clock $mean] [leaf_slack $pins]
 }
 
 proc balance_undo {pins net buffer port_net} {
@@ -198,7 +217,23 @@ proc balance_undo {pins net buffer port_net} {
   estimate_parasitics -placement
 }
 
-# nets one and two buffer levels above a leaf net, through plain buffers only, so that no gate or inversion is passed
+# the clock gate's clock pin moved to net feed, and the offset of the port registers below it
+proc gate_trial {pins gate feed clock mean} {
+  set iterm [$gate findITerm CLK]
+  $iterm disconnect
+  $iterm connect $feed
+  estimate_parasitics -placement
+  list [leaf_offset $pins $clock $mean] [leaf_slack $pins]
+}
+
+proc gate_undo {gate net} {
+  set iterm [$gate findITerm CLK]
+  $iterm disconnect
+  $iterm connect $net
+  estimate_parasitics -placement
+}
+
+# nets one and two buffer levels above a net, through plain buffers only, so that no gate or inversion is passed
 proc balance_feeds {net} {
   set feeds {}
   for {set level 0} {$level < 2} {incr level} {
@@ -209,6 +244,22 @@ proc balance_feeds {net} {
     lappend feeds $net
   }
   return $feeds
+}
+
+# the clock gate that drives a leaf net through plain buffers, or NULL
+proc leaf_gate {net} {
+  for {set level 0} {$level < 4} {incr level} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [$driver getInst]
+    }
+    if {![string match BUF* $master]} break
+    set net [[[$driver getInst] findITerm A] getNet]
+    if {$net eq "NULL"} break
+  }
+  return NULL
 }
 
 set registers [clock_registers]
@@ -232,10 +283,14 @@ foreach clock {core_clk cfg_clk} {
     dict lappend leaves [[$iterm getNet] getName] [list $iterm $pin]
   }
   set moved 0
+  set gates_moved {}
   dict for {leaf pins} $leaves {
     set offset [leaf_offset $pins $clock $mean]
-    if {abs($offset) <= $balance_limit} continue
+    if {abs($offset) <= $balance_window} continue
     set net [$block findNet $leaf]
+    set slack [leaf_slack $pins]
+    set floor [expr {min($slack, 0.0)}]
+    set best {}
     if {$offset < 0} {
       set trials [list [list $net $delay_master]]
     } else {
@@ -244,13 +299,29 @@ foreach clock {core_clk cfg_clk} {
         lappend trials [list $feed [[[$net getFirstOutput] getInst] getMaster]]
       }
     }
-    set best {}
     foreach trial $trials {
       lassign $trial feed master
-      lassign [balance_trial $pins $feed $master $clock $mean] buffer port_net after
+      lassign [balance_trial $pins $feed $master $clock $mean] buffer port_net after after_slack
       balance_undo $pins $net $buffer $port_net
-      if {abs($after) < abs($offset) - 3 && ($best eq {} || abs($after) < abs([lindex $best 2]))} {
-        set best [list $feed $master $after]
+      puts [format "port registers: %s on a buffer fed from %s: %.1f ps off the mean, setup %.1f ps (before %.1f, %.1f)" \
+        $leaf [$feed getName] $after $after_slack $offset $slack]
+      if {abs($after) <= $balance_window && abs($after) < abs($offset) - 3 && $after_slack >= $floor &&
+          ($best eq {} || abs($after) < abs([lindex $best 3]))} {
+        set best [list buffer $feed $master $after]
+      }
+    }
+    set gate [leaf_gate $net]
+    if {$offset > 0 && $gate ne "NULL" && [lsearch -exact $gates_moved [$gate getName]] < 0} {
+      set gate_net [[$gate findITerm CLK] getNet]
+      foreach feed [balance_feeds $gate_net] {
+        lassign [gate_trial $pins $gate $feed $clock $mean] after after_slack
+        gate_undo $gate $gate_net
+        puts [format "port registers: %s with gate %s fed from %s: %.1f ps off the mean, setup %.1f ps (before %.1f, %.1f)" \
+          $leaf [$gate getName] [$feed getName] $after $after_slack $offset $slack]
+        if {abs($after) <= $balance_window && abs($after) < abs($offset) - 3 && $after_slack >= $floor &&
+            ($best eq {} || abs($after) < abs([lindex $best 3]))} {
+          set best [list gate $feed $gate $after]
+        }
       }
     }
     if {$best eq {}} {
@@ -258,10 +329,18 @@ foreach clock {core_clk cfg_clk} {
         $clock]
       continue
     }
-    lassign $best feed master
-    lassign [balance_trial $pins $feed $master $clock $mean] buffer port_net after
-    puts [format "port registers: %d on %s from %.1f to %.1f ps off the mean of %s at ss, on %s fed from %s" \
-      [llength $pins] $leaf $offset $after $clock [$buffer getName] [$feed getName]]
+    lassign $best kind feed master
+    if {$kind eq "gate"} {
+      set gate $master
+      lassign [gate_trial $pins $gate $feed $clock $mean] after after_slack
+      lappend gates_moved [$gate getName]
+      puts [format "port registers: %d on %s from %.1f to %.1f ps off the mean of %s at ss, gate %s fed from %s" \
+        [llength $pins] $leaf $offset $after $clock [$gate getName] [$feed getName]]
+    } else {
+      lassign [balance_trial $pins $feed $master $clock $mean] buffer port_net after after_slack
+      puts [format "port registers: %d on %s from %.1f to %.1f ps off the mean of %s at ss, on %s fed from %s" \
+        [llength $pins] $leaf $offset $after $clock [$buffer getName] [$feed getName]]
+    }
     incr moved
   }
   puts [format "port registers: %s mean arrival %.1f ps at ss over %d registers, %d of %d port leaves moved" \
@@ -283,7 +362,7 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # setup, then hold at both corners
-repair_setup_hold 10 10
+repair_setup_hold 10 10 18
 
 # legal placement
 detailed_placement

@@ -24,6 +24,7 @@ report_worst_slack -min -digits 1
 report_tns -digits 1
 
 # repair on the routed estimate
+# the SRAM clock pins take 18 ps of hold uncertainty during hold repair, see repair.tcl
 # The margins allow for legalization and detailed routing: with none on setup and 5 ps on hold, repair reached
 # +0.5 ps and +5.0 ps, legalization and the incremental global route gave -3.2 ps and -2.8 ps, and extraction
 # of the routed block -6.7 ps and -5.8 ps; repair_design without a margin left 55 pins over the 0.32 ns slew
@@ -35,7 +36,7 @@ global_route -start_incremental
 unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -slew_margin 20 -cap_margin 10
 read_constraints func
-repair_setup_hold 15 15
+repair_setup_hold 15 15 18
 detailed_placement
 check_placement -verbose
 global_connect
@@ -52,7 +53,7 @@ for {set round 1} {$round <= 2} {incr round} {
   if {$hold_ff >= 5 && $hold_ss >= 5} break
   puts [format "global route: hold %.1f ps at ff, %.1f ps at ss, repair round %d" $hold_ff $hold_ss $round]
   global_route -start_incremental
-  repair_setup_hold 15 15
+  repair_setup_hold 15 15 18
   detailed_placement
   check_placement -verbose
   global_connect
