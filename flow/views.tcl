@@ -149,6 +149,132 @@ proc supply_ports {block} {
   return $supplies
 }
 
+# the functional constraints from copies without set_driving_cell
+# a model counts a port's driving cell into every arc from that port, and the clock port's into every arc of
+# the block, while the integrator's timing adds its own driver at the pin again. The models and the flat timing
+# that they are held against therefore read copies of the constraints with set_driving_cell left out.
+proc read_driverless_constraints {folder {others {}}} {
+  file mkdir $folder
+  set dropped 0
+  foreach source [glob [file join $::env(PROJECT_DIR) constraints *.sdc]] {
+    set kept {}
+    foreach line [split [read_text $source] \n] {
+      if {[regexp {^\s*(\S+)} $line -> command] && $command in [concat set_driving_cell $others]} {
+        if {[string index [string trimright $line] end] eq "\\"} {
+          fail "$command in [file tail $source] runs over more than one line"
+        }
+        if {$command eq "set_driving_cell"} {
+          incr dropped
+        }
+        continue
+      }
+      lappend kept $line
+    }
+    write_text $folder/[file tail $source] [join $kept \n]
+  }
+  if {!$dropped} {
+    fail "no set_driving_cell found in the constraints"
+  }
+  set ::clock_tree_built 1
+  set messages [captured [list read_sdc $folder/tnr_func.sdc]]
+  if {[regexp -line {\[WARNING STA-[0-9]+\].*not found} $messages]} {
+    puts $messages
+    fail "names in tnr_func.sdc match nothing"
+  }
+  return $dropped
+}
+
+# earliest and latest arrival at each output by clock, in ps
+proc output_arrivals {} {
+  # report_arrival reads the arrivals as they stand, so the timing is brought up to date first
+  captured {report_worst_slack -max}
+  captured {report_worst_slack -min}
+  set found {}
+  foreach port [get_ports -filter "direction == output"] {
+    set name [get_full_name $port]
+    foreach line [split [string trim [captured [list report_arrival -digits 5 $port]]] \n] {
+      if {[string trim $line] eq ""} continue
+      if {![regexp {^\((.+) (\^|v)\) r (\S+):(\S+) f (\S+):(\S+)$} $line -> clock edge rise_min rise_max fall_min fall_max]} {
+        fail "cannot read the arrival '$line' at $name"
+      }
+      set figures [list $rise_min $rise_max $fall_min $fall_max]
+      if {[lsearch -not -regexp $figures {^-?[0-9.]+(e[-+]?[0-9]+)?$}] >= 0} continue
+      if {[get_clocks -quiet $clock] eq ""} {
+        fail "$name has an arrival from $clock, which no clocked arc of a model can carry"
+      }
+      # every register behind a port launches on a rising edge, so the edge time is the waveform's first
+      if {$edge ne "^"} {
+        fail "$name is launched on the falling edge of $clock, which the models are not checked for"
+      }
+      set source [get_full_name [get_property [get_clocks $clock] sources]]
+      dict set found $name $source rise [list $rise_min $rise_max]
+      dict set found $name $source fall [list $fall_min $fall_max]
+    }
+  }
+  return $found
+}
+
+# port arcs as write_timing_model sums them, one line each, in ps
+proc port_arc_figures {path header} {
+  set lines $header
+
+  # clock to output
+  dict for {name clocks} [output_arrivals] {
+    dict for {clock edges} $clocks {
+      dict for {rf figures} $edges {
+        lappend lines [format "output %s %s rise %s %.5f %.5f" $name $clock $rf {*}$figures]
+      }
+    }
+  }
+
+  # setup and hold at the inputs
+  # each input is launched by OpenSTA's default arrival clock at 0, as write_timing_model launches it, so that no
+  # exception between the clocks applies, and takes the largest margin to each clock over all its paths
+  sta::set_use_default_arrival_clock 1
+  set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
+  set inputs {}
+  foreach port [get_ports -filter "direction == input"] {
+    if {[get_full_name $port] ni $clock_ports} {
+      lappend inputs $port
+      set_input_delay 0 $port
+    }
+  }
+
+  foreach port $inputs {
+    set name [get_full_name $port]
+    set margins {}
+    foreach rf {rise fall} {
+      foreach end [find_timing_paths -${rf}_from $port -path_delay min_max -group_path_count 1000000 \
+          -endpoint_path_count 1] {
+        set clock [$end target_clk]
+        if {$clock eq "NULL" || $clock eq ""} continue
+        set edge [expr {[[$end target_clk_edge] transition] in {rise ^} ? "rise" : "fall"}]
+        set arrival [$end data_arrival_time]
+        set latency [$end target_clk_delay]
+        if {[$end min_max] eq "max"} {
+          set kind setup
+          set margin [expr {($arrival - $latency + [$end margin]) * 1e12}]
+        } else {
+          set kind hold
+          set margin [expr {($latency - $arrival + [$end margin]) * 1e12}]
+        }
+        set key [list $kind [get_full_name [get_property $clock sources]] $edge $rf]
+        if {![dict exists $margins $key] || [dict get $margins $key] < $margin} {
+          dict set margins $key $margin
+        }
+      }
+    }
+    dict for {key margin} $margins {
+      lassign $key kind clock edge rf
+      lappend lines [format "%s %s %s %s %s %.5f" $kind $name $clock $edge $rf $margin]
+    }
+  }
+  lappend lines end
+  write_text $path.part "[join $lines \n]\n"
+  file rename -force $path.part $path
+  puts "views-flat: [file tail $path]: [expr {[llength $lines] - [llength $header] - 1}] arcs"
+}
+
 if {$step in {ss ff}} {
   source $flow_dir/kit.tcl
   source $platform_dir/liberty_suppressions.tcl
@@ -168,37 +294,13 @@ if {$step in {ss ff}} {
   set_layer_rc -layer M9 -resistance 8.9e-3
   load_parasitics $corner
 
-  # constraints without input drivers
-  # a model counts a port's driving cell into every arc from that port, and the clock port's into every
-  # arc of the block, while the integrator's timing adds its own driver at the pin again. The model is
-  # therefore written from copies of the constraints with set_driving_cell left out.
-  set sdc_dir $work_dir/sdc_$corner
-  file mkdir $sdc_dir
-  set dropped 0
-  foreach source [glob [file join $::env(PROJECT_DIR) constraints *.sdc]] {
-    set kept {}
-    foreach line [split [read_text $source] \n] {
-      if {[regexp {^\s*set_driving_cell\M} $line]} {
-        if {[string index [string trimright $line] end] eq "\\"} {
-          fail "set_driving_cell in [file tail $source] runs over more than one line"
-        }
-        incr dropped
-        continue
-      }
-      lappend kept $line
-    }
-    write_text $sdc_dir/[file tail $source] [join $kept \n]
-  }
-  if {!$dropped} {
-    fail "no set_driving_cell found in the constraints"
-  }
-  set ::clock_tree_built 1
-  set messages [captured [list read_sdc $sdc_dir/tnr_func.sdc]]
-  if {[regexp -line {\[WARNING STA-[0-9]+\].*not found} $messages]} {
-    puts $messages
-    fail "names in tnr_func.sdc match nothing"
-  }
-  puts "views: $corner model from the functional constraints without $dropped set_driving_cell line(s), see $sdc_dir"
+  # constraints without input drivers, see read_driverless_constraints, and without the output load
+  # write_timing_model times each clock-to-output arc with the port's load and then adds the SoC's load from its
+  # table on top. With a SPEF read, OpenSTA keeps each net's reduced load once it is timed, and the constraints
+  # time the design, so the load is left out of the copies rather than set to 0 afterwards.
+  set dropped [read_driverless_constraints $work_dir/sdc_$corner set_load]
+  puts "views: $corner model from the functional constraints without $dropped set_driving_cell line(s) and the\
+    output load, see $work_dir/sdc_$corner"
 
   set name tnr_$corner.lib
   write_timing_model -library_name tnr_$corner -cell_name $top $out_dir/$name.tmp
@@ -252,6 +354,57 @@ if {$step in {ss ff}} {
     "/* $top at $kit_corner ($voltage V, $temperature C), functional mode, from [file tail $database] with $source_note,\
        without input drivers, written by $generator" \
     "   estimate: $note */"] \n]
+
+  # min view
+  # write_timing_model gives each clock-to-output table the latest arrival at the port, which the SoC would
+  # take for hold as well. The min view lowers each table by the spread from the earliest to the latest
+  # arrival at that port, timed as the model was, without the derates.
+  unset_timing_derate
+  set arrivals [output_arrivals]
+  set lowered {}
+  set kept {}
+  set pin ""
+  set clock ""
+  set kind ""
+  set table ""
+  foreach line [split $model \n] {
+    regexp {^    pin\("([^"]+)"\) \{} $line -> pin
+    regexp {^\s+related_pin : "([^"]+)";} $line -> clock
+    regexp {^\s+(cell_rise|cell_fall|rise_transition|fall_transition|rise_constraint|fall_constraint)\(} $line -> table
+    if {[regexp {^\s+timing_type : (\S+);} $line -> kind] &&
+        ![regexp {^(setup_|hold_)(rising|falling)$|^rising_edge$|^(min|max)_clock_tree_path$} $kind]} {
+      fail "$pin has a $kind arc in $name, for which the min view has no earliest figure"
+    }
+    if {$kind eq "rising_edge" && $table in {cell_rise cell_fall} &&
+        [regexp {^(\s+values\(")([^"]+)("\);)$} $line -> before values after]} {
+      set rf [string range $table 5 end]
+      if {![dict exists $arrivals $pin $clock $rf]} {
+        fail "no arrival at $pin from $clock for the $table table in $name"
+      }
+      lassign [dict get $arrivals $pin $clock $rf] earliest latest
+      set spread [expr {$latest - $earliest}]
+      set line $before[join [lmap value [split $values ,] {format %.5f [expr {$value - $spread}]}] ,]$after
+      lappend lowered [list $spread $pin]
+    }
+    lappend kept $line
+  }
+  if {![llength $lowered]} {
+    fail "no clock-to-output table in $name to lower"
+  }
+  set min_model [join $kept \n]
+  if {![regsub "\nlibrary \\(tnr_$corner\\) \{" "\n$min_model" "\nlibrary (tnr_${corner}_min) \{" min_model]} {
+    fail "no library tnr_$corner in $name"
+  }
+  set min_name tnr_${corner}_min.lib
+  write_text $out_dir/$min_name.tmp [string range $min_model 1 end]
+  lassign [lindex [lsort -real -index 0 $lowered] end] largest largest_pin
+  finish_view $min_name [join [list \
+    "/* $top at $kit_corner ($voltage V, $temperature C), functional mode, min view for hold: $name with each\
+       clock-to-output table lowered by the spread from the earliest to the latest arrival at its port, from\
+       [file tail $database] with $source_note, without input drivers, written by $generator" \
+    "   estimate: $note */"] \n]
+  puts [format "views: %s: %d clock-to-output tables lowered by %.1f to %.1f ps (the most at %s)" $min_name \
+    [llength $lowered] [lindex [lsort -real -index 0 $lowered] 0 0] $largest $largest_pin]
   exit 0
 }
 
@@ -385,6 +538,97 @@ if {$step in {func shift}} {
   write_verilog -include_pwr_gnd $out_dir/tnr.pg.v.tmp
   finish_view tnr.pg.v "// $top netlist from [file tail $database] with every cell and the supply ports\
     [join [dict keys [supply_ports $block]] {, }], written by $generator"
+  exit 0
+}
+
+# flat timing of the plain netlist with a corner's parasitics, against which the models are held
+if {[regexp {^flat-(ss|ff)$} $step -> corner]} {
+  source $flow_dir/kit.tcl
+  source $platform_dir/liberty_suppressions.tcl
+  suppress_message ORD 2056
+  foreach view [list tnr.v tnr_$corner.spef] {
+    if {![file exists $out_dir/$view]} {
+      fail "no view $view in $out_dir, made by make views"
+    }
+  }
+  read_kit [string toupper $corner]
+  captured [list read_verilog $out_dir/tnr.v]
+  captured [list link_design $top]
+  set messages [captured [list read_spef $out_dir/tnr_$corner.spef]]
+  if {[regexp -line {\[(WARNING|ERROR) [A-Z]+-[0-9]+\].*} $messages line]} {
+    fail "tnr_$corner.spef: $line"
+  }
+  # the load that the models are looked up at, set before the constraints time the design since a SPEF net's
+  # load is kept once timed (see the ss and ff steps)
+  set load $::env(VIEWS_FLAT_LOAD)
+  if {![regexp -line {^\s*set_load\s+(\S+)\s+\[all_outputs\]} \
+      [read_text [file join $::env(PROJECT_DIR) constraints tnr_common.sdc]] -> constrained] || $constrained != $load} {
+    fail "the constraints do not load every output with VIEWS_FLAT_LOAD, $load fF"
+  }
+  set_load $load [all_outputs]
+
+  # the input delays go too, since each input is timed from an ideal edge at its pin below, and the checker's
+  # constraints refuse to replace an input delay that has a reference pin
+  read_driverless_constraints $work_dir/flat_sdc_$corner {set_input_delay set_load}
+
+  # write_timing_model sets the derates aside
+  unset_timing_derate
+  file mkdir $::env(VIEWS_FLAT)
+  port_arc_figures $::env(VIEWS_FLAT)/flat_$corner.txt [list "corner $corner" "timing flat tnr.v tnr_$corner.spef" \
+    "load $::env(VIEWS_FLAT_LOAD)"]
+  exit 0
+}
+
+# the models as the SoC reads them: a top level with the block as one cell, the max view for setup and the min
+# view for hold
+if {[regexp {^model-(ss|ff)$} $step -> corner]} {
+  source $flow_dir/kit.tcl
+  package require json
+  foreach view [list tnr.v tnr.lef tnr_$corner.lib tnr_${corner}_min.lib] {
+    if {![file exists $out_dir/$view]} {
+      fail "no view $view in $out_dir, made by make views"
+    }
+  }
+
+  # top level from the ports of tnr.v
+  set ports {}
+  set declarations {}
+  set channel [open $out_dir/tnr.v]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*(input|output|inout)\s+(\[[0-9]+:[0-9]+\]\s+)?(\S+)\s*;$} $line -> direction range port]} {
+      lappend ports $port
+      lappend declarations "  $direction $range$port;"
+    }
+  }
+  close $channel
+  if {![llength $ports]} {
+    fail "no port declarations in tnr.v"
+  }
+  file mkdir $::env(VIEWS_FLAT)
+  set wrapper $::env(VIEWS_FLAT)/model_top_$corner.v
+  set connections [join [lmap port $ports {format ".%s(%s)" $port $port}] {, }]
+  write_text $wrapper [join [list "module ${top}_top ([join $ports {, }]);" {*}$declarations \
+    "  $top u_$top ($connections);" endmodule ""] \n]
+
+  read_lef $tech_lef
+  captured [list read_lef $out_dir/tnr.lef]
+  foreach {flag view} [list -max tnr_$corner.lib -min tnr_${corner}_min.lib] {
+    set messages [captured [list read_liberty $flag $out_dir/$view]]
+    if {[regexp -line {\[(WARNING|ERROR) STA-[0-9]+\].*} $messages line]} {
+      fail "$view: $line"
+    }
+  }
+  captured [list read_verilog $wrapper]
+  captured [list link_design ${top}_top]
+  set design [json::json2dict [read_text [file join $::env(PROJECT_DIR) design.json]]]
+  foreach clock [dict get $design clocks] {
+    create_clock -name [dict get $clock port] -period [expr {[dict get $clock period_ns] * 1000}] \
+      [get_ports [dict get $clock port]]
+  }
+  set_propagated_clock [all_clocks]
+  set_load $::env(VIEWS_FLAT_LOAD) [all_outputs]
+  port_arc_figures $::env(VIEWS_FLAT)/model_$corner.txt [list "corner $corner" \
+    "timing model tnr_$corner.lib (max) tnr_${corner}_min.lib (min)" "load $::env(VIEWS_FLAT_LOAD)"]
   exit 0
 }
 
@@ -824,17 +1068,17 @@ if {$step eq "check-lef"} {
   finish_check lef $problems $summary
 }
 
-if {[regexp {^check-lib_(ss|ff)$} $step -> corner]} {
+if {[regexp {^check-lib_((ss|ff)(_min)?)$} $step -> view corner]} {
   set reference [reference]
-  set name tnr_$corner.lib
+  set name tnr_$view.lib
   set problems [header_problem $name]
   set messages [captured [list read_liberty $out_dir/$name]]
   if {[regexp -line {\[(WARNING|ERROR) STA-[0-9]+\].*} $messages line]} {
     lappend problems "$name: $line"
   }
-  set cell [get_lib_cells -quiet tnr_$corner/$top]
+  set cell [get_lib_cells -quiet tnr_$view/$top]
   if {$cell eq ""} {
-    fail "$name has no cell $top in library tnr_$corner"
+    fail "$name has no cell $top in library tnr_$view"
   }
   set pins {}
   set supply_pins {}
@@ -930,7 +1174,53 @@ if {[regexp {^check-lib_(ss|ff)$} $step -> corner]} {
   }
   set summary [list "$name: [dict size $pins] pins, clocks [join $clocks {, }], pg_pins [join $supply_pins {, }],\
     $constrained inputs and $driven outputs with arcs, [llength $bare] ports without: [lrange $bare 0 5] ..."]
-  finish_check lib_$corner $problems $summary
+
+  # a min view is its max view with the clock-to-output tables lowered and nothing else changed
+  if {$view ne $corner} {
+    set max_name tnr_$corner.lib
+    if {![file exists $out_dir/$max_name]} {
+      fail "no view $max_name in $out_dir for $name"
+    }
+    set min_lines [lrange [split $text \n] [lsearch -regexp [split $text \n] {^library \(}] end]
+    set max_text [read_text $out_dir/$max_name]
+    set max_lines [lrange [split $max_text \n] [lsearch -regexp [split $max_text \n] {^library \(}] end]
+    if {[llength $min_lines] != [llength $max_lines]} {
+      lappend problems "$name has [llength $min_lines] lines from its library group, $max_name [llength $max_lines]"
+    } else {
+      set lowered 0
+      set kind ""
+      set table ""
+      set pin ""
+      foreach min_line $min_lines max_line $max_lines {
+        regexp {^    pin\("([^"]+)"\) \{} $max_line -> pin
+        regexp {^\s+timing_type : (\S+);} $max_line -> kind
+        regexp {^\s+(cell_rise|cell_fall|rise_transition|fall_transition|rise_constraint|fall_constraint)\(} $max_line \
+          -> table
+        if {$min_line eq $max_line} continue
+        if {[regexp {^library \(} $max_line] && $min_line eq "library (tnr_$view) \{"} continue
+        if {$kind eq "rising_edge" && $table in {cell_rise cell_fall} &&
+            [regexp {^\s+values\("([^"]+)"\);$} $min_line -> min_values] &&
+            [regexp {^\s+values\("([^"]+)"\);$} $max_line -> max_values] &&
+            [llength [split $min_values ,]] == [llength [split $max_values ,]]} {
+          foreach low [split $min_values ,] high [split $max_values ,] {
+            if {$low > $high} {
+              lappend problems "the $table table of $pin is later in $name than in $max_name"
+              break
+            }
+          }
+          incr lowered
+          continue
+        }
+        lappend problems "$name differs from $max_name outside the clock-to-output tables: '[string trim $min_line]'"
+        break
+      }
+      if {!$lowered} {
+        lappend problems "$name lowers no clock-to-output table of $max_name"
+      }
+      lappend summary "$name: $lowered clock-to-output tables lowered from $max_name, every other line the same"
+    }
+  }
+  finish_check lib_$view $problems $summary
 }
 
 if {$step eq "check-netlist"} {

@@ -18,12 +18,12 @@ VIEWS_ENV = PROJECT_DIR=$(CURDIR) BUILD_DIR=$(FLOW_BUILD) TOP=$(TOP_MODULE) THRE
   VIEWS_SPEF=$(VIEWS_SPEF)
 RUN_VIEWS = timeout 3600 $(OPENROAD) -no_init -no_splash -threads 1 -exit flow/views.tcl
 
-views_ss = tnr_ss.lib
-views_ff = tnr_ff.lib
+views_ss = tnr_ss.lib tnr_ss_min.lib
+views_ff = tnr_ff.lib tnr_ff_min.lib
 views_func = tnr_func.sdc tnr.lef tnr.v tnr.pg.v
 views_shift = tnr_shift.sdc
 
-.PHONY: views views-copy views-reports views-check views-budgets $(addprefix views-step-,$(VIEWS_STEPS))
+.PHONY: views views-copy views-reports views-check views-budgets views-flat views-flat-bad $(addprefix views-step-,$(VIEWS_STEPS))
 
 # each corner and each mode is a session of its own, and they run side by side
 views:
@@ -32,7 +32,7 @@ views:
 	  test -f $$file || { echo "views: no file $$file"; exit 1; }; \
 	  test $$file -nt $(VIEWS_DB) || { echo "views: $$file is older than $(VIEWS_DB)"; exit 1; }; \
 	done
-	@rm -rf $(VIEWS_DIR)/tnr* $(VIEWS_DIR)/reports $(VIEWS_WORK) $(VIEWS_DIR)/bad
+	@rm -rf $(VIEWS_DIR)/tnr* $(VIEWS_DIR)/reports $(VIEWS_WORK) $(VIEWS_DIR)/bad $(VIEWS_DIR)/flat
 	@mkdir -p $(VIEWS_DIR)/logs $(VIEWS_WORK)
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory -j$(VIEWS_JOBS) $(addprefix views-step-,$(VIEWS_STEPS)) views-copy views-reports \
@@ -147,11 +147,90 @@ layout.write(os.environ["OUT"])
 endef
 export VIEWS_GDS_COVER
 
+# the port (with $(2) = pin) or the port and clock (pin " from " clock) of a model's first clock-to-output arc, and
+# the model with that arc's cell_rise table $(1) ps later
+views_first_output = $(shell awk 'index($$0, "    pin") == 1 { split($$0, part, "\""); pin = part[2] } \
+  /related_pin :/ { split($$0, part, "\""); clock = part[2] } /timing_type : rising_edge;/ { print $(2); exit }' $(1))
+views_later_table = awk -v later=$(1) '/timing_type : rising_edge;/ && !done { arc = 1 } arc && /cell_rise\(/ { table = 1 } \
+  table && /values\("/ { match($$0, /"[^"]*"/); count = split(substr($$0, RSTART + 1, RLENGTH - 2), value, ","); \
+    line = substr($$0, 1, RSTART); \
+    for (i = 1; i <= count; i++) line = line sprintf("%s%.5f", i > 1 ? "," : "", value[i] + later); \
+    print line substr($$0, RSTART + RLENGTH - 1); arc = 0; table = 0; done = 1; next } { print }' $(2)
+
+# models against flat timing
+# the flat netlist with each corner's SPEF and a top level holding the block as one cell read the same
+# constraints, and every port arc of the models must lie within VIEWS_FLAT_TOLERANCE of the flat figure
+VIEWS_FLAT := $(VIEWS_DIR)/flat
+VIEWS_FLAT_STEPS := flat-ss flat-ff model-ss model-ff
+# the load that the block's constraints put on every output
+VIEWS_FLAT_LOAD ?= 5
+# both sides read the same netlist, parasitics and libraries, so only the model's linear load table and its
+# rounding can part them, while each fault that the models have had put some arc 7 ps or more off
+VIEWS_FLAT_TOLERANCE ?= 2
+VIEWS_FLAT_ENV = PROJECT_DIR=$(CURDIR) TOP=$(TOP_MODULE) VIEWS_WORK=$(VIEWS_WORK) VIEWS_FLAT_LOAD=$(VIEWS_FLAT_LOAD)
+views_flat_compare = $(PYTHON_EXE) scripts/views_flat.py $(VIEWS_FLAT_TOLERANCE) $(VIEWS_FLAT)/flat_ss.txt $(1) \
+  $(VIEWS_FLAT)/flat_ff.txt $(VIEWS_FLAT)/model_ff.txt
+
+.PHONY: $(addprefix views-flat-step-,$(VIEWS_FLAT_STEPS))
+
+views-flat:
+	@rm -rf $(VIEWS_FLAT) && mkdir -p $(VIEWS_FLAT) $(VIEWS_WORK)
+	@echo "views-flat: tolerance $(VIEWS_FLAT_TOLERANCE) ps, since the models and the flat timing read the same netlist," \
+	  "parasitics and libraries, and only a model's linear load table and its rounding may part them"
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -k -j$(VIEWS_JOBS) $(addprefix views-flat-step-,$(VIEWS_FLAT_STEPS)) \
+	  || { echo "views-flat: failed"; exit 1; }; \
+	$(call views_flat_compare,$(VIEWS_FLAT)/model_ss.txt) --listing $(VIEWS_FLAT)/arcs.txt \
+	  || { echo "views-flat: failed, every arc is in $(VIEWS_FLAT)/arcs.txt"; exit 1; }; \
+	echo "views-flat: took $$(( $$(date +%s) - start )) s, every arc is in $(VIEWS_FLAT)/arcs.txt"
+	@$(MAKE) --no-print-directory views-flat-bad
+
+$(addprefix views-flat-step-,$(VIEWS_FLAT_STEPS)): views-flat-step-%:
+	@start=$$(date +%s); \
+	$(VIEWS_FLAT_ENV) VIEWS_DIR=$(or $(VIEWS_FLAT_VIEWS),$(VIEWS_DIR)) VIEWS_FLAT=$(VIEWS_FLAT) VIEWS_STEP=$* \
+	  $(RUN_VIEWS) > $(VIEWS_FLAT)/$*.log 2>&1; \
+	code=$$?; \
+	grep -E '^(views|views-flat):' $(VIEWS_FLAT)/$*.log; \
+	if [ $$code -ne 0 ]; then \
+	  grep -E '^(ERROR|\[ERROR|Error)' $(VIEWS_FLAT)/$*.log; \
+	  echo "views-flat: $* failed (exit $$code), see $(VIEWS_FLAT)/$*.log"; exit 1; \
+	fi; \
+	echo "views-flat: $* took $$(( $$(date +%s) - start )) s"
+
+# bad copy: the first clock-to-output table of tnr_ss.lib 10 ps late, timed as the SoC reads it and held
+# against the flat figures of make views-flat
+VIEWS_FLAT_BAD = $(VIEWS_BAD)/flat
+views_flat_bad_arc = $(call views_first_output,$(VIEWS_DIR)/tnr_ss.lib,pin " from " clock)
+views-flat-bad:
+	@for corner in ss ff; do \
+	  test -f $(VIEWS_FLAT)/flat_$$corner.txt -a -f $(VIEWS_FLAT)/model_$$corner.txt \
+	    || { echo "views-flat-bad: no figures of $$corner in $(VIEWS_FLAT), made by make views-flat"; exit 1; }; \
+	done
+	@rm -rf $(VIEWS_FLAT_BAD) && mkdir -p $(VIEWS_FLAT_BAD)/views
+	@for view in tnr.v tnr.lef tnr_ss_min.lib; do \
+	  ln -s $(CURDIR)/$(VIEWS_DIR)/$$view $(VIEWS_FLAT_BAD)/views/ || exit 1; \
+	done
+	@$(call views_later_table,10,$(VIEWS_DIR)/tnr_ss.lib) > $(VIEWS_FLAT_BAD)/views/tnr_ss.lib
+	@test "$$(diff $(VIEWS_DIR)/tnr_ss.lib $(VIEWS_FLAT_BAD)/views/tnr_ss.lib | grep -c '^>')" = 1 \
+	  || { echo "views-flat-bad: the shifted copy of tnr_ss.lib does not differ in exactly one line"; exit 1; }
+	@$(MAKE) --no-print-directory views-flat-step-model-ss VIEWS_FLAT=$(VIEWS_FLAT_BAD) \
+	  VIEWS_FLAT_VIEWS=$(VIEWS_FLAT_BAD)/views || exit 1
+	@expected="ss clock to output, setup side: $(views_flat_bad_arc), rise, model"; \
+	if $(call views_flat_compare,$(VIEWS_FLAT_BAD)/model_ss.txt) > $(VIEWS_FLAT_BAD)/compare.log 2>&1; then \
+	  echo "views-flat-bad: the shifted model passed, but it must fail"; exit 1; \
+	elif grep -qF -- "$$expected" $(VIEWS_FLAT_BAD)/compare.log; then \
+	  grep -F -- "$$expected" $(VIEWS_FLAT_BAD)/compare.log; \
+	  echo "views-flat-bad: the shifted model failed as expected"; \
+	else \
+	  cat $(VIEWS_FLAT_BAD)/compare.log; \
+	  echo "views-flat-bad: the shifted model failed without '$$expected'"; exit 1; \
+	fi
+
 # read-back
 # the block's ports, outline and cells come from the database, and each view is read in a session of its
 # own against them; the GDS is read by KLayout against the abstract's outline
-VIEWS_CHECKS := lef lib_ss lib_ff netlist pg spef_ss spef_ff gds reports
-VIEWS_FILES := tnr.lef tnr_ss.lib tnr_ff.lib tnr.v tnr.pg.v tnr_func.sdc tnr_shift.sdc tnr_ss.spef tnr_ff.spef tnr.gds
+VIEWS_CHECKS := lef lib_ss lib_ff lib_ss_min lib_ff_min netlist pg spef_ss spef_ff gds reports
+VIEWS_FILES := tnr.lef tnr_ss.lib tnr_ff.lib tnr_ss_min.lib tnr_ff_min.lib tnr.v tnr.pg.v tnr_func.sdc tnr_shift.sdc tnr_ss.spef tnr_ff.spef tnr.gds
 
 define VIEWS_GDS_CHECK
 import os
@@ -236,7 +315,7 @@ views-check-%:
 VIEWS_BAD := $(VIEWS_DIR)/bad
 VIEWS_BAD_CASES := port clock pin parse supply outline lef_size keepout keepout_band keepout_overlap \
   keepout_outside corridor_blocked corridor_narrowed corridor_m4 netlist_port spare_missing spare_output pg_supply \
-  spef_port spef_net gds_outline gds_top
+  spef_port spef_net gds_outline gds_top min_later
 
 views_bad_check_port = lib_ss
 views_bad_view_port = tnr_ss.lib
@@ -372,6 +451,13 @@ views_bad_view_gds_top = tnr.gds
 views_bad_expect_gds_top = ERROR: tnr.gds has the top cells ['tnr_block'], tnr.lef the macro tnr
 views_bad_make_gds_top = CELL=tnr_block SIZE="$$(awk '/^  SIZE / { print $$2, $$4 }' $(VIEWS_DIR)/tnr.lef)" \
   GDS=/dev/stdout $(PYTHON_EXE) -c "$$VIEWS_GDS_BOX"
+
+# a min view whose first clock-to-output table lies 100 ps above its own, and so above the max view's
+views_bad_check_min_later = lib_ss_min
+views_bad_view_min_later = tnr_ss_min.lib
+views_bad_expect_min_later = ERROR: the cell_rise table of $(call views_first_output,$(VIEWS_DIR)/tnr_ss_min.lib,pin) is later in \
+  tnr_ss_min.lib than in tnr_ss.lib
+views_bad_make_min_later = $(call views_later_table,100,$(VIEWS_DIR)/tnr_ss_min.lib)
 
 $(addprefix views-bad-,$(VIEWS_BAD_CASES)): views-bad-%:
 	@rm -rf $(VIEWS_BAD)/$* && mkdir -p $(VIEWS_BAD)/$*
