@@ -580,6 +580,36 @@ set db_share [expr {100.0 * $db_gated_all / $db_flops}]
 puts [format "%-17s %7d %7d %6.1f%%" all $db_flops $db_gated_all $db_share]
 puts "spare flops (spare_*), clock pins tied low, not counted above: $spare_flops"
 
+# spare cells by name, with their area and leakage
+set dbu [$block getDbUnitsPerMicron]
+set spare_cells {}
+set spare_area 0.0
+set spare_insts {}
+foreach inst [$block getInsts] {
+  if {![string match spare* [$inst getName]]} continue
+  set master [$inst getMaster]
+  dict incr spare_cells [$master getName]
+  set spare_area [expr {$spare_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  lappend spare_insts [get_cells [$inst getName]]
+}
+puts ""
+puts "spare cells (names starting spare)"
+puts [format "%-24s %6s" cell count]
+set spare_count 0
+foreach master [lsort [dict keys $spare_cells]] {
+  puts [format "%-24s %6d" $master [dict get $spare_cells $master]]
+  incr spare_count [dict get $spare_cells $master]
+}
+set leakage {}
+foreach corner $corners {
+  set total 0.0
+  foreach inst $spare_insts {
+    set total [expr {$total + [lindex [sta::instance_power $inst [sta::find_scene $corner]] 2]}]
+  }
+  lappend leakage [format "%.3f uW at %s" [expr {$total * 1e6}] $corner]
+}
+puts [format "%-24s %6d, %.1f um2, leakage %s" all $spare_count $spare_area [join $leakage ", "]]
+
 puts ""
 set slvt_pass [expr {$slvt_share <= $slvt_limit}]
 puts [format "SLVT share: %d of %d standard cells, %.2f%%, limit %s%%: %s" $slvt $standard $slvt_share $slvt_limit \
@@ -587,5 +617,5 @@ puts [format "SLVT share: %d of %d standard cells, %.2f%%, limit %s%%: %s" $slvt
 if {!$slvt_pass} {
   fail [format "SLVT share %.2f%% is over %s%%" $slvt_share $slvt_limit]
 }
-puts [format "CLOCK-REPORT DONE: %d corners, %d port registers, %.1f%% of %d flops behind a clock gate, %d spare flops\
-  apart" [llength $corners] [dict size $port_registers] $db_share $db_flops $spare_flops]
+puts [format "CLOCK-REPORT DONE: %d corners, %d port registers, %.1f%% of %d flops behind a clock gate, %d spare cells\
+  apart" [llength $corners] [dict size $port_registers] $db_share $db_flops $spare_count]

@@ -545,6 +545,13 @@ def check_trace(netlist, quiet=False):
         print(f"  chain {chain['index']:2}: {len(chain['flops'])} flops, {chain_latches}, "
               f"{count(chain['buffers'], 'buffer')}, {'inverting' if chain['parity'] else 'not inverting'}, "
               f"{chain['flops'][0]['name']} to {chain['flops'][-1]['name']}")
+    # spare cells are counted by name, and their flops are plain flops that no chain may reach
+    on_chains = {flop["name"] for chain in chains.chains for flop in chain["flops"]}
+    on_chains.update(latch for chain in chains.chains for latch in chain["latches"])
+    spares = [instance for instance in netlist.instances if instance["name"].startswith("spare")]
+    spare_flops = [instance for instance in spares if instance["master"].startswith(("DFF", "SDF"))]
+    print(f"  spare cells (names starting spare): {len(spares)}, {len(spare_flops)} of them flops, "
+          f"{sum(instance['name'] in on_chains for instance in spares)} on a chain")
     print(f"SCAN-SIM PASS trace: {CHAINS} chains of {min(lengths)} to {max(lengths)} flops, {sum(lengths)} scan "
           f"flops, {count(latches, 'lockup latch', 'lockup latches')}, {buffers} buffers and inverters on links "
           f"({elapsed(start)})")
