@@ -24,7 +24,8 @@ report_worst_slack -min -digits 1
 report_tns -digits 1
 
 # repair on the routed estimate
-# the SRAM clock pins take 18 ps of hold uncertainty during hold repair, see repair.tcl
+# the SRAM clock pins take 18 ps of hold uncertainty during hold repair, and nets with under 110 ps of setup slack
+# get no hold buffer, see repair.tcl
 # The margins allow for legalization and detailed routing: with none on setup and 5 ps on hold, repair reached
 # +0.5 ps and +5.0 ps, legalization and the incremental global route gave -3.2 ps and -2.8 ps, and extraction
 # of the routed block -6.7 ps and -5.8 ps; repair_design without a margin left 55 pins over the 0.32 ns slew
@@ -36,7 +37,7 @@ global_route -start_incremental
 unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -slew_margin 20 -cap_margin 10
 read_constraints func
-repair_setup_hold 15 15 18
+repair_setup_hold 15 15 18 110
 detailed_placement
 check_placement -verbose
 global_connect
@@ -53,7 +54,7 @@ for {set round 1} {$round <= 2} {incr round} {
   if {$hold_ff >= 5 && $hold_ss >= 5} break
   puts [format "global route: hold %.1f ps at ff, %.1f ps at ss, repair round %d" $hold_ff $hold_ss $round]
   global_route -start_incremental
-  repair_setup_hold 15 15 18
+  repair_setup_hold 15 15 18 110
   detailed_placement
   check_placement -verbose
   global_connect
@@ -67,6 +68,12 @@ set global_setup [worst_slack -corner ss -max]
 set global_tns [total_negative_slack -corner ss -max]
 set global_hold [worst_slack -corner ff -min]
 puts [format "global route: setup %.1f ps (tns %.1f ps) at ss, hold %.1f ps at ff" $global_setup $global_tns $global_hold]
+write_db $build_dir/5_global.odb
+
+# ROUTE_STOP=global ends the stage here, to judge a change at global route
+if {[info exists ::env(ROUTE_STOP)] && $::env(ROUTE_STOP) eq "global"} {
+  exit
+}
 
 # antennas
 # the technology LEF states no antenna rule and the kit has no diode, so this only confirms that
