@@ -310,16 +310,41 @@ The runs up to backend-8 found eleven more cases, each of which changed the RTL,
        ``core_clk`` port registers sat 49.0 ps from the mean arrival against sign-off's 50 ps.
      - medium
      - The ECO stage holds hold at 5 ps or more at both corners and in the shift mode. The tree stage moves the
-       port registers of a leaf that arrives more than 8 ps from the mean at SS onto a buffer of their own, one or
-       two buffer levels higher when late, or behind a delay buffer when early. A hold repair margin of 20 ps in
-       the tree stage was tried and dropped (8,983 hold buffers against 3,978, setup -86.7 ps after repair).
-     - open: the routed database of the first clean run with these changes is not yet built (signoff/pending,
-       ``hold-margin`` and ``port-skew``)
+       port registers of a leaf that arrives more than 20 ps from the mean at SS, only into that window and only
+       where their setup stays at zero or above, and can move a late leaf's clock gate up the tree. Hold repair in
+       the tree and route stages gives the SRAM clock pins 18 ps of hold uncertainty. A hold repair margin of
+       20 ps in the tree stage was tried and dropped (8,983 hold buffers against 3,978, setup -86.7 ps after
+       repair), and so was a window of 8 ps (setup -87.6 ps after the tree) and one of 12 ps (-87.4 ps).
+     - open: no routed database with these changes yet (signoff/pending, ``hold-margin`` and ``port-skew``)
    * - 30
      - Release 1.0 came from two ``make signoff`` runs, the second after a fix to the ECO stage, and the cause of
        two differing readings of the same three swaps and of backend-8's differing clock-tree database was not
        found.
      - medium
      - The ECO stage reads slack after a full timing update, since the incremental update is the suspect. No
-       cause of the clock-tree difference was found.
-     - open: release 1.1 is to be one clean run (signoff/pending, ``one-run``)
+       cause of the clock-tree difference was found. In the second clean run of release 1.1 the placement was the
+       same byte for byte at 8 and 12 threads, and a second tree stage at 12 threads wrote the same database.
+     - open: release 1.1 is to be one clean run (signoff/pending, ``one-run``); the ECO's readings are not yet
+       tried again
+   * - 31
+     - The route stage's hold repair put an HB4 delay cell (104 ps at SS) on the net of ``axi_arready``'s input
+       buffer, which feeds both short paths to ``axi_arvalid_reg`` and long paths to ``u_fetch``'s queue
+       registers. Setup at global routing fell from +14.9 ps after the tree to -72.9 ps, and the second clean run
+       of release 1.1 was stopped.
+     - high
+     - Nets with less than 110 ps of setup slack at SS, the delay of the slowest hold cell, are ``dont_touch``
+       while the route stage repairs hold, so hold buffers go only where setup can take them.
+     - from 8cca552's clock-tree database at 01fdf9d: setup +5.6 ps and hold +5.5 ps at FF at global routing;
+       routed result open (run record "Release 1.1, second clean run")
+   * - 32
+     - The Liberty models were optimistic for hold at the SoC. ``write_timing_model`` writes one clock-to-output
+       table an arc, from the latest arrival, so every output's hold-side clock-to-output was 3.5 to 40.4 ps later
+       than in flat timing. The models were also written with the constraints' 5 fF output load still applied
+       under the SPEF, which on a clock-tree database made the setup-side clock-to-output up to 15.2 ps late at
+       SS. Release 1.0's views were written the same way and were not checked for it.
+     - medium
+     - The views are written from constraints without ``set_load``, and each corner has a min view whose
+       clock-to-output tables carry the earliest arrival. ``make views-flat`` holds every port arc of both views
+       against flat timing of ``tnr.v`` with the corner's SPEF, within 2 ps.
+     - on a clock-tree database with an SPEF from the placement estimate only: every arc within 0.79 ps; the
+       views of release 1.0 were not rebuilt (signoff/pending, ``liberty-flat``)

@@ -6,8 +6,8 @@ Staffa-TNR integration notes
 checkout of f97702b with the ECO stage and everything after it redone at c3fc8a2 (run record "Backend-10"), from its
 sign-off run and from the views built on it, unless another run is named. The block is signed off: that run gave
 SIGNOFF PASS, and so did ``signoff run --release`` on the same database. What sign-off does not cover is listed
-under Open items. The sections Keep-out and Spare cells describe release 1.1, whose run has not yet ended; every
-other section is release 1.0's.
+under Open items. The sections Keep-out, Spare cells and Min views and flat timing describe release 1.1, which is
+not yet built; every other section is release 1.0's.
 
 Outline and pins
 ----------------
@@ -139,7 +139,9 @@ and beside the macros and the keep-out, so that every standard-cell row has a gr
 ``AO21x1``, ``AOI21x1`` and ``OAI21x1``, two ``INVx1`` and one ``BUFx2`` (all LVT), and a ``TIELOx1`` cell whose
 net ``spare_NN_low`` holds every input and clock pin of the group. The outputs are open. The spares are fixed, in
 no scan chain and on no clock tree, and they are in ``tnr.v`` and ``tnr.pg.v``. A metal-only change reconnects
-them on the routing layers and keeps the base layers.
+them on the routing layers and keeps the base layers. Their leakage is 9.84 uW at SS and 0.61 uW at FF
+(``make clock-report`` on the clock-tree database of a0598f7's placement, which also lists them by cell).
+``make scan-sim`` counts them by name and finds none on a chain.
 
 Clocks
 ------

@@ -699,8 +699,9 @@ and are in no chain, and their clock pins are on the tie net, so they are on no 
      - 1
      - holds the group's inputs low
 
-A group has 13 cells of 1.7 um2 in all. The count follows from the grid: 59 groups on the grid and 16 more beside
-the macros and the keep-out, 75 groups and 975 cells, about 1.3% of the block's cells. A metal-only change connects
+A group has 13 cells of 1.53 um2 in all. The count follows from the grid: 59 groups on the grid and 16 more beside
+the macros and the keep-out, 75 groups and 975 cells, about 1.3% of the block's cells. They take 114.8 um2 and leak
+9.84 uW at SS and 0.61 uW at FF (``make clock-report`` on the clock-tree database of a0598f7's placement). A metal-only change connects
 a spare's inputs and outputs in place of the tie net, on the routing layers only.
 
 The tag array is placed where its connections pull it. Its registers have 130 direct nets to the scheduler, 22 to

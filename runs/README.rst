@@ -134,3 +134,23 @@ table.
      - 0 after the eighth pass; ECO 0 after its fourth
      - 11,372
      - backend10.rst
+   * - release11-1
+     - aafe076, clean checkout, monitor corridor, spare cells, port-register step with a window of 8 ps
+     - clock tree; routing not recorded
+     - -87.6 after the tree
+     - -2,031
+     - +8.1 after the tree
+     - \-
+     - \-
+     - 11,472 after the tree
+     - release11_tree.rst
+   * - release11-2
+     - 8cca552, clean checkout, port-register step with a window of 20 ps and a setup guard
+     - detailed routing, stopped in its third pass after global routing read setup -72.9 ps
+     - -72.9 at global routing (+14.9 after the tree)
+     - -2,438.9
+     - +5.5 at global routing
+     - 0
+     - 2,819 after the second pass
+     - 11,482 after the tree
+     - release11_second.rst

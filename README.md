@@ -11,10 +11,14 @@ macros, closed at 1.0 GHz at SS (0.63 V, 100 C).
 Release 1.0 (tag `v1.0`, commit fae8ff8) is **signed off**, and the figures of this page are its own unless
 marked otherwise. Main holds the work towards release 1.1, which is not yet built or signed off: a corridor on M5 to
 M7 from the monitor keep-out to the north edge, cleared on the same layers over the keep-out and open in the
-abstract; 75 groups of spare cells; an ECO stage that keeps 5 ps of hold and reads slack after a full timing update;
-and a tree stage that moves port registers towards the mean clock arrival. The first clean `make signoff` with these
-changes, at aafe076, had not reached the routed database when this page was written, so `signoff/pending` lists
-release 1.1's open items (one clean run, hold margin, port-register spread, Liberty models against flat timing).
+abstract; 75 groups of spare cells; a tree stage that moves port registers and clock gates towards the mean clock
+arrival only where setup allows; hold repair that keeps setup-critical nets free of hold buffers in the route stage;
+an ECO stage that keeps 5 ps of hold; and min timing views with a check of every port arc against flat timing.
+The first clean run (aafe076) failed setup after the tree, and the second (8cca552) was stopped in detailed routing
+after global routing read -72.9 ps (run records "Release 1.1, first clean run to the clock tree" and "Release 1.1,
+second clean run"). A third clean `make signoff`, at 01fdf9d, had not ended when this page was written, so
+`signoff/pending` lists release 1.1's open items (one clean run, hold margin, port-register spread, Liberty models
+against flat timing).
 
 The design of release 1.0 is as follows. `make signoff` from a clean checkout (run backend-10, run
 record "Backend-10") gave **SIGNOFF PASS** for `tnr`, with 28 checks passed and nothing on the pending list, and
@@ -124,12 +128,12 @@ nothing else running, it took 8 min 42 s. At ee0ccad it took 15 min 24 s, and 41
 | target | what it does |
 |---|---|
 | `make signoff` | the flow to GDS, then `signoff run signoff/tnr.toml` in full and the project's own checks on the final database |
-| `make place`, `make cts`, `make route`, `make eco`, `make final`, `make gds` | the flow up to that stage; a stage reruns only when its inputs' content changes. The flow runs at `THREADS=12` unless told otherwise, and repeats exactly only at a fixed count. `make cts` and `make eco` also report the clock pin slew at TT, which the stages do not time. `make eco` extracts the routed design in a session of its own, swaps Vt on failing setup and hold paths of the functional mode and on hold paths of the shift mode, which a session of its own times (no wire moves), then splits every net over 288 ps of slew and every clock leaf with a pin over 54 ps at TT, moves registers off clock trunks, legalizes the new cells and routes again only the nets it touched and the nets at detailed routing's last markers, in sessions of its own (a stop on a pin without access point, DRT-1231, starts the routing again with that pin's net too, three times at most); `ECO_REROUTE=0` keeps every wire and only reports what would need one; `ROUTE_ITERATIONS=1 make route` stops detailed routing after its first pass |
+| `make place`, `make cts`, `make route`, `make eco`, `make final`, `make gds` | the flow up to that stage; a stage reruns only when its inputs' content changes. The flow runs at `THREADS=12` unless told otherwise, and repeats exactly only at a fixed count. `make cts` and `make eco` also report the clock pin slew at TT, which the stages do not time. `make eco` extracts the routed design in a session of its own, swaps Vt on failing setup and hold paths of the functional mode and on hold paths of the shift mode, which a session of its own times (no wire moves), then splits every net over 288 ps of slew and every clock leaf with a pin over 54 ps at TT, moves registers off clock trunks, legalizes the new cells and routes again only the nets it touched and the nets at detailed routing's last markers, in sessions of its own (a stop on a pin without access point, DRT-1231, starts the routing again with that pin's net too, three times at most); `ECO_REROUTE=0` keeps every wire and only reports what would need one; `ROUTE_ITERATIONS=1 make route` stops detailed routing after its first pass, and `ROUTE_STOP=global make route` stops after global routing and its repair, with the database in `5_global.odb` |
 | `make synth-units` | cells by unit, from a synthesis that keeps the units apart |
 | `make views`, `make views-check` | hand-off views for integration: abstract LEF (open over the monitor keep-out on every layer that the block closes there, M1 to M7, and over the monitor corridor on M5 to M7), Liberty at SS and FF, each with a min view for hold, netlists with and without supplies, SPEF by corner, SDC by mode, GDS and the sign-off run's reports; `make views-check` reads each back against the database, counts the spare cells of both netlists by group, requires 24 bad copies to be rejected, and ends with `make views-budgets`, which prints the models' port budgets by group, the block's shapes at the monitor keep-out and corridor and the corridor's free signal tracks, and fails on a shape of a reserved layer there |
 | `make views-flat`, `make views-flat-bad` | every port arc of the timing models (input setup and hold, clock to output from the max view and from the min view) against flat timing of `tnr.v` with the corner's SPEF, at SS and FF; fails on a difference over 2 ps, a missing arc, corner or section, or a session that fails. it ends with `make views-flat-bad`, which feeds it a model with one table 10 ps late and requires it to fail |
-| `make scan-sim NETLIST=...` | scan shift and capture simulation of a netlist |
-| `make clock-report DB=...` | clock arrivals, port-register spread, SLVT share, and the share of flops behind a clock gate by unit with every ungated enable group; fails on an ungated group of four bits or more |
+| `make scan-sim NETLIST=...` | scan shift and capture simulation of a netlist; it counts the spare cells by name and the chains that reach them |
+| `make clock-report DB=...` | clock arrivals, port-register spread, SLVT share, the share of flops behind a clock gate by unit with every ungated enable group, and the spare cells by cell with their area and leakage; fails on an ungated group of four bits or more |
 | `make pointer-loop DB=... SPEF_SS=... SPEF_FF=...` | worst setup and hold path of each decoder's pointer loop at SS and at FF, with levels and SLVT share; fails when the loop takes more than one cycle |
 | `make image DB=... PNG=...` | layout picture of a database, with a legend of the units' colours |
 | `make cases`, `make model`, `make bench TEST=workload` | test cases, Murphi models (outside CI), one bench run |
