@@ -663,7 +663,9 @@ Clearing M8 and M9 would cut the supply grid, while M5 to M7 carry signal wires 
 The AXI port, the staging buffer, the fetch unit and the decoders lie west of the corridor, so the path from the
 port to the decoders does not cross it. The cost is the wires that crossed over the keep-out on M5 to M7, which now
 go round it, and the M5 to M7 straps over the corridor, whose rows take their supply from the straps on either side.
-The figures of the run that first built the corridor are in the run record of release 1.1.
+In the second clean run of release 1.1 (8cca552), with the corridor and the spare cells, global routing used
+680,444 um of wire against 677,821 um in backend-10 (+0.4%), with no overflow, and setup after the tree read +14.9
+ps against +14.6 ps. The two changes were not run apart, so their shares of that cost are not known.
 
 Spare cells
 ~~~~~~~~~~~
