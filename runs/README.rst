@@ -154,3 +154,13 @@ table.
      - 2,819 after the second pass
      - 11,482 after the tree
      - release11_second.rst
+   * - release11-3
+     - 01fdf9d, clean checkout, setup-critical nets held out of the route stage's hold repair
+     - ECO stage when recorded
+     - -11.7 routed (+40.1 after the ECO's first Vt round)
+     - -139.1 routed
+     - +6.4 routed, both modes
+     - 0
+     - 3 after the eighth pass
+     - \-
+     - release11_third.rst

@@ -16,7 +16,7 @@ arrival only where setup allows; hold repair that keeps setup-critical nets free
 an ECO stage that keeps 5 ps of hold; and min timing views with a check of every port arc against flat timing.
 The first clean run (aafe076) failed setup after the tree, and the second (8cca552) was stopped in detailed routing
 after global routing read -72.9 ps (run records "Release 1.1, first clean run to the clock tree" and "Release 1.1,
-second clean run"). A third clean `make signoff`, at 01fdf9d, had not ended when this page was written, so
+second clean run"). A third clean `make signoff`, at 01fdf9d, was in its ECO stage when this page was written (routed: setup -11.7 ps at SS, hold +6.4 ps at FF in both modes; run record "Release 1.1, third clean run"), so
 `signoff/pending` lists release 1.1's open items (one clean run, hold margin, port-register spread, Liberty models
 against flat timing).
 
