@@ -156,11 +156,22 @@ table.
      - release11_second.rst
    * - release11-3
      - 01fdf9d, clean checkout, setup-critical nets held out of the route stage's hold repair
-     - ECO stage when recorded
-     - -11.7 routed (+40.1 after the ECO's first Vt round)
-     - -139.1 routed
-     - +6.4 routed, both modes
+     - ECO stage, ended with its session; the ECO and everything after it run again at 8 threads: SIGNOFF PASS
+       (not the release run)
+     - +41.2 at sign-off (-11.7 routed)
+     - 0 (-139.1 routed)
+     - +6.4, both modes
      - 0
-     - 3 after the eighth pass
-     - \-
+     - 0 (3 after the eighth pass, cleared by the ECO's routing)
+     - 11,474
      - release11_third.rst
+   * - release11-4
+     - dcd493e, clean checkout, the run of release 1.1
+     - sign-off: SIGNOFF PASS, and PASS with ``--release``
+     - +41.2 (-11.7 routed)
+     - 0 (-139.1 routed)
+     - +6.4, both modes, routed and final
+     - 0
+     - 0 (3 after the eighth pass, cleared by the ECO's routing)
+     - 11,474
+     - release11.rst
