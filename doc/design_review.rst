@@ -292,9 +292,9 @@ The runs up to backend-8 found eleven more cases, each of which changed the RTL,
      - A corridor of 3.78 um on M5 to M7 runs from the keep-out to the north edge, and the same layers are kept
        clear over the keep-out. Both are routing blockages written at floorplan from the keep-out found by query,
        and both are open in the abstract.
-     - ``make views-check`` (bad copies: corridor blocked, corridor narrowed, M4 open over the corridor) and
-       ``make views-budgets`` (no shape on a reserved layer), run on the clock-tree database of aafe076 only; not
-       yet on a final database
+     - release11-4: ``make views-check`` passed with its bad copies rejected (corridor blocked, corridor
+       narrowed, M4 open over the corridor), and ``make views-budgets`` found no block shape on M5 to M7 in the
+       keep-out or the corridor of the final GDS
    * - 28
      - The block had no spare cells, so a functional change after the SoC freezes its base layers would need
        every layer of the block again.
@@ -302,8 +302,9 @@ The runs up to backend-8 found eleven more cases, each of which changed the RTL,
      - 75 groups of 13 spare cells (975 cells, 114.8 um2) on a 20 um grid and beside the macros, placed after the
        first global placement and fixed before the tree; inputs and clocks on a tie-low cell of their group,
        outputs open, names ``spare_*``.
-     - placement of aafe076 (every row within 20 um of a group); ``make views-check`` counts them in the database,
-       ``tnr.v`` and ``tnr.pg.v``; ``make clock-report`` lists the spare flops apart; not yet through sign-off
+     - release11-4: SIGNOFF PASS with the spares in its cell count (74,785 cells); ``make clock-report`` lists
+       them by cell with area and leakage, ``make scan-sim`` finds none on a chain, and ``make views-check`` finds
+       the same 975 cells in the database, ``tnr.v`` and ``tnr.pg.v``
    * - 29
      - Hold at FF had +2.9 ps of margin in both modes in release 1.0, into an SRAM's write data whose timing is
        an estimate, while flat timing of a block inside a top reads hold 4 to 6 ps worse on this kit. The
@@ -315,7 +316,8 @@ The runs up to backend-8 found eleven more cases, each of which changed the RTL,
        the tree and route stages gives the SRAM clock pins 18 ps of hold uncertainty. A hold repair margin of
        20 ps in the tree stage was tried and dropped (8,983 hold buffers against 3,978, setup -86.7 ps after
        repair), and so was a window of 8 ps (setup -87.6 ps after the tree) and one of 12 ps (-87.4 ps).
-     - open: no routed database with these changes yet (signoff/pending, ``hold-margin`` and ``port-skew``)
+     - release11-4: hold at FF +6.4 ps in both modes on the routed database (the ECO stage's extraction) and in
+       sign-off; ``core_clk`` port registers 35.0 ps from the mean at SS in sign-off
    * - 30
      - Release 1.0 came from two ``make signoff`` runs, the second after a fix to the ECO stage, and the cause of
        two differing readings of the same three swaps and of backend-8's differing clock-tree database was not
@@ -324,8 +326,10 @@ The runs up to backend-8 found eleven more cases, each of which changed the RTL,
      - The ECO stage reads slack after a full timing update, since the incremental update is the suspect. No
        cause of the clock-tree difference was found. In the second clean run of release 1.1 the placement was the
        same byte for byte at 8 and 12 threads, and a second tree stage at 12 threads wrote the same database.
-     - open: release 1.1 is to be one clean run (signoff/pending, ``one-run``); the ECO's readings are not yet
-       tried again
+     - release11-4, one ``make signoff`` from a clean checkout, SIGNOFF PASS. A session that compared incremental
+       and full timing updates after the ECO's swaps read the same slack in every case, and the ECO's first reading
+       repeated at 8 and 12 threads, so the first cause is not found either (run record "Release 1.1", section
+       Repeatability)
    * - 31
      - The route stage's hold repair put an HB4 delay cell (104 ps at SS) on the net of ``axi_arready``'s input
        buffer, which feeds both short paths to ``axi_arvalid_reg`` and long paths to ``u_fetch``'s queue
@@ -334,8 +338,8 @@ The runs up to backend-8 found eleven more cases, each of which changed the RTL,
      - high
      - Nets with less than 110 ps of setup slack at SS, the delay of the slowest hold cell, are ``dont_touch``
        while the route stage repairs hold, so hold buffers go only where setup can take them.
-     - from 8cca552's clock-tree database at 01fdf9d: setup +5.6 ps and hold +5.5 ps at FF at global routing;
-       routed result open (run record "Release 1.1, second clean run")
+     - release11-4: setup +5.6 ps and hold +5.5 ps at FF at global routing, -11.7 ps and +6.4 ps routed, +41.2 ps
+       and +6.4 ps at sign-off
    * - 32
      - The Liberty models were optimistic for hold at the SoC. ``write_timing_model`` writes one clock-to-output
        table an arc, from the latest arrival, so every output's hold-side clock-to-output was 3.5 to 40.4 ps later
@@ -346,5 +350,5 @@ The runs up to backend-8 found eleven more cases, each of which changed the RTL,
      - The views are written from constraints without ``set_load``, and each corner has a min view whose
        clock-to-output tables carry the earliest arrival. ``make views-flat`` holds every port arc of both views
        against flat timing of ``tnr.v`` with the corner's SPEF, within 2 ps.
-     - on a clock-tree database with an SPEF from the placement estimate only: every arc within 0.79 ps; the
-       views of release 1.0 were not rebuilt (signoff/pending, ``liberty-flat``)
+     - release11-4: ``make views-flat`` on the final database's views, every arc within 0.95 ps; the views of
+       release 1.0 were not rebuilt

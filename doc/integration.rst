@@ -2,19 +2,19 @@ Staffa-TNR integration notes
 ============================
 
 ``tnr`` is integrated into the SoC as one hard ASAP7 block with ten SRAM macros inside, closed at 1.0 GHz at SS
-(0.63 V, 100 C). The figures below come from run backend-10, the final database of ``make signoff`` from a clean
-checkout of f97702b with the ECO stage and everything after it redone at c3fc8a2 (run record "Backend-10"), from its
-sign-off run and from the views built on it, unless another run is named. The block is signed off: that run gave
+(0.63 V, 100 C). These notes describe release 1.1. The figures below come from run release11-4, one ``make
+signoff`` from a clean checkout of the release commit into an empty build folder (run record "Release 1.1"), from
+its sign-off run and from the views built on its final database, unless another run is named. That run gave
 SIGNOFF PASS, and so did ``signoff run --release`` on the same database. What sign-off does not cover is listed
-under Open items. The sections Keep-out, Spare cells and Min views and flat timing describe release 1.1, which is
-not yet built; every other section is release 1.0's.
+under Open items. Release 1.0 (run backend-10) is described in the Staffa-TNR release 1.0 notes; where its figures
+are given here for comparison, they are named as such.
 
 Outline and pins
 ----------------
 
 The outline is 220.32 x 157.41 um (34,680.6 um2) with its origin at the lower left corner, and the abstract is
 of class ``BLOCK``. Every signal pin is one shape of 0.024 x 0.084 um on the outline. The table is measured on
-``tnr.lef`` of backend-10 by ``make views-check``, which prints it. Positions run from west to east on the north and
+``tnr.lef`` of release11-4 by ``make views-check``, which prints it. Positions run from west to east on the north and
 south edges and from south to north on the others.
 
 .. list-table::
@@ -71,7 +71,7 @@ block's constraints drive every input with a ``BUFx2_ASAP7_75t_R`` and load ever
 must not be weaker at the pins.
 
 Signals of the block are routed on M1 to M7, so the abstract blocks these layers over the whole outline, except the
-monitor keep-out on M1 to M4 (see Keep-out). On M8 only the block's own supply straps are blocked, and M9 holds
+monitor keep-out on M1 to M7 and its corridor on M5 to M7 (see Keep-out). On M8 only the block's own supply straps are blocked, and M9 holds
 nothing but the supply pins. The SoC may route over the block on M8 and M9 between these shapes. The kit has no
 antenna rules, and the abstract carries no antenna figures.
 
@@ -97,7 +97,7 @@ no cell and no row, and the block has no shape on M1 to M7 inside it. The monito
 the keep-out's north edge to the block's north edge, at x = 97.254 to 101.034 um and y = 104.446 to 157.410 um,
 on M5, M6 and M7. The block has no shape on M5 to M7 in the corridor, and its abstract leaves M1 to M7 open over the
 keep-out and M5 to M7 open over the corridor. Everything else on M1 to M7 is blocked, and M8 and M9 are blocked only
-on the block's supply straps, which pass over both boxes.
+on the block's supply straps; M8 straps pass over both boxes, M9 straps over the keep-out only.
 
 .. list-table::
    :header-rows: 1
@@ -126,22 +126,25 @@ nearest ``axi_`` pin is about 9 um to the west. The block's M1 and M2 rails stop
 under the corridor, and the block's M8 straps cross the corridor, so the SoC's vias from M8 down must land between
 them. The monitor's supply comes from the SoC, not from the block's grid.
 
-The corridor and the cleared layers are new in release 1.1. The views of release 1.0 (backend-10) still block M5 to
-M7 over the keep-out. The tracks above were measured by ``make views-budgets`` on the clock-tree database of
-aafe076, and the run that builds release 1.1 has not yet ended (see Open items).
+The corridor and the cleared layers are new in release 1.1; release 1.0's views block M5 to M7 over the keep-out.
+The tracks above, and the absence of any block shape on M5 to M7 in both boxes of ``tnr.gds``, were measured by
+``make views-budgets`` on the views of release11-4. In release 1.0's GDS (backend-10) the block's shapes covered
+24.3, 77.8 and 43.7 um2 of the keep-out on M5, M6 and M7. The GDS of release11-4 has 30.2 um2 of M8 strap in the
+corridor and 64.0 um2 each of M8 and M9 over the keep-out, all supply.
 
 Spare cells
 -----------
 
-The block holds 75 groups of 13 spare cells (975 cells, 114.8 um2, on the placement of aafe076), on a 20 um grid
-and beside the macros and the keep-out, so that every standard-cell row has a group within 20 um. Each group is
+The block holds 75 groups of 13 spare cells (975 cells, 150 of them flops, 114.8 um2), on a 20 um grid and beside
+the macros and the keep-out, so that every standard-cell row has a group within 20 um. Each group is
 ``spare_NN_*`` with two ``DFFHQNx1`` flops, one each of ``NAND2x1``, ``NOR2x1``, ``XOR2x2``, ``AND2x2``,
 ``AO21x1``, ``AOI21x1`` and ``OAI21x1``, two ``INVx1`` and one ``BUFx2`` (all LVT), and a ``TIELOx1`` cell whose
 net ``spare_NN_low`` holds every input and clock pin of the group. The outputs are open. The spares are fixed, in
 no scan chain and on no clock tree, and they are in ``tnr.v`` and ``tnr.pg.v``. A metal-only change reconnects
-them on the routing layers and keeps the base layers. Their leakage is 9.84 uW at SS and 0.61 uW at FF
-(``make clock-report`` on the clock-tree database of a0598f7's placement, which also lists them by cell).
-``make scan-sim`` counts them by name and finds none on a chain.
+them on the routing layers and keeps the base layers. Their leakage is 9.84 uW at SS and 0.61 uW at FF (``make clock-report`` on the
+final database of release11-4, which also lists them by cell). ``make scan-sim`` counts them by name and finds
+none on a chain, and ``make views-check`` finds the same 975 cells in 75 groups in the database, ``tnr.v`` and
+``tnr.pg.v``, each with its inputs on its group's tie cell and its outputs open.
 
 Clocks
 ------
@@ -159,22 +162,24 @@ Clocks
      - 1.0 ns
      - 5.0 ns
      - 30 ps, 8 ps
-     - 367.7, 266.9, 211.9 ps
-     - 49.0, 38.7, 32.9 ps (50 ps)
+     - 369.0, 267.8, 212.3 ps
+     - 35.0, 25.7, 22.7 ps (50 ps)
    * - ``cfg_clk``
      - 4.0 ns
      - 5.0 ns
      - 120 ps, 8 ps
-     - 143.6, 103.7, 81.6 ps
-     - 4.6, 3.8, 3.5 ps (200 ps)
+     - 146.8, 106.1, 83.5 ps
+     - 6.4, 5.6, 5.4 ps (200 ps)
 
 The arrivals and the port-register spread are the sign-off run's for the ``func`` mode, with the pin driven by
 ``BUFx2_ASAP7_75t_R``. The spread is the largest distance of a register at a port from the mean arrival of all
-registers of its clock. The project's own clock report (``make clock-report``) on the same database, with the final
-stage's extraction, measures the port registers against their own mean: 28.3 ps at SS and 18.9 ps at FF for
-``core_clk`` (the east group of ``out_tdata``), 4.4 ps and 3.5 ps for ``cfg_clk``. The timing models give the
-clock tree path from the pin to the registers as 251.4 to 398.9 ps at SS and 161.0 to 247.0 ps at FF for
-``core_clk``, and 99.4 to 126.9 ps and 60.5 to 71.6 ps for ``cfg_clk``.
+registers of its clock; for ``core_clk`` it lies at ``u_window.ref_line_q[0][226]`` (early) at SS and at
+``u_fetch.port_data_q[104]`` (late) at TT and FF. Release 1.0 had 49.0 ps at SS. The project's own clock report
+(``make clock-report``) on the same database, with the final stage's extraction, measures the port registers
+against their own mean: 19.9 ps at SS and 15.7 ps at FF for ``core_clk`` (``axi_arid[3]`` and
+``u_fetch.port_data_q[104]``), 7.0 ps and 6.0 ps for ``cfg_clk``. The timing models give the clock tree path from
+the pin to the registers as 252.9 to 377.7 ps at SS and 160.6 to 225.3 ps at FF for ``core_clk``, and 100.8 to
+126.6 ps and 61.7 to 75.9 ps for ``cfg_clk``.
 
 The two clocks are asynchronous in the ``func`` mode, and every crossing between them is synchronized inside the
 block. In the ``shift`` mode both come from the tester in phase. ``core_clk`` also clocks the ten SRAM macros,
@@ -250,10 +255,11 @@ arrivals given under Clocks. The minimum delay is 0 everywhere.
 
 ``scan_mode`` and ``scan_en`` are held at 0 in the ``func`` mode and at 1 in ``shift``.
 
-The timing models of backend-10 give what the block needs at its pins in the ``func`` mode, measured from the clock
-edge at the pin, so hold and clock to output include the clock tree's insertion delay. The worst figures of each
-group, with clock to output into 5.76 fF, are in the table, as ``make views-budgets`` prints them with the port
-where each lies. Outputs that no register drives (the constant ``axi_araddr[6:0]``, ``axi_arburst``,
+The timing models of release11-4 give what the block needs at its pins in the ``func`` mode, measured from the
+clock edge at the pin, so hold and clock to output include the clock tree's insertion delay. The worst figures of
+each group, with clock to output into 5.76 fF, are in the table, as ``make views-budgets`` prints them with the
+port where each lies; the clock to output is the max view's, and the min views give the earliest (see Min views
+and flat timing). Outputs that no register drives (the constant ``axi_araddr[6:0]``, ``axi_arburst``,
 ``axi_arlen`` and ``axi_arsize``, and the top six bits of each 16-bit sample of ``out_tdata``) have no arc.
 
 .. list-table::
@@ -266,47 +272,47 @@ where each lies. Outputs that no register drives (the constant ``axi_araddr[6:0]
      - clock to output at SS
      - clock to output at FF
    * - ``axi_``
-     - 13.5 ps
-     - 203.4 ps
-     - 136.7 ps
-     - 457.5 to 565.7 ps
-     - 269.0 to 319.6 ps
+     - 12.3 ps (``axi_arready``)
+     - 198.4 ps
+     - 135.8 ps
+     - 436.2 to 536.0 ps
+     - 258.0 to 311.5 ps
    * - ``mv_``
-     - -83.9 ps
-     - 231.2 ps
-     - 143.5 ps
-     - 555.0 to 567.1 ps
-     - 322.3 to 324.7 ps
+     - -69.3 ps
+     - 224.8 ps
+     - 138.7 ps
+     - 615.9 to 627.4 ps
+     - 364.5 to 371.6 ps
    * - ``cur_``
-     - 88.5 ps
-     - 195.8 ps
-     - 133.0 ps
-     - 551.3 to 562.1 ps
-     - 323.3 to 326.9 ps
+     - 83.1 ps
+     - 198.7 ps
+     - 138.8 ps
+     - 564.6 to 574.5 ps
+     - 328.5 to 331.1 ps
    * - ``out_``
-     - 159.1 ps (``out_tready``)
-     - 188.1 ps
-     - 119.3 ps
-     - 444.3 to 577.9 ps
-     - 259.7 to 324.3 ps
+     - 185.8 ps (``out_tready``)
+     - 221.4 ps
+     - 142.3 ps
+     - 462.4 to 568.9 ps
+     - 268.7 to 324.5 ps
    * - ``cfg_``
-     - 89.2 ps
-     - 33.6 ps
-     - 30.6 ps
-     - 227.8 to 269.0 ps
-     - 127.7 to 148.0 ps
+     - 83.9 ps
+     - 38.4 ps
+     - 34.4 ps
+     - 217.6 to 257.5 ps
+     - 121.9 to 143.1 ps
    * - ``scan_``
-     - 22.5 ps
-     - 260.4 ps
-     - 151.5 ps
-     - 458.7 to 728.2 ps
-     - 267.9 to 436.2 ps
+     - 11.3 ps
+     - 243.6 ps
+     - 145.0 ps
+     - 446.5 to 706.7 ps
+     - 265.4 to 427.4 ps
 
 Scan
 ----
 
 Scan is full, in 16 chains of ASAP7 ``SDFH`` flops, from ``scan_in[n]`` to ``scan_out[n]``. The table is the
-project's chain trace of the final netlist of backend-10, on which ``make scan-sim`` (in ``make signoff``) passed
+project's chain trace of the final netlist of release11-4, on which ``make scan-sim`` (in ``make signoff``) passed
 shift and capture; it also passed on ``tnr.v`` of the views (``make scan-sim NETLIST=build/views/tnr.v``).
 
 .. list-table::
@@ -338,16 +344,18 @@ ports at 2,000 ps of the period.
 Timing and pointer loops
 ------------------------
 
-The sign-off run of backend-10 met setup in both modes with +43.7 ps at SS (functional mode) and hold with +2.9 ps
-at FF in both modes, on its own extraction with 5% OCV derates, the clock uncertainty above
-and a 10% derate on the SRAM macros. Its reports are handed over with the views.
+The sign-off run of release11-4 met setup in both modes with +41.2 ps at SS (functional mode) and hold with +6.4
+ps at FF in both modes, on its own extraction with 5% OCV derates, the clock uncertainty above and a 10% derate on
+the SRAM macros. Release 1.0 had +43.7 ps and +2.9 ps. Flat timing of a block inside a top has read hold 4 to 6 ps
+worse than the block alone on this kit, and the 6.4 ps are kept for that. Its reports are handed over with the
+views.
 
 Pointer loops
 ~~~~~~~~~~~~~
 
-The tile decoders' pointer loops, at SS for setup and at FF for hold, on the final database of backend-10 with the
-final stage's extraction (``make pointer-loop``): ``u_dec0`` +178.6 ps and +39.3 ps, ``u_dec1`` +198.1 ps and
-+39.2 ps, with no SLVT cell. Each loop closes in one cycle, in 17 and 18 levels.
+The tile decoders' pointer loops, at SS for setup and at FF for hold, on the final database of release11-4 with
+the final stage's extraction (``make pointer-loop``): ``u_dec0`` +160.9 ps and +38.9 ps, ``u_dec1`` +198.3 ps and
++40.1 ps, with no SLVT cell. Each loop closes in one cycle, in 16 and 17 levels.
 
 Power and IR drop
 -----------------
@@ -363,21 +371,22 @@ of read latency, 11,884.5 ns), in the ``func`` mode at TT, with activity from a 
    * - SRAM macros
      - 45.50
    * - sequential cells
-     - 6.78
+     - 6.80
    * - combinational cells
      - 6.79
    * - clock tree
-     - 6.36
-   * - total, of which leakage 1.39
-     - 65.44
+     - 6.38
+   * - total, of which leakage 1.40
+     - 65.47
 
-The workload took 777.7 nJ. Glitch power is left out, and the SRAM power is what the macros' Liberty and the
+The workload took 778.0 nJ (release 1.0: 65.44 mW). Glitch power is left out, and the SRAM power is what the macros' Liberty and the
 specification's 1.5 mW for each window cache bank and 2.5 mW for each 64x256 buffer give, so it is an estimate.
 
-The static drop at TT (0.7 V) with this power is 10.6 mV (1.52%) on ``VDD`` and 10.2 mV (1.46%) on ``VSS``, against
+The static drop at TT (0.7 V) with this power is 10.6 mV (1.51%) on ``VDD`` and 11.7 mV (1.68%) on ``VSS``, against
 the specification's limit of 3%, with each net fed ideally over its ten M9 straps and M5 straps every 10.8 um.
-The worst points are at ``clkbuf_sram_1`` (x 36.234, y 156.33 um) for ``VDD`` and at
-``clkbuf_3_0__f_core_clk_regs`` (x 103.14, y 9.72 um) for ``VSS``.
+The worst points are at ``clkbuf_sram_1`` (x 36.234, y 156.33 um) for ``VDD`` and at ``clkbuf_leaf_3_core_clk``
+(x 99.738, y 104.76 um) for ``VSS``. The ``VSS`` point lies in the rows under the monitor corridor, which have no
+M5 to M7 straps above them; release 1.0 read 1.46% on ``VSS``.
 
 Views
 -----
@@ -397,8 +406,8 @@ that wrote it.
      - copy of the flow's GDS
    * - ``tnr.lef``
      - abstract with outline, pins and blockages
-     - ``write_abstract_lef -bloat_occupied_layers``, with the M8 and M9 blockages narrowed to the straps and M1
-       to M4 opened over the monitor keep-out
+     - ``write_abstract_lef -bloat_occupied_layers``, with the M8 and M9 blockages narrowed to the straps, M1
+       to M7 opened over the monitor keep-out and M5 to M7 over its corridor
    * - ``tnr.v``
      - netlist without taps, fillers and supply ports
      - ``write_verilog -remove_cells``
@@ -439,7 +448,7 @@ hold are single values and clock to output is a table against the load. The area
 The constraint files are written by ``write_sdc`` and hold the resolved commands, with each reference pin named,
 so they read against ``tnr.v`` alone.
 
-``make views`` runs the four OpenROAD sessions three at a time, one thread each (98 s on backend-10).
+``make views`` runs the four OpenROAD sessions three at a time, one thread each (129 s on release11-4).
 It fails when the database is missing, when the SPEF or GDS is older than the database, when a view is not
 written, or when the sign-off folder lacks its timing or IR reports or read another database or GDS. Another
 database is given as ``VIEWS_DB``, and it gets the flow's SPEF, GDS and sign-off reports only when they are named.
@@ -451,9 +460,10 @@ Read back
 clocks from the design description. Each view is then read in a fresh session and checked against that list:
 
 * ``tnr.lef`` in OpenROAD: size equal to the outline, every port with its direction, every signal pin one shape
-  on an edge, supply pins only on M9, M5 to M7 blocked whole and M8 and M9 not. On M1 to M4 (the keep-out's layers
-  in the floorplan settings) no blockage may overlap the keep-out, whose box comes from the database, and the
-  blockages must cover the rest of the outline exactly once;
+  on an edge, supply pins only on M9, and M8 and M9 not blocked whole. On M1 to M7 no blockage may overlap the
+  keep-out, and on M5 to M7 none may overlap the corridor, whose boxes come from the database; M4 must stay
+  blocked over the corridor, and on each of M1 to M7 the blockages must cover the rest of the outline exactly
+  once;
 * each model in OpenROAD: every port with its direction, the clock mark on both clock pins and on no other, pg_pins
   equal to the supply ports with their types, related supplies on every pin, area equal to the outline, the
   estimate note, and arcs on inputs and outputs;
@@ -463,22 +473,27 @@ clocks from the design description. Each view is then read in a fresh session an
   constraint files read without a warning, with clocks on ``core_clk`` and ``cfg_clk``;
 * ``tnr.pg.v`` in OpenROAD: ports with the supplies, cell count with taps and fillers, and every cell tied to
   ``VDD`` and ``VSS``;
+* the spare cells in the database, ``tnr.v`` and ``tnr.pg.v``: the same cells by name (975 in 75 groups, 150 of
+  them flops), every input held by its group's tie cell and every output open;
 * each SPEF: design name and ports against the list, then read on ``tnr.v``, where every net with a load must be
   annotated;
 * ``tnr.gds`` in KLayout: one top cell of the abstract's name, and a bounding box equal to the abstract's size;
 * the reports: setup and hold of both modes at three corners, and the drop of both nets.
 
-It then makes bad copies in ``build/views/bad`` and requires each to fail with its own message: a model without
-``cfg_irq``, a model without the clock mark of ``core_clk``, an abstract without ``scan_out[3]``, a model cut in
-half, a model without the ``VSS`` pg_pin, an abstract 1 um wider than the block, an abstract 1 um taller than the
-GDS, an abstract that blocks M4 over the whole block as ``write_abstract_lef`` writes it, one without the M2
-blockage north of the keep-out, one with an M3 blockage written twice, one with an M1 blockage 1 um beyond the
-outline, one with M5 opened over the keep-out like M1 to M4, a netlist without ``cfg_irq``, the plain netlist in
-place of the supply netlist, a SPEF without the ``cfg_irq`` port, a SPEF without one loaded net, a GDS 1 um wider
-than the abstract, a GDS whose top cell is misnamed, a min view with a clock-to-output table later than its max
-view's, and a sign-off folder without timing reports. On backend-10 every check passed and all 19 bad copies were
-rejected. ``make views-check`` ends with ``make views-budgets``, which prints the port budgets of the models and
-the shapes at the keep-out given above.
+It then makes bad copies in ``build/views/bad`` and requires each to fail with its own message: an abstract
+without ``scan_out[3]``, a model without ``cfg_irq``, a model without the clock mark of ``core_clk``, an abstract
+1 um wider than the block, a model cut in half, a model without the ``VSS`` pg_pin, an abstract that blocks M4 over
+the keep-out as ``write_abstract_lef`` writes it, one without the M2 blockage north of the keep-out, one with an M3
+blockage written twice, one with an M1 blockage 1 um beyond the outline, one with M6 blocked over half the
+corridor's width, one with M5 blocked over the corridor, one with M4 opened over the corridor, an abstract 1 um
+taller than the GDS, a netlist without ``cfg_irq``, a netlist without the spare cell ``spare_00_buf0``, a netlist
+whose spare inverter ``spare_00_inv0`` drives its group's tie net, a supply netlist without ``VDD``, a GDS 1 um
+wider than the abstract, a GDS whose top cell is misnamed, a min view with a clock-to-output table later than its
+max view's, a sign-off folder without timing reports, a SPEF without one loaded net and a SPEF without the
+``cfg_irq`` port. On release11-4 every check passed and all 24 bad copies were rejected. ``make views-check``
+ends with ``make views-budgets``, which prints the port budgets of the models and the shapes at the keep-out and
+in the corridor given above; it rejects a bad copy of the GDS with an M6 shape in the corridor. The spare-cell
+bad copies name two cells of the first group only.
 
 Not checked here: the models' figures against flat timing, which ``make views-flat`` compares (see below), the GDS
 against the abstract beyond outline and top cell (pins, blockages), and ``tnr.pg.v`` against the layout, since
@@ -527,9 +542,9 @@ part them, while each fault that the models have had put some arc 7 ps or more o
 ``make views-flat-bad``, which raises the first clock-to-output table of ``tnr_ss.lib`` by 10 ps and requires the
 check to fail on that arc. The four sessions run three at a time, one thread each.
 
-On a clock-tree database built from a0598f7, with a SPEF written from its placement estimate, the largest
-difference was 0.79 ps, on the clock to output of ``cur_tready`` at FF, where the model is the earlier. The table
-gives each difference as the model's figure less the flat one. ``make views-flat`` took 210 s there.
+On the final database of release11-4, with the final stage's extraction as ``tnr_ss.spef`` and ``tnr_ff.spef``,
+the largest difference was 0.95 ps, on the clock to output of ``mv_ready`` at FF, where the model is the earlier.
+The table gives each difference as the model's figure less the flat one. ``make views-flat`` took 257 s there.
 
 .. list-table::
    :header-rows: 1
@@ -548,21 +563,21 @@ gives each difference as the model's figure less the flat one. ``make views-flat
      - below 0.0001 ps
    * - clock to output, max view against the latest arrival
      - 266
-     - -0.78 ps
-     - -0.79 ps
+     - -0.95 ps
+     - -0.95 ps
    * - clock to output, min view against the earliest arrival
      - 266
-     - -0.77 ps
-     - -0.78 ps
+     - -0.94 ps
+     - -0.95 ps
    * - clock to output, max view against the earliest arrival (not checked)
      - 266
-     - +40.2 ps
-     - +20.1 ps
+     - +38.2 ps
+     - +19.1 ps
 
-The last row is what the SoC's hold timing would have been given without the min views, 7.7 to 40.2 ps late at SS
-and 3.5 to 20.1 ps at FF, worst at ``axi_arid[2]``. On the same database, models written with the output load in
-their constraints gave the clock to output from the max view up to 15.2 ps late at SS and 7.0 ps at FF
-(``scan_out[11]``), since they carried the load twice.
+The last row is what the SoC's hold timing would have been given without the min views, up to 38.2 ps late at SS
+and 19.1 ps at FF, worst at ``axi_arid[2]``. On a clock-tree database built from a0598f7, models written with the
+output load in their constraints gave the clock to output from the max view up to 15.2 ps late at SS and 7.0 ps
+at FF (``scan_out[11]``), since they carried the load twice.
 
 Estimates
 ~~~~~~~~~
@@ -575,17 +590,18 @@ the macros for this reason, and that derate is not in the models. The SRAM power
 Open items
 ----------
 
-The sign-off run of backend-10 left nothing open, and the pending list of the sign-off configuration
+The sign-off run of release11-4 left nothing open, and the pending list of the sign-off configuration
 (``signoff/pending``) is empty. What sign-off did not judge, or judged on estimates:
 
-* Hold at FF has +2.9 ps of margin in both modes, from ``u_wcache.g_queue[1].u_queue.entry0_q[2]`` to the write
-  data of bank 1's SRAM, whose timing is an estimate, and the ``core_clk`` port registers lie 49.0 ps from the mean
-  arrival at SS against 50 ps. Flat timing of the block inside the SoC was not run, and these margins leave it
-  little room.
+* Hold at FF keeps +6.4 ps of margin in both modes (``u_tags.g_set[15].g_way[0].tag_q[9]`` to the scan input of
+  ``u_tags.g_set[6].g_way[2].tag_q[8]``), and the ``core_clk`` port registers lie 35.0 ps from the mean arrival
+  at SS against 50 ps. Flat timing of the block inside the SoC was not run; on this kit it has read hold 4 to 6 ps
+  worse than the block alone.
 * The DRC deck ran on 74 of the die's 368 windows, as the sign-off check draws them. It took the SRAMs, which have
-  no layout, as their LEF pins, and set aside 32,690 markers in 17 rules that stock blocks break as well.
-* The SRAM timing and power are estimates (see Estimates). Release 1.0's timing models were not compared with
-  flat timing and have no min views.
-* Release 1.0's abstract opens the monitor keep-out on M1 to M4 only, and the SoC has no path in it to reach the
-  monitor. Release 1.1 adds the corridor of section Keep-out, but its run has not yet ended, so no final database,
-  sign-off or views of it exist. Its open items are listed in ``signoff/pending``.
+  no layout, as their LEF pins, and set aside 31,459 markers in rules that stock blocks break as well.
+* The SRAM timing and power are estimates (see Estimates).
+* The block's M8 straps cross the corridor (30.2 um2 of M8 inside it), so the SoC's vias from M8 down into the
+  corridor must land between them. The monitor's supply comes from the SoC.
+* The spare cells were placed for a metal-only change, but no such change has been made on this database yet.
+* Release 1.0's views (backend-10) block the keep-out above M4, have no min views, were written with the output
+  load in their constraints and were not compared with flat timing; they are superseded by these.

@@ -9,6 +9,8 @@ everything after it. That run gave SIGNOFF PASS for ``tnr``. Between c3fc8a2 and
 run records and the recorded figures changed, and the recorded figures are those that backend-10 wrote and its
 release run compared, so every input of the flow and of sign-off is the same as in that run.
 
+Release 1.1, with the same RTL and new base layers, is described in the Staffa-TNR release 1.1 notes.
+
 Sign-off
 --------
 

@@ -665,7 +665,10 @@ port to the decoders does not cross it. The cost is the wires that crossed over 
 go round it, and the M5 to M7 straps over the corridor, whose rows take their supply from the straps on either side.
 In the second clean run of release 1.1 (8cca552), with the corridor and the spare cells, global routing used
 680,444 um of wire against 677,821 um in backend-10 (+0.4%), with no overflow, and setup after the tree read +14.9
-ps against +14.6 ps. The two changes were not run apart, so their shares of that cost are not known.
+ps against +14.6 ps. The two changes were not run apart, so their shares of that cost are not known. In release
+1.1's run (release11-4) the routed wire length was 548,669 um against 546,866 um in backend-10 (+0.3%), and the
+static drop on ``VSS`` rose from 1.46% to 1.68% of the supply, with the worst point in the rows under the
+corridor, which take their supply from the straps on either side; the limit is 3%.
 
 Spare cells
 ~~~~~~~~~~~
@@ -703,7 +706,8 @@ and are in no chain, and their clock pins are on the tie net, so they are on no 
 
 A group has 13 cells of 1.53 um2 in all. The count follows from the grid: 59 groups on the grid and 16 more beside
 the macros and the keep-out, 75 groups and 975 cells, about 1.3% of the block's cells. They take 114.8 um2 and leak
-9.84 uW at SS and 0.61 uW at FF (``make clock-report`` on the clock-tree database of a0598f7's placement). A metal-only change connects
+9.84 uW at SS and 0.61 uW at FF (``make clock-report`` on the final database of
+release 1.1, run release11-4). A metal-only change connects
 a spare's inputs and outputs in place of the tie net, on the routing layers only.
 
 The tag array is placed where its connections pull it. Its registers have 130 direct nets to the scheduler, 22 to

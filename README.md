@@ -6,68 +6,67 @@ that the local 3x3 SAD selects. Reference tiles are fetched compressed over a 25
 tile decoders and held in an eight-bank window cache. The block is one flat ASAP7 level, `tnr`, with ten SRAM
 macros, closed at 1.0 GHz at SS (0.63 V, 100 C).
 
-![final block (run backend-10), registers and clock gates coloured by unit](runs/images/backend10_final.png)
+![final block (run release11-4), registers and clock gates coloured by unit, spare cells in black, the monitor keep-out and its corridor outlined](runs/images/release11_final.png)
 
-Release 1.0 (tag `v1.0`, commit fae8ff8) is **signed off**, and the figures of this page are its own unless
-marked otherwise. Main holds the work towards release 1.1, which is not yet built or signed off: a corridor on M5 to
-M7 from the monitor keep-out to the north edge, cleared on the same layers over the keep-out and open in the
-abstract; 75 groups of spare cells; a tree stage that moves port registers and clock gates towards the mean clock
-arrival only where setup allows; hold repair that keeps setup-critical nets free of hold buffers in the route stage;
-an ECO stage that keeps 5 ps of hold; and min timing views with a check of every port arc against flat timing.
-The first clean run (aafe076) failed setup after the tree, and the second (8cca552) was stopped in detailed routing
-after global routing read -72.9 ps (run records "Release 1.1, first clean run to the clock tree" and "Release 1.1,
-second clean run"). A third clean `make signoff`, at 01fdf9d, was in its ECO stage when this page was written (routed: setup -11.7 ps at SS, hold +6.4 ps at FF in both modes; run record "Release 1.1, third clean run"), so
-`signoff/pending` lists release 1.1's open items (one clean run, hold margin, port-register spread, Liberty models
-against flat timing).
-
-The design of release 1.0 is as follows. `make signoff` from a clean checkout (run backend-10, run
-record "Backend-10") gave **SIGNOFF PASS** for `tnr`, with 28 checks passed and nothing on the pending list, and
-`signoff run signoff/tnr.toml --release` on the same database passed as well (29 checks). The project's own checks
-in `make signoff` passed on the final database: scan simulation, clock report, pointer loops and the reset X check.
-Backend-10 built f97702b from an empty build folder; its first ECO left shift-mode hold at -1.0 ps, the ECO stage
-was fixed at c3fc8a2, and `make signoff` at c3fc8a2 redid the ECO stage and everything after it. Every figure
-below is that run's unless another run is named. The release is described in the Staffa-TNR release 1.0 notes, and
-the hand-off views in the Staffa-TNR integration notes.
+Release 1.1 (tag `v1.1`) is **signed off**, and the figures of this page are its own unless marked otherwise. It
+has the RTL of release 1.0 (tag `v1.0`, commit fae8ff8) and new base layers: a corridor on M5 to M7 from the
+monitor keep-out to the north edge, cleared on the same layers over the keep-out and open in the abstract; 75
+groups of spare cells; and margin on hold at FF and on the `core_clk` port registers. It was built by one `make
+signoff` from a clean checkout of dcd493e into an empty build folder, with no step by hand (run release11-4, run
+record "Release 1.1"). That run gave **SIGNOFF PASS** for `tnr` with 28 checks passed, `signoff run
+signoff/tnr.toml --release` on the same database passed with 29 (the recorded figures compared too), and the
+project's own checks in `make signoff` passed on the final database: scan simulation, clock report, pointer loops and the reset X check. The views built from
+it passed `make views-check`, `make views-budgets` and `make views-flat`. The release is described in the
+Staffa-TNR release 1.1 notes, and the hand-off views in the Staffa-TNR integration notes.
 
 RTL freeze is declared at commit 9e67bfc (specification, "RTL freeze"), with the die of 220.6 x 157.4 um, and clock
 gating throughout was added after freeze at 1b4c4a4. The first SIGNOFF PASS was backend-9 (run record "Backend-9"),
-the ECO stage with rerouting on backend-8's routed database, which split the three gated write-queue clock leaves
-that read 83.1 ps at TT in backend-8.
+and release 1.0 was backend-10 (run record "Backend-10").
 
-Weak points that sign-off passes: hold at FF has +2.9 ps of margin in both modes, on a path into an SRAM's write
-data whose timing is an estimate; the `core_clk` port registers sit 49.0 ps from the mean arrival against 50 ps;
-the SRAMs' timing and power rest on a typical-only Liberty view; the DRC deck runs on 74 of the die's 368 windows
-(see below); the abstract gives the SoC no path into the monitor keep-out below M5.
+Closed in release 1.1: the monitor can be reached (corridor, `make views-check` and `make views-budgets`); spare
+cells are in the layout and counted by sign-off, the clock report, scan simulation and the views check; hold at FF
+is +6.4 ps in both modes on the routed and final databases, from the flow's own repair; the `core_clk` port
+registers lie 35.0 ps from the mean arrival at SS against 50 ps; the Liberty models agree with flat timing within
+0.95 ps; release 1.1 is one clean run.
+
+Open, outside what sign-off judges: the SRAMs' timing and power rest on a typical-only Liberty view; the DRC deck
+runs on 74 of the die's 368 windows (see below); flat timing inside the SoC was not run; the block's M8 straps
+cross the corridor; mutant survivors 98 and 111 are argued, not proven; the cause of backend-8's differing
+clock-tree database was not found (run record "Release 1.1", section Repeatability).
 
 ## Targets and results
 
-Figures come from the runs named, at the commit given. Routed timing is extracted, with 5% OCV derates.
+Figures come from run release11-4 at dcd493e unless another run is named. Routed timing is extracted, with 5% OCV
+derates.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| stripe rate, 1,920 x 16 luma, 80 cycles of read latency | >= 3.0 samples a cycle (<= 10,240 cycles) | 3.114 (9,865 cycles) | bench `test=workload`, sign-off of backend-10 at c3fc8a2 |
-| stripe at the tolerated read latency (110 cycles) | >= 3.0 samples a cycle | 3.105 (9,895 cycles) | bench `test=latency`, sign-off of backend-10 at c3fc8a2 |
+| stripe rate, 1,920 x 16 luma, 80 cycles of read latency | >= 3.0 samples a cycle (<= 10,240 cycles) | 3.114 (9,865 cycles) | bench `test=workload`, sign-off of release11-4 |
+| stripe at the tolerated read latency (110 cycles) | >= 3.0 samples a cycle | 3.105 (9,895 cycles) | bench `test=latency`, sign-off of release11-4 |
 | decoder latency, first read beat to last row written | <= 26 cycles | 21 | `make unit-fill`, c2e7cdb |
 | decoder rate | one group a cycle, 16 cycles a tile | 16 cycles a tile back to back | `make unit-decoder`, 2c0e42e |
-| core clock at SS, setup | >= 0 ps | +43.7 ps (`axi_arready` to `u_fetch.queue_read_q[3]`) after 34 Vt swaps by the ECO stage (-14.5 ps on the routed database); shift mode +1,951.1 ps | backend-10, c3fc8a2 (sign-off) |
-| pointer loop | one cycle | setup at SS +178.6 ps (`u_dec0`, 17 levels) and +198.1 ps (`u_dec1`, 18 levels), no SLVT cell; hold at FF +39.3 ps and +39.2 ps | `make pointer-loop` on the final database of backend-10, with the final stage's extraction |
-| hold at FF | >= 0 ps | functional +2.9 ps at FF (into an SRAM's write data), +15.0 ps at TT; shift +2.9 ps at FF after 3 Vt swaps by the ECO stage | backend-10, c3fc8a2 (sign-off) |
-| setup and hold after the clock tree, with scan | >= 0 ps | +14.6 ps at SS, +5.4 ps at FF | backend-7, c16cdd4, and the same database in backend-10 |
-| after global routing, with scan | no overflow, timing met | overflow 0, +16.5 ps at SS, +14.6 ps at FF after a second hold round | backend-10, f97702b |
-| port registers | within 5% of the period or 30 ps of their mean | sign-off: core_clk 49.0 ps from the mean of all its registers at SS (limit 50 ps); `make clock-report`: 28.3 ps at SS from the port registers' own mean (east group), 18.9 ps at FF; cfg_clk 4.4 ps, 3.5 ps | backend-10 final |
-| scan | 16 chains within one flop, lockup latch at the clock change | 16 chains of 932 or 933 flops, one lockup latch; shift and reset capture pass on the final netlist and on the views' netlist | backend-10, `make scan-sim` in `make signoff` and on `tnr.v` |
-| detailed routing | clean, within 2 h at 12 threads | 1 h 41 min 12 s, no marker; the ECO's routing of 31 nets 11.6 min, no marker; clean checkout to routed database 2 h 9 min, whole `make signoff` about 2 h 50 min | backend-10, f97702b and c3fc8a2 |
-| cells | about 67,000 synthesized, the specification's corrected size (limit 100,000) | 66,764 synthesized (sign-off counts 66,754); 72,359 after the clock tree; 73,991 standard cells in the final block, taps and fill aside | backend-10 |
-| outline, fixed at RTL freeze | 1.4:1, 53% at floorplan | 220.6 x 157.4 um die, 53.0% at floorplan; placed with scan 56% (19,043 um2), 60% after the clock tree | trial-1, d4dd5ab; backend-6, 4819f28 |
-| SLVT share | <= 32% | 0.43% (315 of 73,991 cells) | backend-10 final, `make clock-report` |
-| clock gating | throughout; no ungated enable group of four bits or more | 90.1% of 15,144 flops in the RTL and 90.5% of 14,933 in the final block behind a clock gate; 180 ungated groups, all under four bits (210 flops) | `make clock-report`, backend-10 final |
-| bench, coverage | every run passes, 90% lines and branches | 12 of 12 runs; 100% of lines (1,322) and branches (505) | sign-off of backend-10, c3fc8a2 |
-| mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 (seed 1); survivors 98 and 111 argued equivalent under legal inputs in the mutant record | sign-off of backend-10, c3fc8a2 |
-| IR drop, DRC, LVS | 3% drop, clean | 1.52% with M5 straps every 10.8 um (backend-6, 5.4 um: 0.94%); DRC clean on the 74 of 368 windows that the deck ran on; LVS clean | sign-off, backend-10, c3fc8a2 |
-| slew | <= 0.32 ns, clocks <= 60 ps | data: worst 0.304 ns at SS, no pin over 0.32 ns; clocks: 48.0 ps at TT after the ECO split three gated leaves (80.5 ps on the routed database) | sign-off, backend-10, c3fc8a2 |
+| core clock at SS, setup | >= 0 ps | +41.2 ps (`u_dec0.residual_row_q[0]` to `u_dec0.wr_data_q[39]`) after 34 Vt swaps by the ECO stage (-11.7 ps on the routed database); shift mode +2,012.6 ps | release11-4 (sign-off) |
+| pointer loop | one cycle | setup at SS +160.9 ps (`u_dec0`, 16 levels) and +198.3 ps (`u_dec1`, 17 levels), no SLVT cell; hold at FF +38.9 ps and +40.1 ps | `make pointer-loop` on the final database of release11-4, with the final stage's extraction |
+| hold at FF, with 5 ps kept for flat timing at the top (Release 1.1) | >= +5 ps on the routed and final databases, both modes | routed +6.4 ps in both modes from the flow's repair; final +6.4 ps in both modes (`u_tags` scan path), +10.9 ps at TT | release11-4 (ECO stage's extraction and sign-off) |
+| setup and hold after the clock tree, with scan | >= 0 ps | +14.9 ps at SS, +9.2 ps at FF | release11-4 |
+| after global routing, with scan | no overflow, timing met | overflow 0, +5.6 ps at SS, +5.5 ps at FF | release11-4 |
+| port registers | within 5% of the period or 30 ps of their mean; 45 ps for `core_clk` (Release 1.1) | sign-off: `core_clk` 35.0 ps from the mean of all its registers at SS, 25.7 ps at TT, 22.7 ps at FF (limit 50 ps); `make clock-report`: 19.9 ps at SS from the port registers' own mean, 15.7 ps at FF; `cfg_clk` 6.4 ps at SS | release11-4 final |
+| scan | 16 chains within one flop, lockup latch at the clock change | 16 chains of 932 or 933 flops, one lockup latch, no spare cell on a chain; shift and reset capture pass on the final netlist and on the views' netlist | release11-4, `make scan-sim` in `make signoff` and on `tnr.v` |
+| detailed routing | clean, within 2 h at 12 threads | 2 h 9 min 42 s with other work beside it (the same routing took 1 h 52 min 8 s in the third clean run), 3 markers left, which the ECO's routing of 28 nets cleared in 15.4 min; whole `make signoff` 3 h 37 min 28 s | release11-4 |
+| cells | about 67,000 synthesized, the specification's corrected size (limit 100,000) | 66,764 synthesized (sign-off counts 66,754); 74,785 standard cells in the final block, taps and fill aside, of which 975 spare cells | release11-4 |
+| spare cells (Release 1.1) | groups within about 20 um of any logic, about 1% of the cells | 75 groups of 13 (975 cells, 1.3%), 114.8 um2, every row within 20 um of a group | release11-4, `make clock-report`, `make views-check` |
+| monitor corridor (Release 1.1) | no block shape on the reserved layers, open in the abstract | no shape on M5 to M7 in the keep-out or the corridor; 78 free M5 tracks and 59 M7 tracks along the corridor | release11-4, `make views-budgets`, `make views-check` |
+| Liberty models against flat timing (Release 1.1) | each port arc within a stated tolerance (2 ps) | largest difference 0.95 ps | release11-4, `make views-flat` |
+| outline, fixed at RTL freeze | 1.4:1, 53% at floorplan | 220.32 x 157.41 um die, 60.3% after routing | release11-4 sign-off |
+| SLVT share | <= 32% | 0.41% (310 of 74,785 cells) | release11-4 final, `make clock-report` |
+| clock gating | throughout; no ungated enable group of four bits or more | 90.5% of 14,933 flops in the final block behind a clock gate, spare flops apart | `make clock-report`, release11-4 final |
+| bench, coverage | every run passes, 90% lines and branches | 12 of 12 runs; 100% of lines (1,322) and branches (505) | sign-off of release11-4 |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 (seed 1); survivors 98 and 111 argued equivalent under legal inputs in the mutant record | sign-off of release11-4 |
+| IR drop, DRC, LVS | 3% drop, clean | 1.51% on `VDD`, 1.68% on `VSS` (worst under the corridor); DRC clean on the 74 of 368 windows that the deck ran on; LVS clean | sign-off, release11-4 |
+| slew | <= 0.32 ns, clocks <= 60 ps | data: worst 0.283 ns at SS; clocks: 52.6 ps at TT after the ECO split three gated leaves (84.0 ps on the routed database) | sign-off, release11-4 |
 
-The pending list, `signoff/pending`, was empty at release 1.0. It now holds the open items of release 1.1:
-`one-run`, `hold-margin`, `port-skew` and `liberty-flat`, each with its last figure and reason.
+The pending list, `signoff/pending`, is empty: its rows for release 1.1 (`one-run`, `hold-margin`, `port-skew`,
+`liberty-flat`) closed with release11-4, whose figures are in the table above.
 
 ### What DRC and LVS check
 
@@ -75,8 +74,8 @@ Sign-off streams nothing itself. It reads the GDS that `make gds` streams from t
 it to that database whole: the same cells in the same places, and every wire and via. The DRC deck is the flow's
 KLayout deck for ASAP7, since the kit has no sign-off deck. It runs on 74 of the die's 368 windows of 10 um (a
 fifth of them, drawn by a seed; `--seed` draws others), so 294 windows were not checked by the deck in any run. Of
-its rules, those that stock ASAP7 blocks also break are counted and not judged (17 rules with 32,690 markers in
-backend-10, 40,099 in backend-6); every other rule must have no marker. The SRAMs have no layout and are black
+its rules, those that stock ASAP7 blocks also break are counted and not judged (17 rules with 31,459 markers in
+release11-4, 32,690 in backend-10); every other rule must have no marker. The SRAMs have no layout and are black
 boxes: their pins, and spacing and shorts to their metal, are checked, not their insides. LVS extracts no device.
 It holds each cell's layout to its library's, traces the metal and vias of the GDS to every pin, supplies included,
 and requires every n-well to reach a tap.
@@ -93,7 +92,7 @@ and requires every n-well to reach a tap.
 | `flow/` | Yosys synthesis script and the OpenROAD Tcl flow |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, locked limits, open items |
-| `runs/` | table of runs and a record of each run that decided something |
+| `runs/` | table of runs and a record of each run that decided something; `runs/probes/` holds probe scripts that a record cites |
 
 ## Tools
 
