@@ -30,7 +30,9 @@ proc readings {tag} {
     [join [lmap x $b {format %.3f $x}]] [expr {$a eq $b ? "same" : "DIFFER"}]]
 }
 
-# the data cells of the given paths, each with its master and the twin that the swap gives it
+# the data cells of the given paths, each with its master and the twin that the swap gives it; this copies the
+# candidate choice of the ECO stage's Vt swaps rather than sharing it, so that the flow's own files stay as release
+# 1.1 built them
 proc swaps {ends twin} {
   set block [ord::get_db_block]
   set names {}
