@@ -370,16 +370,53 @@ def short_first(root):
                       expect=model.FRAME_ERR, stream=stream)
 
 
+def set_tiles(config, vectors, sets):
+    """Tiles of the given tag sets in the footprints of a pass, block by block."""
+    touched = {s: [] for s in sets}
+    for (bx, by), word in zip(block_positions(config), vectors):
+        for tx, ty in model.footprint(config, bx, by, *model.block_vector(config, word)):
+            if 8 * (ty % 4) + tx % 8 in touched:
+                touched[8 * (ty % 4) + tx % 8].append((tx, ty))
+    return touched
+
+
 def second(root):
     rng = Random(0x5EC0)
     weights = [48, 48, 44, 40, 36, 30, 24, 18, 14, 10, 7, 5, 3, 2, 1, 0]
     base = 0x07_0000_2000
-    writes = register_writes(mode_value(0, 1), (3, 2), (0, 0), (3, 2), base, 7, weights)
+    stride = 25
+    writes = register_writes(mode_value(0, 1), (12, 8), (2, 1), (4, 8), base, stride, weights)
     config = model.configure(writes)
-    slots = picture_slots(config, smooth_picture(rng, 48, 32, cell=8), rng)
+    slots = picture_slots(config, smooth_picture(rng, 192, 128, cell=8), rng)
     fill_spare_slots(config, slots, rng, 1)
-    pairs = [(9, -2), (-11, 4), (0, 0), (-3, -8), (12, 5), (-1, 0)]
-    vectors = [model.pack_vector(x, y) for x, y in pairs]
+
+    # First tiles of footprints of 3 x 3 tiles, each of which touches one of sets 1, 29 and 14 or none of them.
+    # Set 1 fills its ways with (1, 8), (1, 0), (1, 4) and (9, 0), then (1, 8) comes back. Set 29 pins (5, 3) in
+    # way 0 eight times, and its fifth tile (13, 3) comes while the blocks of (5, 7), (5, 3) and (5, 11) still
+    # hold ways 1, 0 and 2. Set 14 takes (6, 9), (6, 5), (14, 9) and (6, 13), and its fifth tile (14, 13) comes
+    # while ways 3, 2 and 0 are held. The second use of (6, 5) was chosen in simulation: with it, a way 2 pin
+    # count that also rose on every other event of set 14 would be a multiple of 8 at that lookup.
+    corners = [(0, 6), (0, 0), (0, 2), (7, 0), (0, 6),
+               (3, 1), (3, 1), (3, 1), (3, 1), (3, 1), (3, 1), (3, 5), (3, 9), (3, 13), (3, 1), (3, 5), (3, 2),
+               (3, 9), (11, 2),
+               (6, 7), (4, 4), (12, 8), (6, 11), (4, 4), (6, 11), (12, 8), (6, 7), (14, 11),
+               (2, 8), (2, 8), (2, 8), (2, 8)]
+    vectors = [model.pack_vector(8 * tx0 + 1 - 16 * bx, 8 * ty0 + 1 - 16 * by)
+               for (bx, by), (tx0, ty0) in zip(block_positions(config), corners)]
+    pinned, second_way, third_way, spare = (5, 3), (5, 7), (5, 11), (5, 15)
+    expected = {
+        1: [(1, 8), (1, 0), (1, 4), (9, 0), (1, 8)],
+        29: [pinned] * 6 + [second_way, third_way, spare, pinned, second_way, pinned, third_way, (13, 3)],
+        14: [(6, 9), (6, 5), (14, 9), (6, 13), (6, 5), (6, 13), (14, 9), (6, 9), (14, 13)],
+    }
+    if set_tiles(config, vectors, expected) != expected:
+        raise AssertionError("second: sets 1, 14 and 29 are not reached in the planned order")
+
+    # Tag registers have no reset and load in reset from the fill registers, which then hold the tag of the last
+    # block's first tile (2, 8), the tag of (1, 8) too. When the pass runs again after a reset, a way 3 whose tag
+    # was not written would still answer the second lookup of (1, 8).
+    if (corners[-1][0] >> 3, corners[-1][1] >> 2) != (1 >> 3, 8 >> 2):
+        raise AssertionError("second: the last block's first tile does not share the tag of (1, 8)")
     return build_case(root, "second", rng, writes, vectors, slots, lambda n, i: (n + 2 * i) % 8)
 
 
@@ -472,7 +509,7 @@ def ways(root):
     weights = [64, 61, 58, 54, 50, 46, 41, 36, 31, 26, 21, 16, 12, 8, 5, 2]
     base = 0x05_0000_6000
     stride = 16
-    writes = register_writes(mode_value(0, 2), (8, 4), (1, 1), (4, 1), base, stride, weights)
+    writes = register_writes(mode_value(0, 2), (8, 4), (1, 1), (4, 2), base, stride, weights)
     config = model.configure(writes)
     picture = smooth_picture(rng, 128, 64, cell=8, texture=4)
     slots = {}
@@ -486,16 +523,23 @@ def ways(root):
                 split.add((tx, ty))
 
     # Footprints of 3 x 3 tiles that share no tile: columns 0 to 2 and 8 to 10 of rows 0 to 2, then columns 0 to 2
-    # and 6 to 8 of rows 4 to 6. Each holds one tile of set 16, so the last block's bottom right tile (8, 6) is the
-    # fourth tile of that set and takes way 3, and the block reads its row 7 in full.
-    pairs = [(-11, -13), (36, -13), (-43, 19), (-9, 23)]
+    # and 6 to 8 of rows 4 to 6. Each holds one tile of set 16, so the fourth block's bottom right tile (8, 6) is
+    # the fourth tile of that set and takes way 3, and the block reads its row 7 in full. The second block row
+    # does the same for set 13, whose tiles keep their right half in bank 3: (5, 1), (13, 1) and (5, 5), then
+    # (13, 5) as the last block's bottom right tile.
+    pairs = [(-11, -13), (36, -13), (-43, 19), (-9, 23), (9, -31), (57, -31), (-23, -7), (31, -1)]
     vectors = [model.pack_vector(x, y) for x, y in pairs]
     footprints = [model.footprint(config, bx, by, *model.block_vector(config, word))
                   for (bx, by), word in zip(block_positions(config), vectors)]
-    if len({tile for tiles in footprints for tile in tiles}) != 36 or footprints[3][-1] != (8, 6):
-        raise AssertionError("ways: footprints overlap or the last block does not end on tile (8, 6)")
-    if (8, 6) not in split:
-        raise AssertionError("ways: the last group of tile (8, 6) does not wait for a later beat")
+    if len({tile for tiles in footprints[:4] for tile in tiles}) != 36 or footprints[3][-1] != (8, 6):
+        raise AssertionError("ways: footprints overlap or the fourth block does not end on tile (8, 6)")
+    if set_tiles(config, vectors, [13, 16]) != {13: [(5, 1), (13, 1), (5, 5), (13, 5)],
+                                                  16: [(0, 2), (8, 2), (0, 6), (8, 6)]}:
+        raise AssertionError("ways: sets 13 and 16 do not each take four tiles in the planned order")
+    if footprints[7][-1] != (13, 5):
+        raise AssertionError("ways: the last block does not end on tile (13, 5)")
+    if not {(8, 6), (13, 5)} <= split:
+        raise AssertionError("ways: the last group of tile (8, 6) or (13, 5) does not wait for a later beat")
     return build_case(root, "ways", rng, writes, vectors, slots, lambda n, i: (n + i) % 4)
 
 
