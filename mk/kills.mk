@@ -40,11 +40,13 @@ check-pair-bad:
 	echo "pairs on the RTL: $$(grep 'interleaved pairs' $(PAIR_BAD_BUILD)/rtl/logs/slow.log | head -n 1 | sed 's/.*; //'), $$(grep -v '^- ' $(PAIR_BAD_BUILD)/rtl/logs/slow.log | tail -n 1)"; \
 	test $$failed -eq 0 && echo "CHECK-PAIR-BAD PASS: interleaved pairs lose a beat on the rejected rule and pass on the RTL"
 
-# Each survivor of the recorded mutant draw, applied to a copy of the RTL, with the bench run that must fail on it.
-# Mutant 15 takes the reset off the first stage of the idle synchronizer only, so that instance gets a module of
-# its own. The synchronizer already loads stage_q from async_in out of reset, so its copy must hold that line twice.
+# Each survivor of the recorded mutant draw, and each of the seed-2 draw that a case now catches, applied to a copy of
+# the RTL, with the bench run that must fail on it. Mutant 15 takes the reset off the first stage of the idle
+# synchronizer only, so that instance gets a module of its own. The synchronizer already loads stage_q from async_in
+# out of reset, so its copy must hold that line twice. Each seed-2 mutant changes one way of one set of tnr_tags.
 check-survivors:
-	@mkdir -p $(SURVIVOR_BUILD)/m0 $(SURVIVOR_BUILD)/m15 $(SURVIVOR_BUILD)/m29
+	@mkdir -p $(SURVIVOR_BUILD)/m0 $(SURVIVOR_BUILD)/m15 $(SURVIVOR_BUILD)/m29 \
+		$(SURVIVOR_BUILD)/seed2_m17 $(SURVIVOR_BUILD)/seed2_m19 $(SURVIVOR_BUILD)/seed2_m29 $(SURVIVOR_BUILD)/seed2_m92
 	@sed "/if (rst || clear) begin/,/end else begin/s/out_of_step_q <= 1'b0;/out_of_step_q <= 1'b1;/" \
 		rtl/tnr_cur_in.sv > $(SURVIVOR_BUILD)/m0/tnr_cur_in.sv
 	@sed -e "s/^module tnr_sync /module tnr_sync_idle_mutant /" -e "s/stage_q <= '0;/stage_q <= async_in;/" \
@@ -53,25 +55,41 @@ check-survivors:
 		> $(SURVIVOR_BUILD)/m15/tnr_cfg_port.sv
 	@sed "s/half_q\[w\] <= half_q\[w\] | {/half_q[w] <= half_q[w] | ((s == 16 \&\& w == 3) ? 2'b10 : 2'b00) | {/" \
 		rtl/tnr_tags.sv > $(SURVIVOR_BUILD)/m29/tnr_tags.sv
+	@sed "s/if (pin_up \&\& !pin_down) begin/if (((s == 14 \&\& w == 2) ? !pin_up : pin_up) \&\& !pin_down) begin/" \
+		rtl/tnr_tags.sv > $(SURVIVOR_BUILD)/seed2_m17/tnr_tags.sv
+	@sed "s/pin_q\[w\] <= pin_q\[w\] - 3'd1;/pin_q[w] <= pin_q[w] - ((s == 29 \&\& w == 0) ? 3'd0 : 3'd1);/" \
+		rtl/tnr_tags.sv > $(SURVIVOR_BUILD)/seed2_m19/tnr_tags.sv
+	@sed "s/half_here\[h\]\[w\] = half_done\[2 \* (s \& 3) + h\] \&\&/half_here[h][w] = (half_done[2 * (s \& 3) + h] || (s == 13 \&\& h == 1 \&\& w == 3)) \&\&/" \
+		rtl/tnr_tags.sv > $(SURVIVOR_BUILD)/seed2_m29/tnr_tags.sv
+	@sed "s/assign tag_enable = \(.*\) \&\& (reply_way_q == 2'(w));/assign tag_enable = \1 \&\& !(s == 1 \&\& w == 3) \&\& (reply_way_q == 2'(w));/" \
+		rtl/tnr_tags.sv > $(SURVIVOR_BUILD)/seed2_m92/tnr_tags.sv
 	@changed=1; \
 	grep -q "out_of_step_q <= 1'b1;" $(SURVIVOR_BUILD)/m0/tnr_cur_in.sv || changed=0; \
 	test $$(grep -c "stage_q <= async_in;" $(SURVIVOR_BUILD)/m15/tnr_sync_idle_mutant.sv) -eq 2 || changed=0; \
 	grep -q "tnr_sync_idle_mutant u_sync_idle" $(SURVIVOR_BUILD)/m15/tnr_cfg_port.sv || changed=0; \
 	grep -q "(s == 16 && w == 3)" $(SURVIVOR_BUILD)/m29/tnr_tags.sv || changed=0; \
+	grep -q "(s == 14 && w == 2) ? !pin_up : pin_up" $(SURVIVOR_BUILD)/seed2_m17/tnr_tags.sv || changed=0; \
+	grep -q "(s == 29 && w == 0) ? 3'd0 : 3'd1" $(SURVIVOR_BUILD)/seed2_m19/tnr_tags.sv || changed=0; \
+	grep -q "|| (s == 13 && h == 1 && w == 3))" $(SURVIVOR_BUILD)/seed2_m29/tnr_tags.sv || changed=0; \
+	grep -q "!(s == 1 && w == 3) && (reply_way_q" $(SURVIVOR_BUILD)/seed2_m92/tnr_tags.sv || changed=0; \
 	test $$changed -eq 1 || { echo "CHECK-SURVIVORS FAIL: sed left a mutation out"; exit 1; }
 	@failed=0; \
-	for case in "m0|framing|rtl/tnr_cur_in.sv|$(SURVIVOR_BUILD)/m0/tnr_cur_in.sv" \
-		"m15|reset_cfg|rtl/tnr_cfg_port.sv|$(SURVIVOR_BUILD)/m15/tnr_cfg_port.sv $(SURVIVOR_BUILD)/m15/tnr_sync_idle_mutant.sv" \
-		"m29|slow|rtl/tnr_tags.sv|$(SURVIVOR_BUILD)/m29/tnr_tags.sv"; do \
-		IFS='|' read -r name test file copy <<< "$$case"; \
+	for case in "m0|mutant 0|framing|rtl/tnr_cur_in.sv|$(SURVIVOR_BUILD)/m0/tnr_cur_in.sv" \
+		"m15|mutant 15|reset_cfg|rtl/tnr_cfg_port.sv|$(SURVIVOR_BUILD)/m15/tnr_cfg_port.sv $(SURVIVOR_BUILD)/m15/tnr_sync_idle_mutant.sv" \
+		"m29|mutant 29|slow|rtl/tnr_tags.sv|$(SURVIVOR_BUILD)/m29/tnr_tags.sv" \
+		"seed2_m17|seed-2 mutant 17|reset_core|rtl/tnr_tags.sv|$(SURVIVOR_BUILD)/seed2_m17/tnr_tags.sv" \
+		"seed2_m19|seed-2 mutant 19|reset_core|rtl/tnr_tags.sv|$(SURVIVOR_BUILD)/seed2_m19/tnr_tags.sv" \
+		"seed2_m29|seed-2 mutant 29|slow|rtl/tnr_tags.sv|$(SURVIVOR_BUILD)/seed2_m29/tnr_tags.sv" \
+		"seed2_m92|seed-2 mutant 92|scan_reset|rtl/tnr_tags.sv|$(SURVIVOR_BUILD)/seed2_m92/tnr_tags.sv"; do \
+		IFS='|' read -r name label test file copy <<< "$$case"; \
 		rtl=$$(echo " $(BENCH_RTL) " | sed "s# $$file # $$copy #"); \
 		if $(MAKE) --no-print-directory bench BENCH_DIR=$(SURVIVOR_BUILD)/$$name/tb BENCH_RTL="$$rtl" TEST=$$test \
 			> $(SURVIVOR_BUILD)/$$name.log 2>&1; then \
-			echo "CHECK-SURVIVORS FAIL: mutant $${name#m} passed run $$test"; failed=1; \
+			echo "CHECK-SURVIVORS FAIL: $$label passed run $$test"; failed=1; \
 		elif ! grep -q '^BENCH FAIL' $(SURVIVOR_BUILD)/$$name/tb/logs/$$test.log; then \
-			echo "CHECK-SURVIVORS FAIL: run $$test of mutant $${name#m} ended without a bench verdict"; failed=1; \
+			echo "CHECK-SURVIVORS FAIL: run $$test of $$label ended without a bench verdict"; failed=1; \
 		else \
-			echo "mutant $${name#m}, run $$test: $$(grep -m 1 '^BENCH FAIL' $(SURVIVOR_BUILD)/$$name/tb/logs/$$test.log)"; \
+			echo "$$label, run $$test: $$(grep -m 1 '^BENCH FAIL' $(SURVIVOR_BUILD)/$$name/tb/logs/$$test.log)"; \
 		fi; \
 	done; \
 	test $$failed -eq 0 && echo "CHECK-SURVIVORS PASS: each survivor fails its run"
