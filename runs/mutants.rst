@@ -5,8 +5,8 @@ The sign-off's mutants check draws 30 mutants over all modules, of which 26 must
 logic, of which 14 must be caught. A mutant is caught when a bench run fails or hangs on it. Every draw below is the
 default one (seed 1), as CI runs it, unless a seed is named.
 
-Current draw
-------------
+Default draw (seed 1)
+---------------------
 
 ``signoff run signoff/tnr.toml --only mutants --out build/so_mutants -j 3`` at commit 57d7ae6, on the RTL of
 1b4c4a4 and the bench of 12 runs with the cases added in 8bc57f9, passed in 316 s.
@@ -26,6 +26,11 @@ Current draw
      - 18 of 20
      - 94 and 110, proved equivalent by the check
      - pass
+
+The draw was run again with the ``second`` and ``ways`` cases of c3ecea3, by ``signoff run signoff/tnr.toml --only
+coverage,mutants -j 3 --out build/signoff/mutants_seed_1`` at commit d960090. Coverage passed in 53 s (1,322 of
+1,322 lines and 505 of 505 branches) and mutants in 305 s, with the same 50 mutants and the same result: 30 of 30
+and 18 of 20, 4 and 9 set aside, 94 and 110 proved equivalent, 98 and 111 surviving.
 
 Mutants 0 (the reset value of ``u_cur_in.out_of_step_q`` inverted) and 15 (``u_cfg_port.u_sync_idle`` first stage
 without reset) are the survivors of the draw before 1b4c4a4 that ``make check-survivors`` applies. They now fail the
@@ -87,13 +92,202 @@ count of 3 (2 in ``edges``, ``tiles`` and ``reset_cfg``, 0 in ``regs``). A copy 
 ways of the next block in the ring fails it in ``workload`` (set 14, way 0 wraps to 7). No run reaches a count of 4,
 which needs four blocks in flight that share a tile.
 
+Second draw (seed 2)
+--------------------
+
+``signoff run signoff/tnr.toml --only mutants --seed 2 -j 3 --out build/signoff/mutants_seed_2`` at commit aa63bb7,
+on the RTL of release 1.1, passed in 285 s. The same command at commit d960090, on the same RTL with the cases of
+c3ecea3, passed in 206 s and drew the same 50 mutants. Neither run proved a mutant equivalent or set one aside.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - bar
+     - aa63bb7
+     - d960090
+   * - all
+     - 26 of 30
+     - 26 of 30
+     - 29 of 30
+   * - control
+     - 14 of 20
+     - 17 of 20
+     - 18 of 20
+
+The seven survivors at aa63bb7 are answered as follows. Four of them are caught by the cases of c3ecea3, one is
+argued equivalent under legal inputs, and two are misses that only a change of the testbench can catch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - answer
+   * - 12
+     - ``rtl/tnr_clock_gate.sv`` line 12: ``force_open`` inverted in ``enable | force_open`` of
+       ``u_tags.g_set[25].u_gate_set``, so set 25's gate is open in every cycle out of reset and, in reset, only
+       when the set has an event
+     - argued equivalent under legal inputs; still a survivor at d960090
+   * - 17
+     - ``rtl/tnr_tags.sv`` line 256: ``pin_up`` inverted in ``pin_up && !pin_down`` for way 2 of set 14, so the
+       way's pin count rises on every edge of the set's gated clock that carries no event of the way, and holds on
+       the way's own lookups
+     - case ``second``; caught by ``reset_core`` at output beat 1,627 (``framing`` and ``scan_reset`` fail at the
+       same beat)
+   * - 19
+     - ``rtl/tnr_tags.sv`` line 259: ``pin_q[w] - 3'd1`` becomes ``pin_q[w] - 3'd0`` for way 0 of set 29, so an
+       unpin never lowers the way's count
+     - case ``second``; caught by ``reset_core`` at output beat 1,051 (``framing`` and ``scan_reset`` as well)
+   * - 29
+     - ``rtl/tnr_tags.sv`` line 216: ``half_done[3]`` stuck at 1 in ``half_here`` of set 13, right half, way 3, so
+       that half counts as written whenever the head of bank 3's write queue holds an address of set 13, way 3,
+       whether or not a row 7 word is written
+     - case ``ways``; caught by ``slow`` at output beat 511 of its third pass
+   * - 92
+     - ``rtl/tnr_tags.sv`` line 271: ``reply_way_q == 2'(w)`` stuck at 0 in ``tag_enable`` of set 1, way 3, so the
+       way's tag is not written at a fill and keeps the value it loaded in reset
+     - case ``second``; caught by ``scan_reset`` at output beat 313 of its last pass
+   * - 104
+     - ``rtl/tnr_regs.sv`` line 348: the drain wait after an abort loads 11 instead of 15
+     - miss
+   * - 107
+     - ``rtl/tnr_fetch.sv`` line 440: ``offer_bypass`` stuck at 0 in ``tile_valid`` of decoder 0
+     - miss
+
+Tag sets reached by the new cases (mutants 17, 19, 29 and 92)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cases are described in the test case document (Test cases, section Cases). The ``second`` case now has 32 blocks
+whose footprints of 3 x 3 tiles each reach at most one of tag sets 1, 29 and 14, and the ``ways`` case has a second
+block row. Each mutant was run on the check's mutated netlist from a start of all ones, as the check runs it, and
+from one of zeros, and failed at the same output beat as the copy of the RTL that ``make check-survivors`` builds.
+
+In set 29, tile (5, 3) is pinned in way 0 by blocks 5 to 10, 14 and 16. With mutant 19 the way's count only rises,
+and the eighth pin takes it from 7 to 0. Block 18 then looks up (13, 3) while blocks 15, 16 and 17 hold ways 1, 0
+and 2, and the LRU tree points to ways 0 and 1, because way 2 was used last. The RTL replaces way 3, the only
+unpinned way. The mutant takes way 0 for free and overwrites (5, 3) under block 16, whose output is the first to
+differ.
+
+In set 14, block 27 looks up (14, 13) while blocks 24, 25 and 26 hold ways 3, 2 and 0. The tree points to ways 2
+and 3, which are pinned, so the RTL replaces way 1. With mutant 17 the count of way 2 depends on how many edges the
+set's gate has given since the pass started, counting lookups and unpins of the other ways and the row 7 writes of
+every fill. The second use of (6, 5), by block 23, was chosen in simulation. With it the run fails at block 25, the
+block that holds way 2, so the mutant found that way free at block 27's lookup. Of the six choices of extra blocks
+on (6, 5) and (14, 9) that were tried, this is the only one that failed, so this kill depends on the exact number of
+events of set 14 before block 27.
+
+The tag registers have no reset, and their gates are forced open in reset, so each one loads the tag in the fill
+registers, which at idle is the tag of the last block's first footprint tile. In ``second`` that tile is (2, 8),
+whose tag is also the tag of (1, 8). The ``scan_reset`` run plays ``second``, resets the core and plays it again. In
+the second pass set 1 fills ways 0 to 3 with (1, 8), (1, 0), (1, 4) and (9, 0), and block 4 looks up (1, 8) again.
+With mutant 92 way 3 still holds the tag of (1, 8), both way 0 and way 3 match, the hit encoding gives way 3, and
+block 4 is filtered against the samples of (9, 0). The other plays of ``second`` follow a reset during another
+pass or an abort, and they pass, since the stale tag there matches no lookup.
+
+The second block row of ``ways`` makes (13, 5) the fourth tile of set 13, so it takes way 3, and the last block
+reads it in full. In the third pass of ``slow`` the beat after the start of its last group comes 300 cycles late, so
+the left half of row 7 is written long before the right half. With mutant 29 the right half counts as written as soon
+as the tile's earlier right-half rows pass the head of bank 3's queue, way 3 turns ready on the left half of row 7
+alone, and block 7 reads the old contents of the right half of row 7 (beat 511 is its last beat).
+
+Set gate open out of reset (mutant 12)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This is an argument of equivalence under legal inputs, not a proof. The mutant opens set 25's gate in tnr_tags in
+every cycle out of reset and, in reset, only when the set has an event.
+
+Out of reset the extra edges change nothing, as with the set gates of the seed-1 draw at commit 88e6ad6. Every update
+of the set's registers is conditioned on its own event: ``lru_q`` on a lookup of the set, ``valid_q`` and ``half_q``
+on a fill or on ``half_here`` (``half_q`` is ORed with zero otherwise), and ``pin_q`` on a pin or unpin of the way.
+
+In reset, set 25's valid, half, pin and LRU registers keep their values instead of clearing. Nothing reads them
+before the next ``pass_start``, which clears them in both designs through a gate that is open in both. The set's
+``line_ready`` is read only by the scheduler's readiness check of an admitted block, and its eligibility and pin
+counts only by a lookup, which only an admitted block issues. A block is admitted only while ``pass_busy`` is high,
+and after a reset that needs a ``pass_start``. With ``scan_en`` high every gate is open in both designs. This reading
+finds no input sequence, legal or not, that makes an output differ. The check's own proof did not finish within its
+time on a design of this size, so the mutant stays a survivor.
+
+Misses (mutants 104 and 107)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both mutants change only when an output moves, and the testbench checks output timing too loosely to see either.
+No case can change that, so each is a miss until the testbench gains a timing check.
+
+Mutant 104 shortens the wait of an aborted pass for lane results from 15 to 11 cycles. The pass ends when that wait
+has run out, no read is outstanding and no output beat is held, so the mutant clears ``BUSY`` and raises
+``ABORTED`` and ``cfg_irq`` up to 4 core cycles early when the other two conditions are met within 11 cycles of the
+abort. No lane result reaches the output either way, since ``tnr_out`` accepts results only while the pass is busy
+and not draining and the window stops issuing lane steps at the abort. The only abort with blocks in flight, in the
+``framing`` run, holds the output for 100 cycles after the abort, so ``BUSY`` then waits for the held beat in both
+designs. The ``regs`` run aborts passes with nothing in flight, but it reads only the status values, not the cycle
+in which ``BUSY`` fell. Catching the mutant needs a testbench that times ``cfg_irq`` from the abort of a pass with
+nothing outstanding.
+
+Mutant 107 stops decoder 0 from taking a tile whose beat 0 is at the port register while the decoder's hand-off
+queue is empty. Such a tile goes through the queue instead, and the decoder reads beat 0 back from the staging
+buffer, where it is always written. Output values
+and their order are unchanged, and only their timing moves. The stripe of the ``workload`` run takes 9,868 cycles
+instead of 9,865, and that of the ``latency`` run 9,898 instead of 9,895, against the testbench's limit of 10,240.
+The ``scan_reset`` run compares output timing only between two passes of the same design. A case that brought the
+stripe within 3 cycles of the limit would not be a test of the design, so catching the mutant needs a testbench
+check of the decoder latency budget (Staffa-TNR specification, section Decoder latency) at the ports.
+
+Bench time
+~~~~~~~~~~
+
+``signoff run signoff/tnr.toml --only design,bench -j 3`` passed before and after the cases of c3ecea3, at aa63bb7
+(``build/signoff/bench_before``) and at c3ecea3 (``build/signoff/bench``). Only the runs that play ``second`` or
+``ways`` grew. Wall times vary with the load of the machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - simulated before
+     - simulated after
+     - wall before
+     - wall after
+   * - ``framing``
+     - 15 us
+     - 18 us
+     - 0.35 s
+     - 0.37 s
+   * - ``reset_core``
+     - 5 us
+     - 7 us
+     - 0.20 s
+     - 0.20 s
+   * - ``slow``
+     - 53 us
+     - 55 us
+     - 1.07 s
+     - 1.35 s
+   * - ``scan_reset``
+     - 7 us
+     - 11 us
+     - 0.13 s
+     - 0.32 s
+   * - all 12 runs
+     - 150 us
+     - 161 us
+     - 3.35 s
+     - 3.90 s
+
+The bench check itself, with its Verilator build, took 19.6 s before and 24.6 s after. The gatesim check, which
+repeats every run on the synthesized and final netlists, was not run with the new cases, because this build folder
+holds no flow results. The unmutated RTL passed all 12 runs from three random starts (``+verilator+rand+reset+2``,
+seeds 3, 7 and 11) on the check's build of the seed-2 draw.
+
 Checks of earlier survivors
 ---------------------------
 
-``make check-survivors`` applies each survivor of the draw before 1b4c4a4 that a bench case now catches to a copy of
-the RTL, and requires its run to fail. ``make check-pair-bad`` shows the test of the second fill protocol
-counterexample fail on the rule that the pipeline model rejected. Both were run on the RTL of 1b4c4a4 at commit
-a8fe607 and passed:
+``make check-survivors`` applies each survivor of the draw before 1b4c4a4 that a bench case now catches, and
+mutants 17, 19, 29 and 92 of the seed-2 draw, to a copy of the RTL, and requires its run to fail. ``make
+check-pair-bad`` shows the test of the second fill protocol counterexample fail on the rule that the pipeline model
+rejected. Both were run on the RTL of 1b4c4a4 at commit a8fe607 and passed, and ``make check-survivors`` was run
+again at commit d960090 on the RTL of release 1.1 and passed with the same results for mutants 0, 15 and 29:
 
 .. list-table::
    :header-rows: 1
@@ -106,6 +300,14 @@ a8fe607 and passed:
      - fails: the first access after a ``cfg_rst_n`` reset is acknowledged after 24.0 ns instead of 20.0 ns
    * - mutant 29 (set 16, way 3 ready on the left half of row 7), run ``slow``
      - fails at output beat 255 of case ``ways``
+   * - seed-2 mutant 17, run ``reset_core``
+     - fails at output beat 1,627 of case ``second``
+   * - seed-2 mutant 19, run ``reset_core``
+     - fails at output beat 1,051 of case ``second``
+   * - seed-2 mutant 29, run ``slow``
+     - fails at output beat 511 of case ``ways``
+   * - seed-2 mutant 92, run ``scan_reset``
+     - fails at output beat 313 of case ``second``
    * - interleaved pairs on the rejected rule
      - hang after 245 of 8,748 current beats
    * - the same traffic without pairs on the rejected rule
