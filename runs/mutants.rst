@@ -89,8 +89,10 @@ count above 4 can occur:
 ``make check-pin-bound`` supports the argument by simulation, which is not a proof. It makes every bench run with a
 checker bound into ``tnr_tags`` that fails on a pin count above 4. At commit a8fe607 every run passed, with a highest
 count of 3 (2 in ``edges``, ``tiles`` and ``reset_cfg``, 0 in ``regs``). A copy of ``tnr_sched`` that unpins the
-ways of the next block in the ring fails it in ``workload`` (set 14, way 0 wraps to 7). No run reaches a count of 4,
-which needs four blocks in flight that share a tile.
+ways of the next block in the ring fails it in ``workload`` (set 14, way 0 wraps to 7). No run then reached a count
+of 4, which needs four blocks in flight that share a tile. At commit 7cab307, with the ``second`` case of c3ecea3, in
+which eight blocks share tile (5, 3), the check passed again, and the runs that play ``second`` (``framing``,
+``reset_core`` and ``scan_reset``) reach a count of 4. The bad copy still fails ``workload`` with set 14, way 0 at 7.
 
 Second draw (seed 2)
 --------------------
