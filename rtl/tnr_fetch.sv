@@ -122,53 +122,64 @@ module tnr_fetch (
     assign queue_entry[e] = entry_q;
   end
 
-  // address register, held by the ready in the same cycle. Every flop that follows the ready gets both of its
-  // next values from registered state and only a 2:1 multiplexer after the port.
+  // request stage of two entries at the pins. The queue pops on the stage's registered room, so axi_arready
+  // reaches only the stage: the hold multiplexer of the address register and the two valid flags.
   logic        ar_valid_q;
   logic [32:0] ar_address_q;
   logic [3:0]  ar_id_q;
-  logic        load_if_ready;
-  logic        load_if_busy;
-  logic [32:0] address_if_busy;
-  logic [3:0]  id_if_busy;
-  logic [3:0]  read_if_ready;
-  logic [3:0]  read_if_busy;
-  logic [4:0]  count_if_ready;
-  logic [4:0]  count_if_busy;
+  logic        spare_valid_q;
+  logic [36:0] spare_q;
+  logic [36:0] queue_head;
+  logic        queue_pop;
+  logic [36:0] offer;
+  logic        offer_valid;
 
-  assign load_if_ready = queue_ready;
-  assign load_if_busy = !ar_valid_q && queue_ready;
-  assign address_if_busy = load_if_busy ? queue_entry[queue_read_q][32:0] : ar_address_q;
-  assign id_if_busy = load_if_busy ? queue_entry[queue_read_q][36:33] : ar_id_q;
-  assign read_if_ready = queue_read_q + 4'(load_if_ready);
-  assign read_if_busy = queue_read_q + 4'(load_if_busy);
-  assign count_if_ready = queue_count_q + 5'(queue_push) - 5'(load_if_ready);
-  assign count_if_busy = queue_count_q + 5'(queue_push) - 5'(load_if_busy);
+  assign queue_head = queue_entry[queue_read_q];
+  assign queue_pop = queue_ready && !spare_valid_q;
+  assign offer = spare_valid_q ? spare_q : queue_head;
+  assign offer_valid = (spare_valid_q && !stop) || queue_pop;
 
+  // a request in the spare entry at an abort was never on the port, so it is not offered and clears when the
+  // address register is accepted
   always_ff @(posedge clk) begin
     if (rst) begin
       ar_valid_q <= 1'b0;
+      spare_valid_q <= 1'b0;
     end else begin
-      ar_valid_q <= axi_arready ? load_if_ready : (ar_valid_q || load_if_busy);
+      ar_valid_q <= axi_arready ? offer_valid : (ar_valid_q || queue_pop);
+      spare_valid_q <= axi_arready ? 1'b0 : (spare_valid_q || (queue_pop && ar_valid_q));
     end
   end
 
-  // the ready selects late in the cycle, so it stays on the hold multiplexer and the gate opens for any
-  // queued entry, which registered state alone decides
+  // the gate opens whenever the stage has a request to offer, which registered state alone decides, so the
+  // ready stays on the hold multiplexer and off the gate's enable
   logic address_clk;
+  logic spare_clk;
+  logic queue_read_clk;
   logic queue_write_clk;
 
   tnr_clock_gate u_gate_address (
     .clk       (clk),
-    .enable    (queue_ready),
+    .enable    (spare_valid_q || queue_ready),
     .force_open(rst),
     .scan_en   (scan_en),
     .gated_clk (address_clk)
   );
 
   always_ff @(posedge address_clk) begin
-    ar_address_q <= axi_arready ? (load_if_ready ? queue_entry[queue_read_q][32:0] : ar_address_q) : address_if_busy;
-    ar_id_q <= axi_arready ? (load_if_ready ? queue_entry[queue_read_q][36:33] : ar_id_q) : id_if_busy;
+    {ar_id_q, ar_address_q} <= axi_arready ? offer : (ar_valid_q ? {ar_id_q, ar_address_q} : offer);
+  end
+
+  tnr_clock_gate u_gate_spare (
+    .clk       (clk),
+    .enable    (queue_pop && ar_valid_q),
+    .force_open(rst),
+    .scan_en   (scan_en),
+    .gated_clk (spare_clk)
+  );
+
+  always_ff @(posedge spare_clk) begin
+    spare_q <= queue_head;
   end
 
   tnr_clock_gate u_gate_queue_write (
@@ -187,13 +198,27 @@ module tnr_fetch (
     end
   end
 
-  always_ff @(posedge clk) begin
+  tnr_clock_gate u_gate_queue_read (
+    .clk       (clk),
+    .enable    (queue_pop || pass_start || stop),
+    .force_open(rst),
+    .scan_en   (scan_en),
+    .gated_clk (queue_read_clk)
+  );
+
+  always_ff @(posedge queue_read_clk) begin
     if (rst || pass_start || stop) begin
       queue_read_q <= 4'd0;
+    end else begin
+      queue_read_q <= queue_read_q + 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || pass_start || stop) begin
       queue_count_q <= 5'd0;
     end else begin
-      queue_read_q <= axi_arready ? read_if_ready : read_if_busy;
-      queue_count_q <= axi_arready ? count_if_ready : count_if_busy;
+      queue_count_q <= queue_count_q + 5'(queue_push) - 5'(queue_pop);
     end
   end
 
@@ -508,14 +533,16 @@ module tnr_fetch (
   logic [15:0] slot_free_q;
   logic [15:0] free_now;
 
-  logic [15:0] open_if_ready;
-  logic [15:0] open_if_busy;
+  // a burst opens when its request enters the stage and closes when its beat 3 is written, or at an abort if its
+  // request is still in the spare entry
+  logic [15:0] burst_open_d;
 
   always_comb begin
     for (int i = 0; i < 16; i++) begin
       free_now[i] = released_q[i] && (written_q[4 * i +: 4] == 4'hf);
-      open_if_busy[i] = burst_open_q[i] && !(write_go && (write_slot == 4'(i)) && (write_beat == 2'd3));
-      open_if_ready[i] = open_if_busy[i] || (ar_valid_q && (ar_id_q == 4'(i)));
+      burst_open_d[i] = ((burst_open_q[i] && !(write_go && (write_slot == 4'(i)) && (write_beat == 2'd3)))
+                         || (queue_pop && (queue_head[36:33] == 4'(i))))
+                        && !(stop && spare_valid_q && (spare_q[36:33] == 4'(i)));
     end
   end
 
@@ -546,7 +573,7 @@ module tnr_fetch (
             released_q[i] <= 1'b1;
           end
         end
-        burst_open_q[i] <= axi_arready ? open_if_ready[i] : open_if_busy[i];
+        burst_open_q[i] <= burst_open_d[i];
       end
     end
   end
@@ -564,7 +591,7 @@ module tnr_fetch (
       fetch_idle_q <= 1'b1;
     end else begin
       axi_error_q <= arrived && (port_resp_q != 2'b00);
-      fetch_idle_q <= !ar_valid_q && (burst_open_q == 16'd0) && !product_valid_q && (queue_count_q == 5'd0)
+      fetch_idle_q <= (burst_open_q == 16'd0) && !product_valid_q && (queue_count_q == 5'd0)
                       && (skid_count_q == 2'd0) && !arrived && ((handed_q & ~released_q) == 16'd0)
                       && (&decoder_idle);
     end

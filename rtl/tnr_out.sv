@@ -81,70 +81,93 @@ module tnr_out #(
     end
   end
 
-  // port register; out_tready only selects between values prepared from flops
+  // output stage of two beats at the pins. The fifo pops on the stage's registered room, so out_tready reaches
+  // only the stage: the hold multiplexer of the port register, the two valid flags and the block end.
   logic        valid_q;
   logic        last_q;
   logic [39:0] data_q;
+  logic        spare_valid_q;
+  logic [40:0] spare_q;
   logic        done_q;
   logic        credit_q;
+  logic        stop;
   logic        empty;
+  logic        pop;
   logic [40:0] head;
-  logic        load_if_ready;
-  logic        load_if_held;
-  logic [4:0]  read_if_ready;
-  logic [4:0]  read_if_held;
-  logic [5:0]  count_if_ready;
-  logic [5:0]  count_if_held;
-  logic [5:0]  count_added;
-  logic        valid_if_ready;
-  logic        valid_if_held;
-  logic [40:0] port_if_ready;
-  logic [40:0] port_if_held;
+  logic [40:0] offer;
+  logic        offer_valid;
 
   always_comb begin
-    empty = (count_q == 6'd0) || pass_draining || pass_abort;
+    stop = pass_draining || pass_abort;
+    empty = (count_q == 6'd0) || stop;
+    pop = !empty && !spare_valid_q;
     head = entry_q[read_q];
-    load_if_ready = !empty;
-    load_if_held = !valid_q && !empty;
-    count_added = count_q + (accept ? 6'(BEATS) : 6'd0);
-    read_if_ready = read_q + 5'(load_if_ready);
-    read_if_held = read_q + 5'(load_if_held);
-    count_if_ready = count_added - 6'(load_if_ready);
-    count_if_held = count_added - 6'(load_if_held);
-    valid_if_ready = !rst && load_if_ready;
-    valid_if_held = !rst && (valid_q || load_if_held);
-    port_if_ready = load_if_ready ? head : {last_q, data_q};
-    port_if_held = load_if_held ? head : {last_q, data_q};
+    offer = spare_valid_q ? spare_q : head;
+    offer_valid = (spare_valid_q && !stop) || pop;
+  end
+
+  logic read_clk;
+
+  tnr_clock_gate u_gate_read (
+    .clk       (clk),
+    .enable    (pop || flush),
+    .force_open(rst),
+    .scan_en   (scan_en),
+    .gated_clk (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     if (rst || flush) begin
-      read_if_ready = '0;
-      read_if_held = '0;
-      count_if_ready = '0;
-      count_if_held = '0;
+      read_q <= '0;
+    end else begin
+      read_q <= read_q + 5'd1;
     end
   end
 
   always_ff @(posedge clk) begin
-    valid_q <= out_tready ? valid_if_ready : valid_if_held;
-    read_q <= out_tready ? read_if_ready : read_if_held;
-    count_q <= out_tready ? count_if_ready : count_if_held;
-    credit_q <= out_tready ? (!rst && load_if_ready) : (!rst && load_if_held);
-    done_q <= out_tready ? (!rst && valid_q && last_q) : 1'b0;
+    if (rst || flush) begin
+      count_q <= '0;
+    end else begin
+      count_q <= count_q + (accept ? 6'(BEATS) : 6'd0) - 6'(pop);
+    end
   end
 
-  // wide data without reset: nothing reads it while valid is low. The gate opens whenever a beat could load,
-  // so out_tready stays on the hold multiplexer and off the gate's enable.
+  // a beat in the spare entry at an abort was never on the port, so it is not offered and clears when the port
+  // register is accepted
+  always_ff @(posedge clk) begin
+    valid_q <= out_tready ? (!rst && offer_valid) : (!rst && (valid_q || pop));
+    spare_valid_q <= out_tready ? 1'b0 : (!rst && (spare_valid_q || (pop && valid_q)));
+    done_q <= out_tready ? (!rst && valid_q && last_q) : 1'b0;
+    credit_q <= !rst && pop;
+  end
+
+  // wide data without reset: nothing reads it while its valid is low. The gate opens whenever the stage has a
+  // beat to offer, so out_tready stays on the hold multiplexer and off the gate's enable.
   logic port_clk;
+  logic spare_clk;
 
   tnr_clock_gate u_gate_port (
     .clk       (clk),
-    .enable    (load_if_ready),
+    .enable    (spare_valid_q || !empty),
     .force_open(rst),
     .scan_en   (scan_en),
     .gated_clk (port_clk)
   );
 
   always_ff @(posedge port_clk) begin
-    {last_q, data_q} <= out_tready ? port_if_ready : port_if_held;
+    {last_q, data_q} <= out_tready ? offer : (valid_q ? {last_q, data_q} : offer);
+  end
+
+  tnr_clock_gate u_gate_spare (
+    .clk       (clk),
+    .enable    (pop && valid_q),
+    .force_open(rst),
+    .scan_en   (scan_en),
+    .gated_clk (spare_clk)
+  );
+
+  always_ff @(posedge spare_clk) begin
+    spare_q <= head;
   end
 
   assign out_tvalid = valid_q;
