@@ -732,6 +732,70 @@ module tb_fill;
       check(tiles_done == 16, $sformatf("after abort %0d of 16 tiles complete", tiles_done));
     end
 
+    // Abort with both entries of the request stage full, with axi_arready low and then high in the abort cycle.
+    // The request on the port may still be accepted, the one behind it must never be offered, its burst must
+    // close, and the next pass must start clean.
+    for (int accept_at_abort = 0; accept_at_abort < 2; accept_at_abort++) begin
+      int ar_after_abort;
+      int waited;
+      bit open;
+
+      read_latency = 40;
+      gap_percent = 10;
+      arready_percent = 0;
+      error_percent = 0;
+      for (int i = 0; i < 12; i++) begin
+        send_fill(2 * i + 1, 6, 1, i);
+      end
+      repeat (30) @(negedge clk);
+      check(axi_arvalid && !axi_arready, "stage full: no request held on the port before the abort");
+      // the ready register takes the new share at the next edge, so it holds in the abort cycle
+      arready_percent = 100 * accept_at_abort;
+      @(negedge clk);
+      arready_percent = 70;
+      pass_abort = 1'b1;
+      pass_draining = 1'b1;
+      @(negedge clk);
+      pass_abort = 1'b0;
+      ar_after_abort = 0;
+      waited = 0;
+      while (!fetch_idle && (waited < 2000)) begin
+        if (axi_arvalid && axi_arready) begin
+          ar_after_abort++;
+        end
+        @(negedge clk);
+        waited++;
+      end
+      open = 1'b0;
+      for (int i = 0; i < 16; i++) begin
+        open |= burst_active[i];
+      end
+      check(fetch_idle && !open, $sformatf("stage full, ready %0d at the abort: idle %0d, bursts open %0d",
+        accept_at_abort, fetch_idle, open));
+      check(ar_after_abort == 1 - accept_at_abort,
+        $sformatf("stage full, ready %0d at the abort: %0d reads issued after it", accept_at_abort, ar_after_abort));
+
+      pass_draining = 1'b0;
+      repeat (10) @(negedge clk);
+      pass_start = 1'b1;
+      for (int s = 0; s < 32; s++) begin
+        for (int w = 0; w < 4; w++) begin
+          pending[s][w] = 1'b0;
+        end
+      end
+      for (int i = 0; i < 16; i++) begin
+        slot_busy[i] = 1'b0;
+      end
+      @(negedge clk);
+      pass_start = 1'b0;
+      tiles_done = 0;
+      for (int i = 0; i < 16; i++) begin
+        send_fill(i + 3, 7, i / 8, 15 - i);
+      end
+      wait_idle(3000);
+      check(tiles_done == 16, $sformatf("after abort with the stage full %0d of 16 tiles complete", tiles_done));
+    end
+
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
       $fatal(1, "tb_fill failed");
