@@ -2,11 +2,12 @@
 
 BACK_RTL ?= rtl
 BACK_BUILD ?= build/unit/back
-BACK_TESTS ?= lane regs cur_in
+BACK_TESTS ?= lane regs cur_in out
 
 back_files_lane := tnr_lane.sv tnr_clock_gate.sv
 back_files_regs := tnr_regs.sv tnr_cfg_port.sv tnr_sync.sv tnr_reset_sync.sv tnr_clock_gate.sv
 back_files_cur_in := tnr_cur_in.sv tnr_sram_64x256.sv tnr_clock_gate.sv
+back_files_out := tnr_out.sv tnr_clock_gate.sv
 
 .PHONY: unit-back
 
@@ -17,6 +18,7 @@ unit-back:
 	    lane) files="$(back_files_lane)" ;; \
 	    regs) files="$(back_files_regs)" ;; \
 	    cur_in) files="$(back_files_cur_in)" ;; \
+	    out) files="$(back_files_out)" ;; \
 	    *) files="" ;; \
 	  esac; \
 	  dir=$(BACK_BUILD)/$$test; \
