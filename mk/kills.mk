@@ -44,8 +44,11 @@ check-pair-bad:
 # the RTL, with the bench run that must fail on it. Mutant 15 takes the reset off the first stage of the idle
 # synchronizer only, so that instance gets a module of its own. The synchronizer already loads stage_q from async_in
 # out of reset, so its copy must hold that line twice. Each seed-2 mutant changes one way of one set of tnr_tags.
+# Mutant 90 of the draw after the port stages takes the reset off the output valid flag while out_tready is high.
+# The top-level bench holds out_tready low in reset, so the unit bench of tnr_out, which holds it high through a
+# core reset with beats waiting, is the run that must fail.
 check-survivors:
-	@mkdir -p $(SURVIVOR_BUILD)/m0 $(SURVIVOR_BUILD)/m15 $(SURVIVOR_BUILD)/m29 \
+	@mkdir -p $(SURVIVOR_BUILD)/m0 $(SURVIVOR_BUILD)/m15 $(SURVIVOR_BUILD)/m29 $(SURVIVOR_BUILD)/m90 \
 		$(SURVIVOR_BUILD)/seed2_m17 $(SURVIVOR_BUILD)/seed2_m19 $(SURVIVOR_BUILD)/seed2_m29 $(SURVIVOR_BUILD)/seed2_m92
 	@sed "/if (rst || clear) begin/,/end else begin/s/out_of_step_q <= 1'b0;/out_of_step_q <= 1'b1;/" \
 		rtl/tnr_cur_in.sv > $(SURVIVOR_BUILD)/m0/tnr_cur_in.sv
@@ -63,6 +66,9 @@ check-survivors:
 		rtl/tnr_tags.sv > $(SURVIVOR_BUILD)/seed2_m29/tnr_tags.sv
 	@sed "s/assign tag_enable = \(.*\) \&\& (reply_way_q == 2'(w));/assign tag_enable = \1 \&\& !(s == 1 \&\& w == 3) \&\& (reply_way_q == 2'(w));/" \
 		rtl/tnr_tags.sv > $(SURVIVOR_BUILD)/seed2_m92/tnr_tags.sv
+	@sed "s/valid_q <= out_tready ? (!rst \&\& offer_valid)/valid_q <= out_tready ? offer_valid/" rtl/tnr_out.sv \
+		> $(SURVIVOR_BUILD)/m90/tnr_out.sv
+	@cp rtl/tnr_clock_gate.sv $(SURVIVOR_BUILD)/m90/
 	@changed=1; \
 	grep -q "out_of_step_q <= 1'b1;" $(SURVIVOR_BUILD)/m0/tnr_cur_in.sv || changed=0; \
 	test $$(grep -c "stage_q <= async_in;" $(SURVIVOR_BUILD)/m15/tnr_sync_idle_mutant.sv) -eq 2 || changed=0; \
@@ -72,6 +78,7 @@ check-survivors:
 	grep -q "(s == 29 && w == 0) ? 3'd0 : 3'd1" $(SURVIVOR_BUILD)/seed2_m19/tnr_tags.sv || changed=0; \
 	grep -q "|| (s == 13 && h == 1 && w == 3))" $(SURVIVOR_BUILD)/seed2_m29/tnr_tags.sv || changed=0; \
 	grep -q "!(s == 1 && w == 3) && (reply_way_q" $(SURVIVOR_BUILD)/seed2_m92/tnr_tags.sv || changed=0; \
+	grep -q "valid_q <= out_tready ? offer_valid :" $(SURVIVOR_BUILD)/m90/tnr_out.sv || changed=0; \
 	test $$changed -eq 1 || { echo "CHECK-SURVIVORS FAIL: sed left a mutation out"; exit 1; }
 	@failed=0; \
 	for case in "m0|mutant 0|framing|rtl/tnr_cur_in.sv|$(SURVIVOR_BUILD)/m0/tnr_cur_in.sv" \
@@ -92,6 +99,14 @@ check-survivors:
 			echo "$$label, run $$test: $$(grep -m 1 '^BENCH FAIL' $(SURVIVOR_BUILD)/$$name/tb/logs/$$test.log)"; \
 		fi; \
 	done; \
+	if $(MAKE) --no-print-directory unit-back BACK_TESTS=out BACK_RTL=$(SURVIVOR_BUILD)/m90 \
+		BACK_BUILD=$(SURVIVOR_BUILD)/m90/unit > $(SURVIVOR_BUILD)/m90.log 2>&1; then \
+		echo "CHECK-SURVIVORS FAIL: mutant 90 passed the unit bench of tnr_out"; failed=1; \
+	elif ! grep -q '^out: .*out_tvalid high in reset' $(SURVIVOR_BUILD)/m90/unit/out/run.log; then \
+		echo "CHECK-SURVIVORS FAIL: the unit bench of tnr_out failed mutant 90 for another reason"; failed=1; \
+	else \
+		echo "mutant 90, unit bench of tnr_out: $$(grep -m 1 '^out: ' $(SURVIVOR_BUILD)/m90/unit/out/run.log)"; \
+	fi; \
 	test $$failed -eq 0 && echo "CHECK-SURVIVORS PASS: each survivor fails its run"
 
 # The pin count mutant (bit 2 of a decrement stuck at 0, mutant 110 of the draw before 1b4c4a4 and 111 of the
