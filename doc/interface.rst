@@ -9,7 +9,8 @@ Ports
 
 Every output is driven from a flop. Every input goes to a flop through a buffer tree and at most one 2:1 multiplexer.
 The one exception is the ready of a manager port (``out_tready``, ``axi_arready``), which selects the hold
-multiplexer of its own output register in the same cycle.
+multiplexer of its own output register in the same cycle. It reaches no register outside the two-entry stage at its
+port.
 
 .. list-table::
    :header-rows: 1
@@ -139,6 +140,10 @@ while the current buffer holds three blocks, after the last block of the pass ha
 cycles while a block that ended early is padded, and for one cycle ahead of a beat that could be the pass's last,
 so no beat past the pass is taken. ``mv_ready`` is low while no pass is running, while four
 blocks are in flight, and once every vector of the pass has been taken.
+
+Sending ports (``axi_ar``, ``out_``) end in a stage of two entries at the pins: the output register and a spare
+entry, which takes the next request or beat while the ready is low. The stage adds no cycle of latency, and with the
+ready high it gives one transfer a cycle.
 
 Read requests carry the staging slot as ``axi_arid``, so responses of different bursts may return in any order and
 interleave beat by beat. The engine keeps at most 16 bursts outstanding and accepts any response order.

@@ -197,7 +197,7 @@ Every unit is a module of its own under ``rtl/``, instantiated once in ``tnr`` u
      - 32 sets x 4 ways: tag, valid, ready, pin count, pseudo-LRU
    * - ``u_fetch``
      - ``tnr_fetch``
-     - AXI read port, 16 staging slots, staging buffer ``u_stage_buf``, decoder hand-off
+     - AXI read port with its request stage, 16 staging slots, staging buffer ``u_stage_buf``, decoder hand-off
    * - ``u_dec0``, ``u_dec1``
      - ``tnr_decoder``
      - tile decoders; decoder ``d`` serves tiles with ``tx[0] = d``
@@ -212,7 +212,7 @@ Every unit is a module of its own under ``rtl/``, instantiated once in ``tnr`` u
      - 3x3 SAD, weight lookup, 1-2-1 smoothing, blend, clamp
    * - ``u_out``
      - ``tnr_out``
-     - output FIFO and stream port
+     - output FIFO, stream port and its output stage
 
 The wrappers ``tnr_sram_64x256``, ``tnr_sram_256x64``, ``tnr_clock_gate``, ``tnr_sync`` and ``tnr_reset_sync`` hold
 the macros, the ICG cells and the synchronizer flops. A wrapper's macro or cell instance is named ``u_macro``,
@@ -442,6 +442,39 @@ holds 32 beats.
 synthesis (run trial-1) gave 67,333 cells at 4 lanes, each lane about 2,600 cells, so 8 lanes would give about
 78,000 (see Size).
 
+Port stages
+~~~~~~~~~~~
+
+The read request port of ``tnr_fetch`` and the output stream port of ``tnr_out`` each end in a stage of two entries
+at the pins: the port register, which drives the pins, and a spare entry. The request queue (one entry for each
+staging slot) and the output FIFO pop into the stage only while the spare entry is empty, which is a registered
+condition, so no pop waits on the ready. A popped request or beat goes into the port register when that register is
+empty or is accepted in the same cycle, and into the spare entry otherwise. An accepted port register takes the
+spare entry's content if there is one, and the next pop if not. With the ready high the stage adds no cycle, and
+transfers go at one a cycle.
+
+The ready reaches only the stage. It selects the hold multiplexer of the port register and the next values of the
+stage's valid flags, and in ``tnr_out`` also the ``block_done`` pulse. The spare entry, the queue and FIFO pointers,
+the burst flags and the output credits are loaded from registered state alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ready
+     - registers loaded by the ready
+     - bits
+   * - ``axi_arready``
+     - ``ar_valid_q``, ``spare_valid_q``, ``ar_address_q``, ``ar_id_q``
+     - 39
+   * - ``out_tready``
+     - ``valid_q``, ``spare_valid_q``, ``last_q``, ``data_q``, ``done_q``
+     - 44
+
+A request counts as outstanding from the cycle in which it enters the stage, so ``fetch_idle`` stays low while the
+stage holds one. At an abort the port register keeps what it presents until it is accepted. A request or beat in the
+spare entry has never been on the port, so it is never offered and clears when the port register is accepted, and
+the burst of such a request is closed at the abort.
+
 Rates and budgets
 -----------------
 
@@ -610,13 +643,25 @@ The RTL is frozen at commit 9e67bfc, after the first whole sign-off run (run bac
 it: a die of 220.6 x 157.4 um, at 56% placed utilization (backend-5). From the freeze on, a change to the RTL needs a
 reason from a report, a review or a failing test, and its commit names that reason.
 
-The RTL has changed once since the freeze, for clock gating. The clock report found 51 groups of four or more
-registers with a shared enable and no clock gate, 616 of the RTL's 15,144 flops, against the requirement of clock
-gating throughout, and every such group was put behind a clock gate (44 more gates, 372 in all). Each gate opens in
-every cycle in which its registers can change, and their next values are computed as before, so the function and
-cycle timing are those of the frozen RTL. Sign-off's equivalence check proves the synthesized netlist of the changed
-RTL equal, register by register, to the final netlist of run backend-6. The outline stays as fixed, and the layout
-of run backend-6 is of the RTL before this change.
+The RTL has changed twice since the freeze. The first change was for clock gating. The clock report found 51 groups of
+four or more registers with a shared enable and no clock gate, 616 of the RTL's 15,144 flops, against the requirement
+of clock gating throughout, and every such group was put behind a clock gate (44 more gates, 372 in all). Each gate
+opens in every cycle in which its registers can change, and their next values are computed as before, so the function
+and cycle timing are those of the frozen RTL. Sign-off's equivalence check proves the synthesized netlist of the
+changed RTL equal, register by register, to the final netlist of run backend-6. The outline stays as fixed, and the
+layout of run backend-6 is of the RTL before this change.
+
+The second change is for the 1.1 GHz grade, whose locked limits give ``core_clk`` a period of 909 ps with 30 ps of
+setup uncertainty and keep the port delays of 550 ps on ``axi_*`` and 350 ps on ``out_*``. That leaves 329 ps inside
+the block after ``axi_arready`` and 529 ps after ``out_tready``. Each ready had selected the hold multiplexers of
+registers across its unit: 63 bits in ``tnr_fetch`` (the address register, the request queue's read pointer and
+count, and the 16 burst flags) and 55 bits in ``tnr_out`` (the port register, the FIFO's read pointer and count,
+the credit and the block end). With the port stages (see Port stages), each ready loads only the 39 or 44 bits of
+the stage at its pins. With the ready high the ports' cycle timing is unchanged, and the bench's stripe takes 9,865 cycles at
+80 cycles of read latency and 9,895 cycles at 110, before and after the change. While a ready is low, the stage
+takes one request or beat more from the queue or the FIFO. The flow's flat synthesis gives 66,674 cells, of which
+15,013 are flops and 376 are clock gates, against 66,764, 14,933 and 372 before. The layouts of release 1.1 are of
+the RTL before this change.
 
 The floorplan follows the data flow from north-west to east. The AXI pins, the staging buffer, the fetch unit and
 the decoders lie west of the monitor keep-out, so the path from the port to the decoders never crosses it, and only
