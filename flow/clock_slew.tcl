@@ -4,6 +4,7 @@
 # the ECO stage splits the nets that it lists.
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/kit.tcl
+source $flow_dir/constraints.tcl
 
 set build_dir $::env(BUILD_DIR)
 set stage $::env(CLOCK_SLEW_STAGE)
@@ -31,7 +32,7 @@ read_db $build_dir/$stage.odb
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 set ::clock_tree_built 1
-read_sdc [file join $::env(PROJECT_DIR) constraints tnr_func.sdc]
+read_sdc [constraint_file func]
 if {$spef ne ""} {
   if {![file exists $spef]} {
     puts "ERROR: no SPEF $spef"

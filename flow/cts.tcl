@@ -146,13 +146,13 @@ read_constraints func
 estimate_parasitics -placement
 
 # port registers near the mean arrival
-# sign-off holds the registers at ports to within 50 ps of the mean arrival of all registers of their clock. The
-# port registers of a leaf that arrive more than balance_window ps from the mean at SS move: early ones to a buffer
-# of their own fed from the leaf net; late ones to a buffer fed from one or two buffer levels higher up, or, behind
-# a clock gate, the gate's clock pin to a net one or two levels higher up. A move is taken only if it lands within
-# the window and leaves the worst setup slack at the moved registers' data pins no lower than before or zero: on
-# the clean run of aafe076, moving the late axi leaves 54 ps to 16 ps early (a window of 8 ps) took the input path
-# from axi_arready its margin, and setup after the tree read -87.6 ps.
+# sign-off holds the registers at ports to within 5% of the period (45 ps at 909 ps) of the mean arrival of all
+# registers of their clock. The port registers of a leaf that arrive more than balance_window ps from the mean at SS
+# move: early ones to a buffer of their own fed from the leaf net; late ones to a buffer fed from one or two buffer
+# levels higher up, or, behind a clock gate, the gate's clock pin to a net one or two levels higher up. A move is
+# taken only if it lands within the window and leaves the worst setup slack at the moved registers' data pins no
+# lower than before or zero: on the clean run of aafe076, moving the late axi leaves 54 ps to 16 ps early (a window
+# of 8 ps) took the input path from axi_arready its margin, and setup after the tree read -87.6 ps.
 source $flow_dir/port_registers.tcl
 set balance_window 20
 proc leaf_offset {pins clock mean} {

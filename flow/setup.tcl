@@ -1,5 +1,6 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/kit.tcl
+source $flow_dir/constraints.tcl
 package require json
 
 set channel [open $flow_dir/floorplan.json]
@@ -80,7 +81,7 @@ proc set_parasitics {} {
 
 proc read_constraints {mode} {
   global build_dir
-  set sdc [file join $::env(PROJECT_DIR) constraints tnr_$mode.sdc]
+  set sdc [constraint_file $mode]
   tee -quiet -variable messages [list read_sdc $sdc]
   set missing [regexp -all -line {\[WARNING STA-[0-9]+\].*not found} $messages]
   if {$missing} {

@@ -3,6 +3,7 @@ package require json
 
 set flow_dir [file dirname [info script]]
 source $flow_dir/kit.tcl
+source $flow_dir/constraints.tcl
 
 set build_dir $::env(BUILD_DIR)
 set channel [open $::env(DESIGN_JSON)]
@@ -50,7 +51,13 @@ dfflibmap -liberty [lindex [kit_libs SS LVT] end] {*}$dont_use_args
 opt
 setundef -zero
 
-# logic, mapped for delay at the core clock period
+# logic, mapped for delay at the core clock period of the flow's constraints
+set channel [open [constraint_file func]]
+set functional [read $channel]
+close $channel
+if {![regexp -line {^set core_period ([0-9]+)$} $functional -> core_period]} {
+  error "no core_period in [constraint_file func]"
+}
 set constraints [open $build_dir/abc.constr w]
 puts $constraints "set_driving_cell BUFx2_ASAP7_75t_L"
 puts $constraints "set_load 3.9"
@@ -59,7 +66,7 @@ set lib_args {}
 foreach lib [kit_libs SS LVT] {
   lappend lib_args -liberty $lib
 }
-abc -D 1000 -script $flow_dir/abc.script {*}$lib_args {*}$dont_use_args -constr $build_dir/abc.constr
+abc -D $core_period -script $flow_dir/abc.script {*}$lib_args {*}$dont_use_args -constr $build_dir/abc.constr
 
 splitnets
 opt_clean -purge

@@ -5,6 +5,7 @@ set work_dir [expr {[info exists ::env(VIEWS_WORK)] ? $::env(VIEWS_WORK) : "$out
 set top $::env(TOP)
 set generator "flow/views.tcl"
 source $flow_dir/monitor.tcl
+source $flow_dir/constraints.tcl
 
 proc fail {message} {
   puts "ERROR: $message"
@@ -176,10 +177,11 @@ proc read_driverless_constraints {folder {others {}}} {
     fail "no set_driving_cell found in the constraints"
   }
   set ::clock_tree_built 1
-  set messages [captured [list read_sdc $folder/tnr_func.sdc]]
+  set functional [file tail [constraint_file func]]
+  set messages [captured [list read_sdc $folder/$functional]]
   if {[regexp -line {\[WARNING STA-[0-9]+\].*not found} $messages]} {
     puts $messages
-    fail "names in tnr_func.sdc match nothing"
+    fail "names in $functional match nothing"
   }
   return $dropped
 }

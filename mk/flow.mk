@@ -8,9 +8,11 @@ PYTHON ?= python3
 RTL_FILES = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 TOP_MODULE = $(shell $(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["top"])' $(DESIGN_JSON))
 
-# the flow reads the functional constraints only; the shift mode's are for sign-off and the views
-FLOW_SDC = constraints/tnr_func.sdc constraints/tnr_common.sdc
-SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl flow/kit.tcl flow/abc.script
+# the flow reads the functional constraints that design.json names, those of the grade that the layout is built
+# for; the shift mode's are for sign-off and the views
+FLOW_FUNC_SDC = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["flow"]["sdc"]))' $(DESIGN_JSON))
+FLOW_SDC = $(FLOW_FUNC_SDC) constraints/tnr_func_body.sdc constraints/tnr_common.sdc flow/constraints.tcl
+SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl flow/kit.tcl flow/abc.script $(FLOW_FUNC_SDC) flow/constraints.tcl
 FLOORPLAN_INPUTS = $(FLOW_BUILD)/synth.v flow/setup.tcl flow/kit.tcl flow/checks.tcl flow/floorplan.json \
   flow/floorplan.tcl flow/monitor.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl $(FLOW_SDC)
 GLOBAL_INPUTS = $(FLOW_BUILD)/2_floorplan.odb flow/setup.tcl flow/kit.tcl flow/checks.tcl flow/floorplan.json \

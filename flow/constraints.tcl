@@ -1,0 +1,18 @@
+package require json
+
+# constraint file of a mode; the functional mode's is the one that design.json gives the flow, so the layout is
+# built to that speed grade and signed off at the others
+proc constraint_file {mode} {
+  if {$mode ne "func"} {
+    return [file join $::env(PROJECT_DIR) constraints tnr_$mode.sdc]
+  }
+  set name [expr {[info exists ::env(DESIGN_JSON)] ? $::env(DESIGN_JSON) : "design.json"}]
+  set channel [open [file join $::env(PROJECT_DIR) $name]]
+  set design [json::json2dict [read $channel]]
+  close $channel
+  set files [dict get $design flow sdc]
+  if {[llength $files] != 1} {
+    error "$name gives the flow [llength $files] constraint files, and one is expected"
+  }
+  file join $::env(PROJECT_DIR) [lindex $files 0]
+}
