@@ -7,7 +7,16 @@ read_constraints func
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# outline from the synthesized area
+# outline of release 1.1, fixed since the RTL freeze
+set row_height 0.270
+set site_width 0.054
+lassign [dict get $plan die] die_x1 die_y1 die_x2 die_y2
+set die_width [expr {$die_x2 - $die_x1}]
+set die_height [expr {$die_y2 - $die_y1}]
+initialize_floorplan -site asap7sc7p5t -die_area [dict get $plan die] -core_area [dict get $plan core]
+source $platform_dir/openRoad/make_tracks.tcl
+
+# utilization of the synthesized cells and macros
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -19,24 +28,9 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set row_height 0.270
-set site_width 0.054
-set aspect [dict get $plan aspect]
-set core_area [expr {($cell_area + $macro_area) / [dict get $plan utilization]}]
-set rows [expr {round(sqrt($core_area / $aspect) / $row_height)}]
-set core_height [expr {$rows * $row_height}]
-set sites [expr {round($core_area / $core_height / $site_width)}]
-set core_width [expr {$sites * $site_width}]
-
-# margins in the same ratio keep the die at the core's aspect
-set margin_y [expr {4 * $row_height}]
-set margin_x [expr {28 * $site_width}]
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
-initialize_floorplan -site asap7sc7p5t \
-  -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
-source $platform_dir/openRoad/make_tracks.tcl
+set core [$block getCoreArea]
+set core_width [expr {double([$core dx]) / $dbu}]
+set core_height [expr {double([$core dy]) / $dbu}]
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, utilization %.2f%%" \
   $cell_area $macro_area $core_width $core_height \
   [expr {100.0 * ($cell_area + $macro_area) / $core_width / $core_height}]]
