@@ -36,7 +36,8 @@ FLOW_ENV = BUILD_DIR=$(FLOW_BUILD) PROJECT_DIR=$(CURDIR) TOP=$(TOP_MODULE) THREA
   ECO_REROUTE=$(ECO_REROUTE)
 RUN_OPENROAD = $(FLOW_ENV) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
 
-.PHONY: synth synth-units floorplan place cts route eco final gds ci-flow check-floorplan check-floorplan-bad
+.PHONY: synth synth-units floorplan place cts route eco final gds ci-flow check-floorplan check-floorplan-bad \
+  floorplan-reference
 
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
@@ -150,20 +151,41 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb flow/stream.py
 
 ci-flow: $(FLOW_BUILD)/3_gpl.odb
 
+# die, core and macro places of release 1.1, which every floorplan keeps. The file is generated from release
+# 1.1's floorplan database: make floorplan-reference REFERENCE_DB=(that build)/flow/2_floorplan.odb
+FLOORPLAN_REFERENCE := tests/fixtures/floorplan_release11.json
+REFERENCE_DB ?=
+floorplan-reference:
+	@test -f "$(REFERENCE_DB)" || { echo "floorplan-reference: no database REFERENCE_DB=$(REFERENCE_DB)"; exit 1; }
+	$(OPENROAD) -python -exit scripts/floorplan_reference.py --database $(REFERENCE_DB) \
+	  --described "2_floorplan.odb of release 1.1 (tag v1.1)" --out $(FLOORPLAN_REFERENCE)
+
 # the legal database is judged with CHECK_DB=$(FLOW_BUILD)/3_place.odb CHECK_OPTIONS=
 CHECK_DB ?= $(FLOW_BUILD)/3_gpl.odb
 CHECK_OPTIONS ?= --global-placement
 check-floorplan: $(CHECK_DB)
 	$(OPENROAD) -python -exit scripts/check_floorplan.py --floorplan $(FLOW_BUILD)/2_floorplan.odb \
-	  --placed $(CHECK_DB) --settings flow/floorplan.json $(CHECK_OPTIONS)
+	  --placed $(CHECK_DB) --settings flow/floorplan.json --reference $(FLOORPLAN_REFERENCE) $(CHECK_OPTIONS)
 
-# each bad case overrides part of the settings and must fail with the message in its .expect file
+# each bad case must fail with the message in its .expect file. A .json case overrides part of the settings, and
+# a .tcl case writes a changed copy of the placed database (from DB to OUT) that is judged in its place
 check-floorplan-bad: $(FLOW_BUILD)/3_gpl.odb
-	@for case in tests/cases/floorplan/*.json; do \
-	  expected=$$(cat $${case%.json}.expect); \
+	@for case in tests/cases/floorplan/*.json tests/cases/floorplan/*.tcl; do \
+	  expected=$$(cat $${case%.*}.expect); \
+	  placed=$(FLOW_BUILD)/3_gpl.odb; \
+	  override="--override $$case"; \
+	  if [ "$${case##*.}" = tcl ]; then \
+	    placed=$(FLOW_BUILD)/bad_case.odb; \
+	    override=; \
+	    rm -f $$placed; \
+	    if ! DB=$(FLOW_BUILD)/3_gpl.odb OUT=$$placed $(OPENROAD) -no_init -no_splash -exit $$case \
+	        > $(FLOW_BUILD)/bad_case.log 2>&1 || [ ! -f $$placed ]; then \
+	      cat $(FLOW_BUILD)/bad_case.log; echo "$$case: wrote no database"; exit 1; \
+	    fi; \
+	  fi; \
 	  if $(OPENROAD) -python -exit scripts/check_floorplan.py --floorplan $(FLOW_BUILD)/2_floorplan.odb \
-	      --placed $(FLOW_BUILD)/3_gpl.odb --settings flow/floorplan.json --global-placement --override $$case \
-	      > $(FLOW_BUILD)/bad_case.log 2>&1; then \
+	      --placed $$placed --settings flow/floorplan.json --reference $(FLOORPLAN_REFERENCE) --global-placement \
+	      $$override > $(FLOW_BUILD)/bad_case.log 2>&1; then \
 	    echo "$$case: passed, but it must fail"; exit 1; \
 	  fi; \
 	  if ! grep -qF "$$expected" $(FLOW_BUILD)/bad_case.log; then \

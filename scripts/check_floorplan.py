@@ -51,13 +51,8 @@ def covers(outer, inner):
     return outer[0] <= inner[0] and outer[1] <= inner[1] and outer[2] >= inner[2] and outer[3] >= inner[3]
 
 
-def check_outline(block, settings, misses):
-    die = box_microns(block, block.getDieArea())
+def utilization_at_floorplan(block):
     core = box_microns(block, block.getCoreArea())
-    aspect = settings["aspect"]
-    for name, box in (("die", die), ("core", core)):
-        ratio = (box[2] - box[0]) / (box[3] - box[1])
-        misses.expect(abs(ratio / aspect - 1) < 0.01, f"{name} aspect is {ratio:.3f}, target {aspect}")
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     used = 0.0
     for inst in block.getInsts():
@@ -65,11 +60,43 @@ def check_outline(block, settings, misses):
         if master.getType() in PHYSICAL_ONLY:
             continue
         used += microns(block, master.getWidth()) * microns(block, master.getHeight())
-    utilization = used / core_area
-    target = settings["utilization"]
-    misses.expect(abs(utilization - target) < 0.005,
-                  f"utilization at floorplan is {100 * utilization:.2f}%, target {100 * target:.0f}%")
-    return utilization
+    return used / core_area
+
+
+def place_text(reference, x, y, orientation):
+    scale = reference["units_per_micron"]
+    return f"{x / scale:.3f}, {y / scale:.3f} {orientation}"
+
+
+# die, core and macro places against the reference, to the database unit
+def check_reference(block, reference, label, misses):
+    scale = reference["units_per_micron"]
+    misses.expect(block.getDbUnitsPerMicron() == scale,
+                  f"{label}: {block.getDbUnitsPerMicron()} units a micron, the reference {scale}")
+    for name, rect in (("die", block.getDieArea()), ("core", block.getCoreArea())):
+        box = [rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax()]
+        misses.expect(box == reference[name], f"{label}: {name} is " + " ".join(f"{v / scale:.3f}" for v in box)
+                      + " um, the reference has " + " ".join(f"{v / scale:.3f}" for v in reference[name]))
+    planned = {macro["instance"]: macro for macro in reference["macros"]}
+    found = set()
+    for inst in block.getInsts():
+        if not inst.getMaster().isBlock():
+            continue
+        name = inst.getName()
+        found.add(name)
+        macro = planned.get(name)
+        misses.expect(macro is not None, f"{label}: macro {name} is not in the reference")
+        if macro is None:
+            continue
+        misses.expect(inst.getMaster().getName() == macro["master"],
+                      f"{label}: {name} is {inst.getMaster().getName()}, the reference has {macro['master']}")
+        x, y = inst.getLocation()
+        place = (x, y, inst.getOrient())
+        expected = (macro["x"], macro["y"], macro["orientation"])
+        misses.expect(place == expected, f"{label}: {name} is at {place_text(reference, *place)}, "
+                      f"the reference has {place_text(reference, *expected)}")
+    missing = sorted(set(planned) - found)
+    misses.expect(not missing, f"{label}: {len(missing)} macros of the reference are missing, first {missing[:3]}")
 
 
 def keepout_box(block, settings):
@@ -506,7 +533,7 @@ def check_scan(block, settings, misses):
     return sum(lengths), lockups
 
 
-def read_settings(path):
+def read_json(path):
     try:
         with open(path) as handle:
             return json.load(handle)
@@ -519,34 +546,42 @@ def main():
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--placed", required=True)
     parser.add_argument("--settings", required=True)
+    parser.add_argument("--reference", required=True,
+                        help="die, core and macro places that every floorplan must keep, from floorplan_reference.py")
     parser.add_argument("--override", help="settings that replace those of the same name")
     parser.add_argument("--global-placement", action="store_true",
                         help="cells are not legalized yet: the keep-out is judged by its rows and blockages alone")
     arguments = parser.parse_args()
-    settings = read_settings(arguments.settings)
+    settings = read_json(arguments.settings)
     if arguments.override:
-        for key, value in read_settings(arguments.override).items():
+        for key, value in read_json(arguments.override).items():
             if isinstance(value, dict) and isinstance(settings.get(key), dict):
                 settings[key].update(value)
             else:
                 settings[key] = value
 
+    reference = read_json(arguments.reference)
+
     misses = Misses()
     try:
-        utilization = check_outline(read_block(arguments.floorplan), settings, misses)
+        floorplan = read_block(arguments.floorplan)
+        check_reference(floorplan, reference, "floorplan", misses)
+        utilization = utilization_at_floorplan(floorplan)
         block = read_block(arguments.placed)
+        check_reference(block, reference, "placed", misses)
         check_keepout(block, settings, not arguments.global_placement, misses)
         places = check_macros(block, settings, misses)
         check_pins(block, settings, places, misses)
         check_layers(block, settings, misses)
         chained, lockups = check_scan(block, settings, misses)
     except KeyError as error:
-        sys.exit(f"check_floorplan: settings lack {error}")
+        sys.exit(f"check_floorplan: settings or reference lack {error}")
 
     for item in misses.items:
         print(f"MISS {item}")
     print(f"check_floorplan: {misses.checked} checks, {len(misses.items)} missed, utilization {100 * utilization:.2f}%, "
-          f"{chained} flops in {settings['scan']['chains']} chains with {lockups} lockup latches")
+          f"{chained} flops in {settings['scan']['chains']} chains with {lockups} lockup latches; "
+          f"die, core and macros against {reference['database']}")
     sys.exit(1 if misses.items else 0)
 
 
