@@ -80,7 +80,7 @@
   "flow": {
     "config": null,
     "sdc": [
-      "constraints/tnr_1100_func.sdc"
+      "constraints/tnr_func.sdc"
     ]
   },
   "goal": {

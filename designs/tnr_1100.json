@@ -1,5 +1,5 @@
 {
-  "generated_by": "scripts/grade_design.py from design.json, core_clk at 0.909 ns",
+  "generated_by": "scripts/grade_design.py from design.json, core_clk at 0.909 ns, flow constraints constraints/tnr_1100_func.sdc",
   "top": "tnr",
   "files": [
     "rtl/tnr_clock_gate.sv",

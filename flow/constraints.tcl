@@ -1,12 +1,15 @@
 package require json
 
-# constraint file of a mode; the functional mode's is the one that design.json gives the flow, so the layout is
-# built to that speed grade and signed off at the others
+# constraint file of a mode; the functional mode's is the one that the flow's design file (DESIGN_JSON, set by
+# make) names, so the layout is built to that speed grade and signed off at the others
 proc constraint_file {mode} {
   if {$mode ne "func"} {
     return [file join $::env(PROJECT_DIR) constraints tnr_$mode.sdc]
   }
-  set name [expr {[info exists ::env(DESIGN_JSON)] ? $::env(DESIGN_JSON) : "design.json"}]
+  if {![info exists ::env(DESIGN_JSON)]} {
+    error "DESIGN_JSON is not set, so the flow's functional constraints are not known"
+  }
+  set name $::env(DESIGN_JSON)
   set channel [open [file join $::env(PROJECT_DIR) $name]]
   set design [json::json2dict [read $channel]]
   close $channel

@@ -1,6 +1,8 @@
 FLOW_BUILD ?= build/flow
 THREADS ?= 8
-DESIGN_JSON ?= design.json
+# the layout is built for the 1.1 GHz grade and signed off at both, see CONFIG_1100
+DESIGN_JSON ?= designs/tnr_1100.json
+export DESIGN_JSON
 YOSYS ?= yosys
 OPENROAD ?= openroad
 PYTHON ?= python3
@@ -8,8 +10,8 @@ PYTHON ?= python3
 RTL_FILES = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 TOP_MODULE = $(shell $(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["top"])' $(DESIGN_JSON))
 
-# the flow reads the functional constraints that design.json names, those of the grade that the layout is built
-# for; the shift mode's are for sign-off and the views
+# the flow reads the functional constraints that its design file names; the shift mode's are for sign-off and the
+# views
 FLOW_FUNC_SDC = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["flow"]["sdc"]))' $(DESIGN_JSON))
 FLOW_SDC = $(FLOW_FUNC_SDC) constraints/tnr_func_body.sdc constraints/tnr_common.sdc flow/constraints.tcl
 SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl flow/kit.tcl flow/abc.script $(FLOW_FUNC_SDC) flow/constraints.tcl
