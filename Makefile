@@ -6,9 +6,16 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/tnr.toml
 
+# the 1.1 GHz grade, level tnr_1100: the layout of tnr, signed off with core_clk at 0.909 ns. Its design file is
+# design.json with that period, which the bench then applies, and with its own functional constraints for the
+# flow, which builds the layout from it; make designs writes it
+CONFIG_1100 := signoff/tnr_1100.toml
+GRADE_DESIGN := --design design.json --clock core_clk --period 0.909 --sdc constraints/tnr_1100_func.sdc \
+  --out designs/tnr_1100.json
+
 include $(sort $(wildcard mk/*.mk))
 
-.PHONY: help ci unit image check-function check-early test-model signoff
+.PHONY: help ci unit image check-function check-early check-early-1100 designs test-model signoff
 
 help:
 	@echo "make ci          what CI runs: function checks, unit tests, flow through global placement, early sign-off,"
@@ -33,17 +40,28 @@ test-model:
 check-early: build/flow/3_gpl.odb
 	$(SIGNOFF) run $(CONFIG) $(if $(EARLY_JOBS),-j $(EARLY_JOBS)) --early build/flow/3_gpl.odb
 
+designs:
+	$(PYTHON) scripts/grade_design.py $(GRADE_DESIGN)
+
+# the 1.1 GHz grade's design file against design.json, its design check, and its constraints on the placed database
+check-early-1100: build/flow/3_gpl.odb
+	$(PYTHON) scripts/grade_design.py $(GRADE_DESIGN) --check
+	$(SIGNOFF) run $(CONFIG_1100) -j 1 --only design
+	$(SIGNOFF) run $(CONFIG_1100) $(if $(EARLY_JOBS),-j $(EARLY_JOBS)) --early build/flow/3_gpl.odb
+
 unit: unit-decoder unit-fill unit-fill-read unit-back
 
 # each CI target runs in a make of its own, timed, and a table of the times ends the run. The flow comes first,
 # since it and the checks of its placed database make the longest chain
 CI_TARGETS := ci-flow check-function unit check-cases test-model check-reset-x check-reset-x-bad scan-sim \
-  check-early check-floorplan check-floorplan-bad scan-sim-bad check-survivors check-pair-bad check-pin-bound
+  check-early check-early-1100 check-floorplan check-floorplan-bad scan-sim-bad check-survivors check-pair-bad \
+  check-pin-bound
 CI_STEPS := $(addprefix ci-step-,$(CI_TARGETS))
 CI_DIR := build/ci
 
 # the cores are shared out in fifteenths of CI_CORES. While the flow runs, sign-off takes 8 and the unit benches
-# build 4 at a time beside it, and once it is done, scan simulation takes 10 and the early sign-off 3
+# build 4 at a time beside it, and once it is done, scan simulation takes 10 and the early sign-off 3, first of
+# tnr and then of tnr_1100
 CI_CORES ?= 15
 ci_cores = $(shell echo $$(( $(CI_CORES) * $(1) / 15 > 1 ? $(CI_CORES) * $(1) / 15 : 1 )))
 CI_JOBS = $(shell echo $$(( $(call ci_cores,4) + 2 )))
@@ -54,12 +72,14 @@ CI_SCAN_THREADS = $(call ci_cores,10)
 CI_PLACED := -o $(FLOW_BUILD)/3_gpl.odb
 ci_make_check-function = FUNCTION_JOBS=$(call ci_cores,8)
 ci_make_check-early = $(CI_PLACED) EARLY_JOBS=$(call ci_cores,3)
+ci_make_check-early-1100 = $(CI_PLACED) EARLY_JOBS=$(call ci_cores,3)
 ci_make_check-floorplan = $(CI_PLACED)
 ci_make_check-floorplan-bad = $(CI_PLACED)
 ci_make_scan-sim = $(CI_PLACED) SCAN_THREADS=$(CI_SCAN_THREADS)
 ci_make_scan-sim-bad = $(CI_PLACED) -o scan-sim SCAN_THREADS=$(CI_SCAN_THREADS)
 $(addprefix ci-step-,scan-sim check-early check-floorplan check-floorplan-bad): ci-step-ci-flow
 ci-step-scan-sim-bad: ci-step-scan-sim
+ci-step-check-early-1100: ci-step-check-early
 
 .PHONY: ci-steps ci-start ci-times $(CI_STEPS)
 
