@@ -108,11 +108,13 @@ make. `make model` also needs Debian's `rumur` and a C compiler. The ASAP7 platf
 This is what `.ci/run` calls. It regenerates the test cases and compares them with the committed ones, runs the
 model tests and the unit benches, runs `signoff run signoff/tnr.toml --only lock,design,bench,coverage,mutants` (the goals need a layout, so only
 the whole run judges them; the bench fails a stripe over 10,240 cycles itself),
-runs the flow through global placement with the scan chains stitched (failing on an unconstrained endpoint, a
-constraint that matches nothing, an illegal macro or an unconnected supply), runs `signoff run --early` on the
-placed database, holds the placed design to the floorplan and scan targets, and shifts patterns through every scan
-chain of the placed netlist, with a capture cycle that pulses both resets from their pins. Each of the project's
-own checks also runs on broken inputs, which it must reject. The bench also runs on copies of the RTL with one rule changed
+runs the flow through global placement at the 1.1 GHz constraints with the scan chains stitched (failing on an
+unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), runs
+`signoff run --early` of `tnr` and then of `tnr_1100` on the placed database (`make check-early-1100` first
+requires `designs/tnr_1100.json` to be `design.json` with `core_clk` at 0.909 ns and runs the design check of
+`tnr_1100`), holds the placed design to the floorplan and scan targets, with the die, core and macro places equal
+to release 1.1's to the database unit, and shifts patterns through every scan chain of the placed netlist, with a
+capture cycle that pulses both resets from their pins. Each of the project's own checks also runs on broken inputs, which it must reject. The bench also runs on copies of the RTL with one rule changed
 (`make check-survivors`, `make check-pair-bad`, `make check-pin-bound`), and each such run must fail.
 
 The targets run side by side, each in a make of its own, and a table of their wall and processor times ends the
@@ -127,7 +129,7 @@ nothing else running, it took 8 min 42 s. At ee0ccad it took 15 min 24 s, and 41
 | target | what it does |
 |---|---|
 | `make signoff` | the flow to GDS, then `signoff run signoff/tnr.toml` in full and the project's own checks on the final database |
-| `make place`, `make cts`, `make route`, `make eco`, `make final`, `make gds` | the flow up to that stage; a stage reruns only when its inputs' content changes. The flow runs at `THREADS=12` unless told otherwise, and repeats exactly only at a fixed count. `make cts` and `make eco` also report the clock pin slew at TT, which the stages do not time. `make eco` extracts the routed design in a session of its own, swaps Vt on failing setup and hold paths of the functional mode and on hold paths of the shift mode, which a session of its own times (no wire moves), then splits every net over 288 ps of slew and every clock leaf with a pin over 54 ps at TT, moves registers off clock trunks, legalizes the new cells and routes again only the nets it touched and the nets at detailed routing's last markers, in sessions of its own (a stop on a pin without access point, DRT-1231, starts the routing again with that pin's net too, three times at most); `ECO_REROUTE=0` keeps every wire and only reports what would need one; `ROUTE_ITERATIONS=1 make route` stops detailed routing after its first pass, and `ROUTE_STOP=global make route` stops after global routing and its repair, with the database in `5_global.odb` |
+| `make place`, `make cts`, `make route`, `make eco`, `make final`, `make gds` | the flow up to that stage; a stage reruns only when its inputs' content changes. The flow builds the layout from `designs/tnr_1100.json` (`DESIGN_JSON`), so at the functional constraints of the 1.1 GHz grade, `constraints/tnr_1100_func.sdc` with `core_clk` at 0.909 ns, and `tnr` and `tnr_1100` sign off the same database. The floorplan stage takes release 1.1's die and core from `flow/floorplan.json`. The flow runs at `THREADS=12` unless told otherwise, and repeats exactly only at a fixed count. `make cts` and `make eco` also report the clock pin slew at TT, which the stages do not time. `make eco` extracts the routed design in a session of its own, swaps Vt on failing setup and hold paths of the functional mode and on hold paths of the shift mode, which a session of its own times (no wire moves), then splits every net over 288 ps of slew and every clock leaf with a pin over 54 ps at TT, moves registers off clock trunks, legalizes the new cells and routes again only the nets it touched and the nets at detailed routing's last markers, in sessions of its own (a stop on a pin without access point, DRT-1231, starts the routing again with that pin's net too, three times at most); `ECO_REROUTE=0` keeps every wire and only reports what would need one; `ROUTE_ITERATIONS=1 make route` stops detailed routing after its first pass, and `ROUTE_STOP=global make route` stops after global routing and its repair, with the database in `5_global.odb` |
 | `make synth-units` | cells by unit, from a synthesis that keeps the units apart |
 | `make views`, `make views-check` | hand-off views for integration: abstract LEF (open over the monitor keep-out on every layer that the block closes there, M1 to M7, and over the monitor corridor on M5 to M7), Liberty at SS and FF, each with a min view for hold, netlists with and without supplies, SPEF by corner, SDC by mode, GDS and the sign-off run's reports; `make views-check` reads each back against the database, counts the spare cells of both netlists by group, requires 24 bad copies to be rejected, and ends with `make views-budgets`, which prints the models' port budgets by group, the block's shapes at the monitor keep-out and corridor and the corridor's free signal tracks, and fails on a shape of a reserved layer there |
 | `make views-flat`, `make views-flat-bad` | every port arc of the timing models (input setup and hold, clock to output from the max view and from the min view) against flat timing of `tnr.v` with the corner's SPEF, at SS and FF; fails on a difference over 2 ps, a missing arc, corner or section, or a session that fails. it ends with `make views-flat-bad`, which feeds it a model with one table 10 ps late and requires it to fail |
@@ -135,4 +137,6 @@ nothing else running, it took 8 min 42 s. At ee0ccad it took 15 min 24 s, and 41
 | `make clock-report DB=...` | clock arrivals, port-register spread, SLVT share, the share of flops behind a clock gate by unit with every ungated enable group, and the spare cells by cell with their area and leakage; fails on an ungated group of four bits or more |
 | `make pointer-loop DB=... SPEF_SS=... SPEF_FF=...` | worst setup and hold path of each decoder's pointer loop at SS and at FF, with levels and SLVT share; fails when the loop takes more than one cycle |
 | `make image DB=... PNG=...` | layout picture of a database, with a legend of the units' colours |
+| `make designs` | writes `designs/tnr_1100.json`, the design file of `tnr_1100`, from `design.json` with `core_clk` at 0.909 ns and the 1.1 GHz functional constraints |
+| `make floorplan-reference REFERENCE_DB=...` | writes `tests/fixtures/floorplan_release11.json`, the die, core and macro places that `make check-floorplan` holds every floorplan to, from release 1.1's floorplan database |
 | `make cases`, `make model`, `make bench TEST=workload` | test cases, Murphi models (outside CI), one bench run |
