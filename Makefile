@@ -53,9 +53,9 @@ unit: unit-decoder unit-fill unit-fill-read unit-back
 
 # each CI target runs in a make of its own, timed, and a table of the times ends the run. The flow comes first,
 # since it and the checks of its placed database make the longest chain
-CI_TARGETS := ci-flow check-function unit check-cases test-model check-reset-x check-reset-x-bad scan-sim \
-  check-early check-early-1100 check-floorplan check-floorplan-bad scan-sim-bad check-survivors check-pair-bad \
-  check-pin-bound
+CI_TARGETS := ci-flow check-function unit unit-cfg-port-bad check-cases test-model check-reset-x check-reset-x-bad \
+  scan-sim check-early check-early-1100 check-floorplan check-floorplan-bad scan-sim-bad check-survivors \
+  check-pair-bad check-pin-bound
 CI_STEPS := $(addprefix ci-step-,$(CI_TARGETS))
 CI_DIR := build/ci
 
