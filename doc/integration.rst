@@ -203,8 +203,10 @@ reset, the port's ready and valid outputs are low.
      - A pass in progress ends without ``DONE`` or ``ABORTED``, tags are invalidated and core registers return to
        their reset values. ``axi_arvalid``, ``axi_rready``, ``mv_ready``, ``cur_tready`` and ``out_tvalid`` are
        low. The AXI and stream partners must be reset with it, since a response from before the reset must not
-       arrive after it. A register access that the core had answered returns its data, and one that it had not
-       completes on the reset values once the core leaves reset.
+       arrive after it. ``core_rst_n`` must be held low for at least 12 ns. A register access in progress then
+       completes as the Staffa-TNR interface specification, section Resets, gives. One that the core had not
+       answered is performed after the reset on the reset values, and a ``START`` among them gives ``DONE``
+       without a pass.
    * - ``cfg_rst_n``
      - ``cfg_ack`` and ``cfg_irq`` are low, and an access in progress ends without effect for the requester.
        Core registers keep their values, and a write that the core had taken completes. The port takes a new

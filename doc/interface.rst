@@ -257,12 +257,76 @@ logic behind a port is in reset, the port accepts no transfer: its ready and val
    * - ``core_rst_n`` alone
      - The pass ends without ``DONE`` or ``ABORTED``. Tags are invalidated, core registers return to their reset
        values, and ``axi_arvalid``, ``axi_rready``, ``mv_ready``, ``cur_tready`` and ``out_tvalid`` are low. AXI and
-       stream partners share this reset, so no response from before it arrives after it. A read that the core had
-       already answered returns its data. Any other register port access in progress waits until the core leaves
-       reset and then completes on the registers' reset values.
+       stream partners share this reset, so no response from before it arrives after it. A register port access in
+       progress completes as given under Register access across a core reset.
    * - ``cfg_rst_n`` alone
      - ``cfg_ack`` and ``cfg_irq`` are low, and an access in progress ends without effect on the requester's side.
        Core registers keep their values. A write that the core had already taken completes in the core. After the
        reset, the port takes a new request once the core has seen the old one end.
    * - both
      - as both rows above
+
+Register access across a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core performs a register access at one rising edge of ``core_clk``, the access edge. With the port idle, this
+is the third rising ``core_clk`` edge after the launch, the second rising ``cfg_clk`` edge at which ``cfg_req`` is
+high. From the access edge the core holds its idle level low until it sees the launch fall. The port captures that
+level in the first stage of its idle synchronizer at the first rising ``cfg_clk`` edge after the access edge, the
+capture edge, and ``cfg_ack`` rises two ``cfg_clk`` periods (8 ns) after the capture edge.
+
+The core reset sets the idle level high again at the first rising ``core_clk`` edge after ``core_rst_n`` falls,
+the reset edge. An access counts as answered when the reset edge comes after the capture edge, so the low level
+has been captured. ``cfg_ack`` then rises 8 ns after the capture edge whatever the core does. At 1.0 GHz the
+capture edge falls 1.0 to 2.0 ns after the access edge, so an access is answered if ``core_rst_n`` falls after the
+first rising ``core_clk`` edge that follows the access edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset edge
+     - access performed
+     - ``cfg_ack`` rises
+     - a read returns
+   * - at or before the access edge
+     - once, after the reset
+     - 8 ns after the first rising ``cfg_clk`` edge that follows the repeat edge
+     - the reset value
+   * - after the access edge, at or before the capture edge
+     - twice, at the access edge and after the reset
+     - as above
+     - the reset value
+   * - after the capture edge
+     - once, unless the pulse is short
+     - 8 ns after the capture edge
+     - the data of the access edge, unless the pulse is short
+
+An access that waits or is repeated is performed at the fifth rising ``core_clk`` edge after ``core_rst_n`` rises,
+the repeat edge. Two edges release the reset synchronizer, and the core samples the launch at the third and fourth.
+
+After a short pulse the core can sample the launch while it is still high and perform an answered access again
+at the repeat edge. This happens when the third rising ``core_clk`` edge after ``core_rst_n`` rises comes before
+the ``cfg_ack`` edge, which needs a pulse shorter than 8 ns minus one ``core_clk`` period (7 ns at 1.0 GHz). A
+write is then performed twice, and a read returns the reset value if the repeat edge also comes before the
+``cfg_ack`` edge. The SoC must hold ``core_rst_n`` low for at least three ``cfg_clk`` periods (12 ns), which avoids
+both with the 1 ns bounds given below.
+
+Simulation resolves every crossing at once, but in silicon an outcome is undetermined where two of the edges
+above are less than 1 ns apart, which is the bound on both crossings and on ``core_rst_n`` to its synchronizer. A
+fall or rise of ``core_rst_n`` less than 1 ns before a ``core_clk`` edge can be taken at that edge or the next. An
+access edge less than 1 ns before a ``cfg_clk`` edge can be captured there or at the next edge, and a reset edge
+less than 1 ns before the capture edge can be captured or not. A fall of the launch less than 1 ns before the
+third ``core_clk`` edge after ``core_rst_n`` rises can be seen or not. Either neighbouring outcome then applies. A repeat edge less than 1 ns before the ``cfg_ack`` edge changes the read data while the port loads it,
+so the read returns any mix of bits of the two values.
+
+A ``CTRL`` write with ``START`` that is performed after the reset starts a pass on the reset values. ``RECT_W`` and
+``RECT_H`` are zero, so the pass ends at once with ``DONE``. ``BUSY`` is set for one ``core_clk`` cycle, which no
+read can see, and no interrupt follows because ``IRQ_ENABLE`` is zero. In the second row, the ``START`` performed
+at the access edge has, if the engine was idle, also started a pass on the old configuration, which the reset ends
+without ``DONE`` or ``ABORTED``. Software therefore finds ``DONE`` set after a core reset although no pass of its
+own has run. A write to another register in the first two rows holds its value after the reset, while one answered
+before the reset edge is cleared by the reset. An ``ABORT`` or a ``STATUS`` clear performed twice acts once.
+
+After a core reset that may have met a register access, software must clear ``STATUS`` (write 0xFE), write the
+configuration again and then start the pass. It must not take ``DONE`` as the end of a pass started before the
+reset, and it must repeat a read that was in progress across the reset.

@@ -136,6 +136,7 @@ nothing else running, it took 8 min 42 s. At ee0ccad it took 15 min 24 s, and 41
 | `make scan-sim NETLIST=...` | scan shift and capture simulation of a netlist; it counts the spare cells by name and the chains that reach them |
 | `make clock-report DB=...` | clock arrivals, port-register spread, SLVT share, the share of flops behind a clock gate by unit with every ungated enable group, and the spare cells by cell with their area and leakage; fails on an ungated group of four bits or more |
 | `make pointer-loop DB=... SPEF_SS=... SPEF_FF=...` | worst setup and hold path of each decoder's pointer loop at SS and at FF, with levels and SLVT share; fails when the loop takes more than one cycle |
+| `make unit-back`, `make unit-cfg-port-bad` | unit benches of the lanes, register file, current input and register port (`BACK_TESTS=cfg_port` runs one alone); the register port bench sweeps a core reset across a read and a write of the port alone and checks each point against the rule of the Staffa-TNR interface specification, section Resets. `make unit-cfg-port-bad` runs it on a copy whose acknowledge is taken from the first stage of the idle synchronizer and requires it to fail |
 | `make image DB=... PNG=...` | layout picture of a database, with a legend of the units' colours |
 | `make designs` | writes `designs/tnr_1100.json`, the design file of `tnr_1100`, from `design.json` with `core_clk` at 0.909 ns and the 1.1 GHz functional constraints |
 | `make floorplan-reference REFERENCE_DB=...` | writes `tests/fixtures/floorplan_release11.json`, the die, core and macro places that `make check-floorplan` holds every floorplan to, from release 1.1's floorplan database |
