@@ -34,6 +34,19 @@ runs on 74 of the die's 368 windows (see below); flat timing inside the SoC was 
 cross the corridor; mutant survivors 98 and 111 are argued, not proven; the cause of backend-8's differing
 clock-tree database was not found (run record "Release 1.1", section Repeatability).
 
+## Releases
+
+| release | tag, commit | run | how it is rebuilt |
+|---|---|---|---|
+| 1.0 | `v1.0`, fae8ff8 | backend-10 | check out the tag, add `signoff/tnr_1100.limits.toml` from the head of main, then `make signoff THREADS=12` into an empty build folder |
+| 1.1 | `v1.1`, 30bad4c | release11-4 | as 1.0 |
+
+The locked limits of the 1.1 GHz grade (`signoff/tnr_1100.limits.toml`) were added after both tags, and sign-off's
+lock check compares every locked file. A checkout of `v1.0` or `v1.1` therefore fails that check, and only that
+check, for want of the file (`signoff lock` run on a checkout of each tag). The file changes nothing that the older
+releases build or judge, so the rebuild copies it in with `git show main:signoff/tnr_1100.limits.toml >
+signoff/tnr_1100.limits.toml` and leaves it uncommitted.
+
 ## Targets and results
 
 Figures come from run release11-4 at dcd493e unless another run is named. Routed timing is extracted, with 5% OCV
