@@ -352,3 +352,27 @@ The runs up to backend-8 found eleven more cases, each of which changed the RTL,
        against flat timing of ``tnr.v`` with the corner's SPEF, within 2 ps.
      - release11-4: ``make views-flat`` on the final database's views, every arc within 0.95 ps; the views of
        release 1.0 were not rebuilt
+   * - 33
+     - The interface specification promised that a read the core had already answered returns its data, without
+       saying when a read is answered. The core performs a read of ``MODE`` (0x31) and ``core_rst_n`` falls within
+       about one ``core_clk`` period of the access edge, before the port's first ``cfg_clk`` edge has captured the
+       core's low idle level. The reset sets the idle level high, the core performs the read again after the
+       reset, and the port returns 0. A ``CTRL`` write with ``START`` in the same window is performed twice, and
+       the second ``START`` runs an empty pass on the reset values that sets ``DONE``. A ``core_rst_n`` pulse
+       shorter than 7 ns at 1.0 GHz repeats even an answered access, and a repeat within 1 ns of the ``cfg_ack``
+       edge changes the read data while the port loads it.
+     - medium
+     - Open for a later release, since the RTL of release 1.1 is released. The interface specification, section
+       Resets, now gives the exact rule by ``core_clk`` and ``cfg_clk`` edges, requires ``core_rst_n`` low for at
+       least 12 ns, and tells software to clear ``STATUS``, write the configuration again and repeat a read after
+       a core reset. The RTL fix keeps the core side's handshake state through a core reset: ``u_sync_req`` and
+       ``core_idle_q`` lose the core reset and the access is held off while the core is in reset. It adds no flop
+       and removes one gate in a synthesis of the port alone. A copy of the port with it, run on the same sweep,
+       performed every access reset after its access edge once and returned 0x31. It needs ``cfg_rst_n`` low for
+       one ``cfg_clk`` edge and three ``core_clk`` edges before the core reset releases at power-up, and the reset
+       X check and scan simulation again.
+     - unit bench ``cfg_port`` (``make unit``): 14,490 points at ``core_clk`` 1.0 ns (four phases) and 0.909 ns,
+       each checked against the rule, seen to fail on a port whose acknowledge comes from the first idle
+       synchronizer stage (``make unit-cfg-port-bad``). The outcome of a point whose edges lie within 1 ns of each
+       other is not determined in silicon, and the bench does not simulate the empty pass that a repeated
+       ``START`` runs
