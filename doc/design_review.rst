@@ -376,3 +376,39 @@ The runs up to backend-8 found eleven more cases, each of which changed the RTL,
        synchronizer stage (``make unit-cfg-port-bad``). The outcome of a point whose edges lie within 1 ns of each
        other is not determined in silicon, and the bench does not simulate the empty pass that a repeated
        ``START`` runs
+   * - 34
+     - At 909 ps with the absolute port delays of ``tnr``, ``axi_arready`` needs about 381 ps inside the block
+       against 329 ps, and ``out_tready`` 555 ps against 529 ps, since each ready selects the hold multiplexers of
+       many registers of its unit. Release 1.1's tree-stage database timed at 909 ps reads -58.8 ps and -14.9 ps.
+     - high
+     - A two-entry stage at the AR channel and at the output stream, at the pins (Staffa-TNR specification,
+       section Port stages), so that each ready loads only its stage. ``out_tready`` is closed by it. ``axi_arready``
+       is not yet, because the tree stage's hold repair still puts a delay cell on its input net.
+     - open. Run record "Release 1.2, first attempt at 909 ps": ``out_tready`` +93.0 ps and ``axi_arready``
+       -47.8 ps at the tree stage with the stages; the bench passes unchanged with the same stripe cycles
+   * - 35
+     - Two layouts, one a grade, need 63 GB side by side for detailed routing or about 7.5 hours one after the
+       other, and every RTL change rebuilds both.
+     - high
+     - One layout at 909 ps, signed off as ``tnr_1100`` and as ``tnr``. Both configurations read the same final
+       database and share ``signoff/tnr_shared.toml``. The functional constraints of both grades come from one
+       body with the period as its parameter.
+     - open until one ``make signoff`` gives SIGNOFF PASS for both levels. CI runs the early sign-off of both
+       levels on the placed database (``make check-early``, ``make check-early-1100``)
+   * - 36
+     - The bench measures the stripe at 80 and 110 cycles of read latency. The NoC's latency is fixed in ns, so 110
+       cycles is 100 ns at 1.1 GHz against 110 ns at 1.0 GHz.
+     - medium
+     - The tolerated read latency is stated per grade in ns, and ``tnr_1100``'s goals hold the 110-cycle run to 3.0
+       samples a cycle and 3,300 Msamples/s.
+     - open. The bench gives 9,895 cycles at 110 cycles of latency on the RTL with the port stages (3.105 samples
+       a cycle, 3,415 Msamples/s at 1.1 GHz, CI's function sign-off). The goals are judged only by a whole
+       sign-off of ``tnr_1100``, which has not run
+   * - 37
+     - The floorplan sized the core from the synthesized area, so new cells or a synthesis mapped for 909 ps
+       would move the outline, the macros, the keep-out, the corridor and the grid of both grades.
+     - high
+     - Release 1.1's die and core are coordinates in the floorplan settings. New cells raise utilization.
+     - ``make check-floorplan`` holds die, core and every macro's place and orientation to release 1.1's
+       floorplan database, and fails on bank 3 moved by one site (``make check-floorplan-bad``). With release 1.1's
+       RTL the floorplan database at 909 ps equals release 1.1's byte for byte
