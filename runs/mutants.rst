@@ -94,6 +94,39 @@ of 4, which needs four blocks in flight that share a tile. At commit 7cab307, wi
 which eight blocks share tile (5, 3), the check passed again, and the runs that play ``second`` (``framing``,
 ``reset_core`` and ``scan_reset``) reach a count of 4. The bad copy still fails ``workload`` with set 14, way 0 at 7.
 
+Draw on the RTL with the port stages
+------------------------------------
+
+The port stages of 353636c, made for the 1.1 GHz grade (run record "Release 1.2, first attempt at 909 ps"), move
+the default draw. CI's function sign-off on a clean clone of 65bf336, with the cases of c3ecea3, passed: 29 of 30
+over all modules (one more proved equivalent by the check and one set aside by its rule) and 17 of 20 in control
+logic (two more proved equivalent). Lines and branches are covered in full. Four mutants survive.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - handling
+   * - 31 (all)
+     - ``rtl/tnr_tags.sv`` line 254: ``u_tags.g_set[16].half_q[3]`` stuck at 1, the mutation of mutant 29 of the
+       draw before 1b4c4a4
+     - open. ``make check-survivors`` applies the same change to a copy of the RTL and run ``slow`` fails on it,
+       yet the check's own simulation of the mutant passes every run. The cause was not found
+   * - 90 (control)
+     - ``rtl/tnr_out.sv`` line 138: the reset term of the output valid flag stuck at 0 while ``out_tready`` is high
+     - a miss for the check. The testbench holds ``out_tready`` low in reset, so no case can reach it. The unit
+       testbench of ``tnr_out`` holds it high through a core reset with beats waiting and fails on it, which
+       ``make check-survivors`` requires, but the check does not count unit testbenches
+   * - 99 (control)
+     - mutant 98 of the draw below, renumbered
+     - argued equivalent under legal inputs (section Slot table hold)
+   * - 111 (control)
+     - as mutant 111 below
+     - argued equivalent under legal inputs (section Pin count decrement)
+
+The draw of seed 2 was not run on this RTL.
+
 Second draw (seed 2)
 --------------------
 
