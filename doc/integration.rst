@@ -599,8 +599,11 @@ The sign-off run of release11-4 left nothing open, and the pending list of the s
   ``u_tags.g_set[6].g_way[2].tag_q[8]``), and the ``core_clk`` port registers lie 35.0 ps from the mean arrival
   at SS against 50 ps. Flat timing of the block inside the SoC was not run; on this kit it has read hold 4 to 6 ps
   worse than the block alone.
-* The DRC deck ran on 74 of the die's 368 windows, as the sign-off check draws them. It took the SRAMs, which have
-  no layout, as their LEF pins, and set aside 31,459 markers in rules that stock blocks break as well.
+* The DRC deck ran on 74 of the die's 368 windows in the release run, as the sign-off check draws them, and on 277
+  windows over 20 runs with other seeds of the same GDS rebuilt from the tag, with no marker of a judged rule in any
+  run (run record "DRC over every window"). The other 91 windows were never drawn. 63 of them hold no standard cell
+  or are at least half covered by an SRAM, and 28 hold logic. The deck took the SRAMs, which have no layout, as
+  their LEF pins, and set aside 31,459 markers in the release run in rules that stock blocks break as well.
 * The SRAM timing and power are estimates (see Estimates).
 * The block's M8 straps cross the corridor (30.2 um2 of M8 inside it), so the SoC's vias from M8 down into the
   corridor must land between them. The monitor's supply comes from the SoC.

@@ -175,3 +175,23 @@ table.
      - 0 (3 after the eighth pass, cleared by the ECO's routing)
      - 11,474
      - release11.rst
+   * - release11-rebuild
+     - ``v1.1`` (30bad4c), clean checkout, 12 threads
+     - sign-off: SIGNOFF PASS; then DRC with seeds 2 to 20
+     - +41.2 (-11.7 routed)
+     - 0 (-139.1 routed)
+     - +6.4, both modes
+     - 0
+     - 0
+     - 11,474
+     - drc_windows.rst
+   * - release12-first
+     - port stages of 353636c, flow at 909 ps (bf66815), 4 threads
+     - tree stage
+     - -47.8 (-20.0 in the stage report)
+     - -148.6
+     - +8.1
+     - \-
+     - \-
+     - \-
+     - release12_first.rst

@@ -30,9 +30,39 @@ registers lie 35.0 ps from the mean arrival at SS against 50 ps; the Liberty mod
 0.95 ps; release 1.1 is one clean run.
 
 Open, outside what sign-off judges: the SRAMs' timing and power rest on a typical-only Liberty view; the DRC deck
-runs on 74 of the die's 368 windows (see below); flat timing inside the SoC was not run; the block's M8 straps
-cross the corridor; mutant survivors 98 and 111 are argued, not proven; the cause of backend-8's differing
-clock-tree database was not found (run record "Release 1.1", section Repeatability).
+has checked 277 of the die's 368 windows of release 1.1's GDS, and 91 were never drawn in 20 runs (see below); flat timing inside the SoC was not run; the block's M8 straps cross the
+corridor; mutant survivors 98 and 111 are argued, not proven, and of the second draw (seed 2) mutant 12 is argued
+and mutants 104 and 107 are misses that need a testbench timing check (run record "Mutants of the RTL"); the
+cause of backend-8's differing clock-tree database was not found (run record "Release 1.1", section
+Repeatability). A core reset that meets a register access can repeat it (design review 33): the interface
+specification, section Resets, now gives the exact rule and a minimum `core_rst_n` pulse of 12 ns, and the RTL fix
+is left for a later release.
+
+Release 1.1 was built again from a checkout of `v1.1` into an empty build folder (`make signoff THREADS=12`, 3 h
+2 min 15 s): SIGNOFF PASS with 28 checks, and `--record` rewrote `runs/signoff.csv` with the same figures (run
+record "DRC over every window", section Release 1.1 rebuilt).
+
+## Work toward release 1.2
+
+The head of main is not a release. It carries the first steps of release 1.2, the 1.1 GHz grade: one layout built
+at 909 ps and signed off twice, as `tnr_1100` (`signoff/tnr_1100.toml`) and as `tnr`. None of the figures on this
+page come from it unless marked.
+
+- The RTL has a two-entry stage at the AR channel and at the output stream (Staffa-TNR specification, section Port
+  stages). The locked testbench passes unchanged with the same stripe cycles (9,865 and 9,895), and the function
+  sign-off passes (29 of 30 and 17 of 20 mutants, survivors 31 and 90 open, run record "Mutants of the RTL").
+- The flow implements the block at the functional constraints of `tnr_1100` (`constraints/tnr_1100_func.sdc`,
+  909 ps). Both grades' functional constraints come from `constraints/tnr_func_body.sdc` with the period as its
+  parameter, and both configurations share `signoff/tnr_shared.toml`.
+- The die and core are release 1.1's, written as coordinates in `flow/floorplan.json`, and `make check-floorplan`
+  holds die, core and macros to release 1.1's floorplan database.
+- The first attempt reached the tree stage: `out_tready` is closed by its stage (+93.0 ps), while `axi_arready`
+  fails by 47.8 ps behind a hold delay cell that the tree stage's repair put on its input net (run record "Release
+  1.2, first attempt at 909 ps"). No routed database exists at 909 ps, so `tnr_1100` has not been signed off and
+  `make signoff` still judges only `tnr`.
+
+The pending list, `signoff/pending`, lists both open items: `tnr_1100` (release 1.2 not built) and `drc-windows`
+(the DRC windows that no run drew, a `tool:` item).
 
 ## Releases
 
@@ -75,18 +105,23 @@ derates.
 | clock gating | throughout; no ungated enable group of four bits or more | 90.5% of 14,933 flops in the final block behind a clock gate, spare flops apart | `make clock-report`, release11-4 final |
 | bench, coverage | every run passes, 90% lines and branches | 12 of 12 runs; 100% of lines (1,322) and branches (505) | sign-off of release11-4 |
 | mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 (seed 1); survivors 98 and 111 argued equivalent under legal inputs in the mutant record | sign-off of release11-4 |
-| IR drop, DRC, LVS | 3% drop, clean | 1.51% on `VDD`, 1.68% on `VSS` (worst under the corridor); DRC clean on the 74 of 368 windows that the deck ran on; LVS clean | sign-off, release11-4 |
+| IR drop, DRC, LVS | 3% drop, clean | 1.51% on `VDD`, 1.68% on `VSS` (worst under the corridor); DRC clean on the 74 of 368 windows that the release run drew, and on 277 over 20 runs of the rebuilt release (run record "DRC over every window"); LVS clean | sign-off, release11-4 |
 | slew | <= 0.32 ns, clocks <= 60 ps | data: worst 0.283 ns at SS; clocks: 52.6 ps at TT after the ECO split three gated leaves (84.0 ps on the routed database) | sign-off, release11-4 |
 
-The pending list, `signoff/pending`, is empty: its rows for release 1.1 (`one-run`, `hold-margin`, `port-skew`,
-`liberty-flat`) closed with release11-4, whose figures are in the table above.
+The rows of the pending list for release 1.1 (`one-run`, `hold-margin`, `port-skew`, `liberty-flat`) closed with
+release11-4, whose figures are in the table above.
 
 ### What DRC and LVS check
 
 Sign-off streams nothing itself. It reads the GDS that `make gds` streams from the final database and first holds
 it to that database whole: the same cells in the same places, and every wire and via. The DRC deck is the flow's
 KLayout deck for ASAP7, since the kit has no sign-off deck. It runs on 74 of the die's 368 windows of 10 um (a
-fifth of them, drawn by a seed; `--seed` draws others), so 294 windows were not checked by the deck in any run. Of
+fifth of them, drawn by a seed; `--seed` draws others). On release 1.1's final GDS, 20 runs (the release run's
+draw and seeds 2 to 20) drew 277 windows between them and found no marker of a judged rule (run record "DRC over
+every window"). The draw is not uniform and the check does not say which windows it took, so
+`scripts/drc_windows.py` names them from the clipped GDS that each run leaves. The 91 windows never drawn are a
+`tool:` item of the pending list. 52 of them hold no standard cell, and 28 hold standard cells and are less than
+half covered by SRAMs. Of
 its rules, those that stock ASAP7 blocks also break are counted and not judged (17 rules with 31,459 markers in
 release11-4, 32,690 in backend-10); every other rule must have no marker. The SRAMs have no layout and are black
 boxes: their pins, and spacing and shorts to their metal, are checked, not their insides. LVS extracts no device.
@@ -98,9 +133,10 @@ and requires every n-well to reach a tap.
 | folder | contents |
 |---|---|
 | `doc/` | specification, interface, fill protocol, design review, integration notes, release notes |
+| `designs/` | the design file of `tnr_1100`, written from `design.json` by `make designs` |
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `model/` | Python reference model, case generator, Murphi models of the tile fill protocol |
-| `tb/`, `tests/` | top-level testbench, SRAM models, unit benches, generated test cases |
+| `tb/`, `tests/` | top-level testbench (locked), SRAM models, unit benches, generated test cases, and in `tests/fixtures/` release 1.1's floorplan reference |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | Yosys synthesis script and the OpenROAD Tcl flow |
 | `scripts/` | the project's own checks |
