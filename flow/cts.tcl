@@ -361,8 +361,9 @@ report_tns -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# setup, then hold at both corners
-repair_setup_hold 10 10 18
+# setup, then hold at both corners, with nets under 110 ps of setup slack kept from hold buffers as in the route
+# stage: at 909 ps a delay cell on the input net of axi_arready took 110 ps from its port stage
+repair_setup_hold 10 10 18 110
 
 # legal placement
 detailed_placement
