@@ -195,3 +195,13 @@ table.
      - \-
      - \-
      - release12_first.rst
+   * - release12-second
+     - as release12-first, with the tree stage's hold repair keeping setup-critical nets (0caac84), 4 threads
+     - global routing
+     - -11.8
+     - -11.8
+     - -4.5
+     - 0
+     - \-
+     - \-
+     - release12_second.rst

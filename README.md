@@ -57,9 +57,14 @@ page come from it unless marked.
 - The die and core are release 1.1's, written as coordinates in `flow/floorplan.json`, and `make check-floorplan`
   holds die, core and macros to release 1.1's floorplan database.
 - The first attempt reached the tree stage: `out_tready` is closed by its stage (+93.0 ps), while `axi_arready`
-  fails by 47.8 ps behind a hold delay cell that the tree stage's repair put on its input net (run record "Release
-  1.2, first attempt at 909 ps"). No routed database exists at 909 ps, so `tnr_1100` has not been signed off and
-  `make signoff` still judges only `tnr`.
+  failed by 47.8 ps behind a hold delay cell that the tree stage's repair put on its input net (run record "Release
+  1.2, first attempt at 909 ps"). The second attempt keeps setup-critical nets out of that repair. At global
+  routing it reads setup -11.8 ps at SS and hold -4.5 ps at FF with no overflow, and every failing path starts or
+  ends at a port or a scan input (run record "Release 1.2, second attempt at 909 ps").
+- No routed database exists at 909 ps, so `tnr_1100` has not been signed off and `make signoff` still judges only
+  `tnr`. Open for release 1.2: the scan and reset port budgets at 909 ps, SLVT in the flow's repair, a clean run,
+  both sign-offs with `--release`, the DRC windows and views of its GDS, the read latency of each grade in ns in
+  the specification, and survivors 31 and 90 of the default mutant draw.
 
 The pending list, `signoff/pending`, lists both open items: `tnr_1100` (release 1.2 not built) and `drc-windows`
 (the DRC windows that no run drew, a `tool:` item).
