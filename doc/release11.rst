@@ -128,7 +128,11 @@ Sign-off left nothing open, and the pending list is empty. The following stand o
 described in the Staffa-TNR integration notes, section Open items:
 
 * the SRAM timing and power are estimates, since the macros have a typical-only Liberty view and no layout;
-* the DRC deck ran on 74 of the die's 368 windows;
+* the DRC deck ran on 74 of the die's 368 windows in the release run; after the release, 20 runs of the deck with
+  other seeds on the same GDS, rebuilt from the tag, drew 277 windows with no marker of a judged rule, and 91
+  windows were never drawn (run record "DRC over every window");
+* a core reset that meets a register access can repeat it, and the interface specification, section Resets,
+  now gives the rule (design review 33);
 * flat timing of the block inside the SoC was not run; hold at FF keeps 6.4 ps for it;
 * the block's M8 straps cross the corridor;
 * mutant survivors 98 and 111 of the recorded draw are argued equivalent under legal inputs, not proven;
