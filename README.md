@@ -176,7 +176,8 @@ run. At 62a2fc9, `make ci` took 10 min 10 s on the 15-core machine from a clean 
 7 min 17 s were the flow to global placement and 2 min 52 s the scan simulation and early sign-off of its database
 that follow it; the function sign-off run (3 min 12 s), the unit benches (3 min 6 s) and the three bench checks on
 changed RTL ran beside the flow, with the route stage of a 12-thread flow run on the machine. At 2cbdc0d, with
-nothing else running, it took 8 min 42 s. At ee0ccad it took 15 min 24 s, and 41 to 46 minutes before the targets ran side by side.
+nothing else running, it took 8 min 42 s. At ee0ccad it took 15 min 24 s, and 41 to 46 minutes before the targets ran side by side. At 7726506, with the flow at 909 ps and the
+early sign-off of `tnr_1100` added, `.ci/run` took 13 min 5 s with nothing else running (`make ci` 13 min 3 s).
 
 ## Other targets
 
