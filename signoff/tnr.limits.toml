@@ -86,3 +86,13 @@ min = 3.0
 [[goal]]
 figure = "die_area_um2"
 max = 34750
+
+[[goal]]
+figure = "die_width_um"
+min = 220.31
+max = 220.33
+
+[[goal]]
+figure = "die_height_um"
+min = 157.40
+max = 157.42

@@ -96,3 +96,13 @@ min = 3.0
 figure = "stripe_msamples_per_s_at_100ns"
 value = "30720 / bench_stripe_cycles_latency * 1100"
 min = 3300
+
+[[goal]]
+figure = "die_width_um"
+min = 220.31
+max = 220.33
+
+[[goal]]
+figure = "die_height_um"
+min = 157.40
+max = 157.42

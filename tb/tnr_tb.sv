@@ -2041,6 +2041,18 @@ module tnr_tb;
       fail("no interleaved pair of bursts was played");
     end
 
+    // Flat tiles near the end of a pass keep beats 1 to 3 back until after its last output beat. The pass must
+    // not end while their bursts are open, or the next pass reuses their ARIDs and decodes the late beats.
+    profile_plain(80);
+    reorder = 1'b1;
+    flat_hold = 3000;
+    watchdog_cycles = core_cycle + 200000;
+    run_case("churn");
+    $display("flat tiles held %0d times in the pass that ends behind held beats", held_bursts);
+    if (held_bursts == 0) begin
+      fail("no flat tile was held in the pass that ends behind held beats");
+    end
+
     // the ways case, answered in order, so that the last block waits only for the held way
     profile_plain(40);
     way_hold = 300;
