@@ -29,7 +29,8 @@ module tnr_fetch (
   input  logic [255:0]      axi_rdata,
   input  logic [3:0]        axi_rid,
   input  logic [1:0]        axi_rresp,
-  // beats are counted for each ID, so the last flag is not needed
+  // beats are counted for each ID, so the last flag is not needed: a count is cleared only by a reset or a pass
+  // start, and a pass starts only after the previous one has seen beat 3 of every burst
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic              axi_rlast,
   /* verilator lint_on UNUSEDSIGNAL */

@@ -268,6 +268,7 @@ module tnr_regs (
   logic empty_rect;
   logic finished;
   logic drained;
+  logic ending_q;
   logic block_step;
   logic drain_start;
   logic drain_step;
@@ -280,10 +281,13 @@ module tnr_regs (
     dropped = busy_q && (start_request || write_config);
     empty_rect = (rect_size_q[8:0] == 9'd0) || (rect_size_q[17:9] == 9'd0);
     last_block = (column_q == rect_size_q[8:0] - 9'd1) && (row_q == rect_size_q[17:9] - 9'd1);
-    finished = busy_q && !draining_q && ((start_q && empty_rect) || (block_done && last_block));
+    // a pass ends once the last block is out and every read burst has ended, so that the next pass start never
+    // clears the count of an open burst
+    finished = busy_q && !draining_q && ((start_q && empty_rect)
+                                         || ((ending_q || (block_done && last_block)) && fetch_idle && out_idle));
     drained = draining_q && (drain_wait_q == 4'd0) && fetch_idle && out_idle;
     // the branches of the control block below that move the block position and the drain count
-    block_step = busy_q && !draining_q && block_done && !finished && !abort_request;
+    block_step = busy_q && !draining_q && block_done && !last_block && !abort_request;
     drain_start = busy_q && !draining_q && abort_request && !finished;
     drain_step = draining_q && (drain_wait_q != 4'd0) && !(!busy_q && start_request);
   end
@@ -294,9 +298,11 @@ module tnr_regs (
       draining_q <= 1'b0;
       start_q <= 1'b0;
       abort_q <= 1'b0;
+      ending_q <= 1'b0;
     end else begin
       start_q <= 1'b0;
       abort_q <= 1'b0;
+      ending_q <= busy_q && !draining_q && !finished && (ending_q || (block_done && last_block));
       if (!busy_q && start_request) begin
         busy_q <= 1'b1;
         start_q <= 1'b1;

@@ -69,4 +69,4 @@ names = ["axi_rlast", "cfg_addr[0]", "cfg_addr[1]", "cur_tdata[10]", "cur_tdata[
          "cur_tdata[29]", "cur_tdata[30]", "cur_tdata[31]", "cur_tdata[42]", "cur_tdata[43]", "cur_tdata[44]",
          "cur_tdata[45]", "cur_tdata[46]", "cur_tdata[47]", "cur_tdata[58]", "cur_tdata[59]", "cur_tdata[60]",
          "cur_tdata[61]", "cur_tdata[62]", "cur_tdata[63]"]
-reason = "read beats are counted per ARID, so RLAST carries nothing new; registers are 32-bit words, so the two low address bits are not decoded; the upper six bits of each 16-bit current sample field are ignored"
+reason = "read beats are counted per ARID, and a count is cleared only by a core reset, which the read port's partner shares, or by a pass start, which comes only after the previous pass has seen the last beat of every burst, so RLAST carries nothing new; registers are 32-bit words, so the two low address bits are not decoded; the upper six bits of each 16-bit current sample field are ignored"
