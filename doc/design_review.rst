@@ -118,9 +118,11 @@ already been fixed in the specification before the RTL, and the bench now has a 
        and they would be written into the new tile.
      - high
      - A slot is released only when its decoder is done and all four beats are written (already a rule of the
-       fill protocol).
+       fill protocol), and a pass ends only after every read burst has ended.
      - bench run ``test=slow``: beats 1 to 3 of flat tiles held back 100 cycles while a miss finds no free slot,
-       checked against a second AR on an open ARID; seen to fail on RTL that frees the slot at decoder end
+       checked against a second AR on an open ARID; seen to fail on RTL that frees the slot at decoder end. Its
+       last pass, of the case ``churn``, holds them back 3,000 cycles past the last output beat; seen to fail
+       ("pass ended with 9 reads outstanding") on RTL that ended a normal pass with bursts open
    * - 12
      - Abort was defined only as far as reads and the held output beat. With six reads outstanding, 40 beats of a
        block taken and a beat held on ``out_``, a pass started at once would take old read data and the rest of
@@ -412,3 +414,12 @@ The runs up to backend-8 found eleven more cases, each of which changed the RTL,
      - ``make check-floorplan`` holds die, core and every macro's place and orientation to release 1.1's
        floorplan database, and fails on bank 3 moved by one site (``make check-floorplan-bad``). With release 1.1's
        RTL the floorplan database at 909 ps equals release 1.1's byte for byte
+   * - 38
+     - A normal pass ended on its last output beat while read bursts of tiles that end early were still open. The
+       next pass start cleared the per-ARID beat counts and freed every slot, so the next pass issued those ARIDs
+       again and took their late beats as beats 0 to 2 of new tiles. Sign-off's structure check accepted
+       ``axi_rlast`` unread on the reason that beats are counted per ARID, which this made untrue.
+     - high
+     - A normal pass ends, as an abort already did, only once ``fetch_idle`` and ``out_idle`` are high, so no beat
+       count is cleared while its burst is open and the reason for the unread ``axi_rlast`` says why.
+     - bench run ``test=slow``, case ``churn`` (see finding 11); seen to fail before the change

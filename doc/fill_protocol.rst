@@ -97,7 +97,9 @@ A fill reaches fetch with the set write, and its address takes one more cycle
 order of allocation, and the AR register loads the queue head whenever it is
 empty or its request is accepted in that cycle. An ARID is issued again only
 after the slot is freed, which is after rlast of its previous burst, so at
-most one burst is open on each ID.
+most one burst is open on each ID. The rule holds across passes: a pass ends
+only after every burst has ended, and only the start of the next pass frees
+every slot at once.
 
 R beats go through the port register and, if the staging port is taken, into
 the two-entry skid buffer. In each cycle the staging port does one access, in
@@ -442,7 +444,10 @@ What the models leave out:
   never taken, as in the RTL;
 * an offered beat may be withdrawn, which AXI4 forbids, so the port sees more
   behaviour than a real subordinate gives it;
-* error responses, which follow the path of a normal beat, resets and aborts.
+* error responses, which follow the path of a normal beat, resets and aborts;
+* pass boundaries: each model runs within one pass, so the rule that a pass
+  ends only after every burst has ended is not checked by them. The bench's run
+  ``slow`` tests it with its last pass, of the case ``churn``.
 
 Counterexamples
 ---------------

@@ -109,7 +109,7 @@ port.
      - in
      - cfg
      - south
-     - access, held stable while ``cfg_req`` is high
+     - access, held stable from the rise of ``cfg_req`` until ``cfg_ack`` rises
    * - ``cfg_rdata[31:0]``
      - out
      - cfg
@@ -139,7 +139,8 @@ a ready may fall one cycle late and a beat that arrives then is kept. ``cur_trea
 while the current buffer holds three blocks, after the last block of the pass has been received, for up to 18
 cycles while a block that ended early is padded, and for one cycle ahead of a beat that could be the pass's last,
 so no beat past the pass is taken. ``mv_ready`` is low while no pass is running, while four
-blocks are in flight, and once every vector of the pass has been taken.
+blocks are in flight, once every vector of the pass has been taken, and while a vector that it has taken waits in its
+skid buffer for admission, which lasts as long as admission waits for staging slots.
 
 Sending ports (``axi_ar``, ``out_``) end in a stage of two entries at the pins: the output register and a spare
 entry, which takes the next request or beat while the ready is low. The stage adds no cycle of latency, and with the
@@ -159,7 +160,8 @@ access is in progress at a time, so accesses never meet on a register. Between a
 own update of the same register in one cycle (a ``STATUS`` clear and a new sticky event), the event wins and the bit
 stays set.
 
-Addresses are byte addresses of 32-bit registers. ``cfg_addr[1:0]`` is ignored. A read of an unlisted address
+Addresses are byte addresses of 32-bit registers. ``cfg_addr[1:0]`` is ignored. Bits outside the listed fields are
+ignored on write and read as zero. A read of an unlisted address
 returns zero, and a write to it has no effect.
 
 .. list-table::
@@ -237,6 +239,13 @@ pass starts and the abort is ignored. While busy, ``START`` is dropped and sets 
 ends the pass. ``ABORT`` while idle has no effect. A write while busy to ``MODE``, ``PIC_SIZE``, ``RECT_ORIGIN``,
 ``RECT_SIZE``, ``REF_BASE_LO``, ``REF_BASE_HI``, ``REF_STRIDE`` or a ``WEIGHT`` is dropped and sets
 ``WRITE_DROPPED``. A pass with ``RECT_W`` or ``RECT_H`` of zero ends at once with ``DONE``.
+
+The pass ends when the last output beat of its last block has been accepted and every read burst has ended; then
+``BUSY`` clears and ``STATUS.DONE`` is set. ``BUSY`` clears at the first rising ``core_clk`` edge after the transfer
+of that output beat, or at the third after the transfer of the last burst's ``rlast`` beat if that is later. An
+``ABORT`` performed before that edge ends the pass with ``ABORTED`` instead, even after the last output beat; from
+that edge on it has no effect. A ``START`` or a configuration write performed at or before that edge is dropped and
+sets ``WRITE_DROPPED``; one performed after it is taken. Every sticky bit of a pass is set before its ``BUSY`` clears.
 
 After an abort, ``BUSY`` stays set until every outstanding read burst has been received and the output beat on the
 port, if any, has been accepted. That beat carries ``out_tlast`` only if it ends a block. Vectors and current beats

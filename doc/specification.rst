@@ -45,12 +45,14 @@ Beats of a block are counted from 1 for framing, so beat ``k`` holds samples ``4
 * If beat 81 arrives without ``cur_tlast``, the block ends with beat 81 and ``STATUS.FRAME_ERR`` is set. The stream
   is then out of step until a ``cur_tlast`` arrives. Beats are still taken in blocks of 81, so a block whose own
   ``cur_tlast`` was lost is received whole. A ``cur_tlast`` before beat 81 of a block while out of step marks the
-  tail of an overlong block instead: the beats of that block are discarded, and the next beat starts the same block
-  again. A block that ends with ``cur_tlast`` on beat 81 ends the out-of-step state.
+  tail of an overlong block instead: the beats of that block are discarded, ``STATUS.FRAME_ERR`` is set, and the next
+  beat starts the same block again. A block that ends with ``cur_tlast`` on beat 81 ends the out-of-step state.
 
 Beats after the last block of a pass are never taken. Because blocks are counted in beats, one framing error never
 shifts later blocks. A lost ``cur_tlast`` costs nothing, and an overrun of fewer than 81 beats is dropped. An overrun
-of 81 beats or more takes a block position for each whole 81, because the source has sent that much more data.
+of 81 beats or more takes a block position for each whole 81, because the source has sent that much more data. A
+short block after a lost ``cur_tlast`` is discarded as the tail of an overlong block, which shifts later blocks by
+one, so after ``FRAME_ERR`` software must bring the current source to a block boundary before the next pass.
 
 Reference tiles
 ~~~~~~~~~~~~~~~
@@ -60,7 +62,7 @@ of rows ``8 ty`` to ``8 ty + 7``, and lies in a slot of 128 bytes at byte addres
 
     ``REF_BASE + (ty * REF_STRIDE + tx) * 128``
 
-``REF_BASE`` is a multiple of 128 and ``REF_STRIDE`` counts tiles. A slot is read as one burst of four 32-byte beats.
+The address is computed modulo 2^40. ``REF_BASE`` is a multiple of 128 and ``REF_STRIDE`` counts tiles. A slot is read as one burst of four 32-byte beats.
 Byte ``b`` of the slot is in beat ``b / 32`` at ``rdata`` bits ``8 (b mod 32) + 7`` down to ``8 (b mod 32)``.
 
 The slot is read as 256 nibbles. Nibble ``n`` is bits ``4 (n mod 2) + 3`` down to ``4 (n mod 2)`` of byte ``n / 2``,
@@ -130,14 +132,22 @@ Pass end, abort and status
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``STATUS.BUSY`` is set when a pass starts. The pass ends when the last output beat of its last block has been
-accepted; then ``BUSY`` clears and ``STATUS.DONE`` is set.
+accepted and every read burst has ended; then ``BUSY`` clears and ``STATUS.DONE`` is set. ``BUSY`` clears at the
+first rising ``core_clk`` edge after the transfer of that output beat, or at the third after the transfer of the last
+burst's ``rlast`` beat if that is later. An ``ABORT`` performed before that edge ends the pass with ``ABORTED``
+instead, even after the last output beat; from that edge on it has no effect. A ``START`` or a configuration write
+performed at or before that edge is dropped and sets ``WRITE_DROPPED``; one performed after it is taken.
 
 Writing ``CTRL.ABORT`` while busy ends the pass early. The engine stops taking vectors and current beats (one more
-of each can be taken in the cycle after ``pass_abort``, because both ready signals are registered), stops issuing
+of each can be taken at the first rising ``core_clk`` edge after the access edge of the ``ABORT``, because both ready
+signals are registered), and no read request or output beat is first offered after that edge. It stops issuing
 reads, discards blocks in flight and output not yet on the port, and completes only what a protocol
 requires. A beat already presented on ``out_`` stays unchanged until it is accepted, and every outstanding read burst
-is received and dropped, so no ARID is issued again while a burst on it is open. ``BUSY`` then clears and
-``STATUS.ABORTED`` is set instead of ``DONE``.
+is received and dropped, so no ARID is issued again while a burst on it is open. An error response on a dropped
+burst still sets ``AXI_ERR``. A tile that a decoder took at or before the access edge of the ``ABORT`` is still
+decoded and can set ``WIDTH_ERR`` or ``OVERRUN_ERR``. Other tiles of dropped bursts are not decoded. ``BUSY`` then
+clears within 64 ``core_clk`` cycles of the latest of the ``ABORT``'s access edge, the ``rlast`` of the last
+outstanding burst and the acceptance of the beat on the port, and ``STATUS.ABORTED`` is set instead of ``DONE``.
 
 The output of an aborted pass ends with the beat that was on the port, and ``out_tlast`` is set on it only if it is
 beat 63 of its block. The sink therefore learns of the abort from ``STATUS.ABORTED`` or ``cfg_irq``, not from the
@@ -147,7 +157,8 @@ example by resetting the channels that feed them. The next pass takes the next c
 block and the next vector as its first vector.
 
 Sticky status bits stay set until software clears them (write 1 to clear). ``cfg_irq`` is high while any sticky bit
-is set whose ``IRQ_ENABLE`` bit is set.
+is set whose ``IRQ_ENABLE`` bit is set, and follows a change of ``STATUS`` or ``IRQ_ENABLE`` within four ``cfg_clk``
+periods. Every sticky bit of a pass is set before its ``BUSY`` clears.
 
 Configuration registers other than ``CTRL``, ``STATUS`` and ``IRQ_ENABLE`` are written only while the engine is idle.
 A write to any of them while busy is dropped and sets ``STATUS.WRITE_DROPPED``; so is a write of ``CTRL.START`` while
@@ -254,7 +265,8 @@ Units report to ``tnr_regs``: ``frame_error`` (``tnr_cur_in``), ``width_error`` 
 ``axi_error`` (``tnr_fetch``), all one-cycle pulses; ``block_done`` (``tnr_out``, pulse when the last beat of a
 block is accepted on ``out_``); ``fetch_idle`` (``tnr_fetch``, no read outstanding and every decoder idle) and
 ``out_idle`` (``tnr_out``, no beat held on the port). ``tnr_regs`` counts ``block_done`` against
-``RECT_W x RECT_H`` to end a pass, and after an abort waits for ``fetch_idle`` and ``out_idle``.
+``RECT_W x RECT_H``, and ends a pass, after the last block or after an abort, only once ``fetch_idle`` and
+``out_idle`` are high.
 
 Decoder interface
 ~~~~~~~~~~~~~~~~~
@@ -485,8 +497,8 @@ The current stream sets the rate. A block needs 81 current beats, so the engine 
 samples a cycle, and the required 3.0 leaves about 5%. A 1,920 x 16 luma stripe is 120 blocks and 30,720 samples,
 so it must finish in at most 10,240 cycles, counted from the first accepted input transfer to the last accepted
 output beat. At 81 cycles a block the stripe takes 9,720 cycles in steady state, which leaves about 520 cycles for
-the first block's fetch and decode and the last block's filtering. ``cur_tready`` may fall only while the current
-buffer holds three blocks, and a current buffer write always wins its port, so the stream is never slowed by the
+the first block's fetch and decode and the last block's filtering. Apart from the cases that the interface specification
+lists, ``cur_tready`` falls only while the current buffer holds three blocks, and a current buffer write always wins its port, so the stream is never slowed by the
 window's reads.
 
 Tile traffic
@@ -502,8 +514,8 @@ skid buffer.
 Blocks in flight
 ~~~~~~~~~~~~~~~~
 
-The loop from a block's admission to its retirement takes about 3 cycles to the first request, the read latency
-``L``, 4 beats, 64 decoder cycles, 6 cycles of reconstruction and bank write, and about 68 cycles of window fill and
+The read latency ``L`` counts cycles from the AR transfer to the transfer of the burst's first R beat. The loop from
+a block's admission to its retirement takes about 3 cycles to the first request, the read latency ``L``, 4 beats, 64 decoder cycles, 6 cycles of reconstruction and bank write, and about 68 cycles of window fill and
 lane steps at ``LANES`` = 4, so 145 + ``L`` cycles. With four blocks in flight, one more than the current buffer
 holds, the loop must stay within 4 x 81 = 324 cycles, so ``L`` may reach about 179 cycles.
 
@@ -632,18 +644,18 @@ Floorplan
 
 The outline is a rectangle 1.4 times as wide as it is high, sized for 53% utilization (standard cells and macros
 over the core area) at floorplan. The first synthesis (run trial-1) gave 17,716 um2 of cells and macros, of which
-8,730 um2 are macros, so the core is 17,716 / 0.53 = 33,430 um2, or 217.6 x 155.3 um, and the die with its margin
-is 220.6 x 157.4 um. Placed with scan, the cells fill 56% of the core, and 60% once the clock tree and hold buffers
+8,730 um2 are macros, so the core is 17,716 / 0.53 = 33,430 um2, or about 217.6 x 155.3 um. The die is
+220.32 x 157.41 um. Placed with scan, the cells fill 56% of the core, and 60% once the clock tree and hold buffers
 are in (run backend-3; 19,042 um2 and 20,231 um2 in run backend-5).
 
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit 9e67bfc, after the first whole sign-off run (run backend-5). The outline is fixed with
-it: a die of 220.6 x 157.4 um, at 56% placed utilization (backend-5). From the freeze on, a change to the RTL needs a
+The RTL is frozen at commit 9e67bfc, after the first whole sign-off run (run backend-5). The outline is fixed: a die of
+220.32 x 157.41 um. From the freeze on, a change to the RTL needs a
 reason from a report, a review or a failing test, and its commit names that reason.
 
-The RTL has changed twice since the freeze. The first change was for clock gating. The clock report found 51 groups of
+The RTL has changed three times since the freeze. The first change was for clock gating. The clock report found 51 groups of
 four or more registers with a shared enable and no clock gate, 616 of the RTL's 15,144 flops, against the requirement
 of clock gating throughout, and every such group was put behind a clock gate (44 more gates, 372 in all). Each gate
 opens in every cycle in which its registers can change, and their next values are computed as before, so the function
@@ -662,6 +674,11 @@ the stage at its pins. With the ready high the ports' cycle timing is unchanged,
 takes one request or beat more from the queue or the FIFO. The flow's flat synthesis gives 66,674 cells, of which
 15,013 are flops and 376 are clock gates, against 66,764, 14,933 and 372 before. The layouts of release 1.1 are of
 the RTL before this change.
+
+The third change makes a normal pass end wait, as an abort already did, until every read burst has ended (see Pass
+end, abort and status), so that a pass start never clears the beat count of an open burst. Its reason is a failing
+bench run, ``slow``, in its case ``churn``. It adds one flop in ``tnr_regs``, and the stripe still takes 9,865 and
+9,895 cycles. Releases 1.0 and 1.1 are of the RTL before this change.
 
 The floorplan follows the data flow from north-west to east. The AXI pins, the staging buffer, the fetch unit and
 the decoders lie west of the monitor keep-out, so the path from the port to the decoders never crosses it, and only
