@@ -1,7 +1,8 @@
 FLOW_BUILD ?= build/flow
 THREADS ?= 8
-# the layout is built for the 1.1 GHz grade and signed off at both, see CONFIG_1100
-DESIGN_JSON ?= designs/tnr_1100.json
+# the layout is built for the 1.0 GHz grade; DESIGN_JSON=designs/tnr_1100.json builds it at 0.909 ns for the
+# 1.1 GHz grade, see CONFIG_1100
+DESIGN_JSON ?= design.json
 export DESIGN_JSON
 YOSYS ?= yosys
 OPENROAD ?= openroad
