@@ -127,6 +127,44 @@ logic (two more proved equivalent). Lines and branches are covered in full. Four
 
 The draw of seed 2 was not run on this RTL.
 
+The pass-end repair of 45ad1ff adds a flop to ``tnr_regs`` and moves the default draw again. The function sign-off
+of a CI run on a clean clone of 3e68e40 (the RTL of 45ad1ff; ``signoff run signoff/tnr.toml -j 2 --only
+lock,design,bench,coverage,mutants`` in ``make ci`` on four cores) passed in 495 s: 29 of 30 over all modules (one set aside by the check's rule) and 17 of 20 in control logic (two more proved
+equivalent by the check). Lines and branches are covered in full. Four mutants survive, and mutant 31 of the draw
+above is no longer drawn.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - handling
+   * - 4 (all)
+     - ``rtl/tnr_tags.sv`` line 222: the ``|half_here`` term of ``u_tags.g_set[10].set_enable`` stuck at 1, so
+       the set's clock gate is open in every cycle
+     - argued equivalent (section Set gate open)
+   * - 90 (control)
+     - as mutant 90 above
+     - a miss for the check, as above
+   * - 99 (control)
+     - as mutant 99 above (line 254 since the comment of 45ad1ff)
+     - argued equivalent under legal inputs (section Slot table hold)
+   * - 111 (control)
+     - as mutant 111 below
+     - argued equivalent under legal inputs (section Pin count decrement)
+
+Set gate open (mutant 4)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The registers of a tag set behind ``set_clk`` are ``valid_q``, ``half_q``, ``pin_q`` and ``lru_q``. In a cycle in
+which the RTL's gate is closed, ``pass_start``, ``lookup_here``, ``unpin_here`` and every ``half_here`` bit are low.
+``fill_here`` is then low too, since ``fill_valid_q`` is set only with ``reply_valid_q`` (both from ``do_fill``, both
+cleared together), so ``fill_here`` implies ``lookup_here``. Each register's next value in such a cycle is its own:
+``lru_q`` loads only on ``lookup_here``, ``pin_q`` moves only on a pin up or down, which need ``lookup_here`` or
+``unpin_here``, ``half_q`` ORs in zero, and ``valid_q`` sets only on ``fill_here``. The mutant opens the gate in
+those cycles and loads the same values, so no register differs. This is an argument from reading the RTL, not a
+proof.
+
 Second draw (seed 2)
 --------------------
 
