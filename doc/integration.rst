@@ -2,19 +2,22 @@ Staffa-TNR integration notes
 ============================
 
 ``tnr`` is integrated into the SoC as one hard ASAP7 block with ten SRAM macros inside, closed at 1.0 GHz at SS
-(0.63 V, 100 C). These notes describe release 1.1. The figures below come from run release11-4, one ``make
-signoff`` from a clean checkout of the release commit into an empty build folder (run record "Release 1.1"), from
-its sign-off run and from the views built on its final database, unless another run is named. That run gave
-SIGNOFF PASS, and so did ``signoff run --release`` on the same database. What sign-off does not cover is listed
-under Open items. Release 1.0 (run backend-10) is described in the Staffa-TNR release 1.0 notes; where its figures
-are given here for comparison, they are named as such.
+(0.63 V, 100 C). These notes describe release 1.1.1. The figures below come from run release111-1 (run record
+"Release 1.1.1"), from its sign-off run and from the views built on its final database, unless another run is
+named. That run gave SIGNOFF PASS, and so did ``signoff run --release`` on the same database. What sign-off does
+not cover is listed under Open items. Releases 1.0 (run backend-10) and 1.1 (run release11-4) are described in
+their own release notes; where their figures are given here for comparison, they are named as such.
+
+Release 1.1.1 has release 1.1's outline, macros, power grid, keep-out, corridor and spare cells, and its pins on
+the same edges and layers, but the placer has moved pins of ``axi_``, ``cur_`` and ``mv_`` along their edges (see
+the table below), so the SoC must place and route the block from release 1.1.1's abstract.
 
 Outline and pins
 ----------------
 
 The outline is 220.32 x 157.41 um (34,680.6 um2) with its origin at the lower left corner, and the abstract is
 of class ``BLOCK``. Every signal pin is one shape of 0.024 x 0.084 um on the outline. The table is measured on
-``tnr.lef`` of release11-4 by ``make views-check``, which prints it. Positions run from west to east on the north and
+``tnr.lef`` of release111-1 by ``make views-check``, which prints it. Positions run from west to east on the north and
 south edges and from south to north on the others.
 
 .. list-table::
@@ -29,17 +32,17 @@ south edges and from south to north on the others.
      - 324
      - north
      - M5
-     - 39.324 to 88.092
+     - 22.044 to 88.092 (release 1.1: 39.324 to 88.092)
    * - ``cur_``
      - 67
      - west
      - M4
-     - 87.228 to 99.228
+     - 79.740 to 99.420 (release 1.1: 87.228 to 99.228)
    * - ``mv_``
      - 16
      - west
      - M4
-     - 90.204 to 99.420
+     - 81.084 to 96.348 (release 1.1: 90.204 to 99.420)
    * - ``out_``
      - 67
      - east
@@ -128,8 +131,8 @@ them. The monitor's supply comes from the SoC, not from the block's grid.
 
 The corridor and the cleared layers are new in release 1.1; release 1.0's views block M5 to M7 over the keep-out.
 The tracks above, and the absence of any block shape on M5 to M7 in both boxes of ``tnr.gds``, were measured by
-``make views-budgets`` on the views of release11-4. In release 1.0's GDS (backend-10) the block's shapes covered
-24.3, 77.8 and 43.7 um2 of the keep-out on M5, M6 and M7. The GDS of release11-4 has 30.2 um2 of M8 strap in the
+``make views-budgets`` on the views of release111-1. In release 1.0's GDS (backend-10) the block's shapes covered
+24.3, 77.8 and 43.7 um2 of the keep-out on M5, M6 and M7. The GDS of release111-1 has 30.2 um2 of M8 strap in the
 corridor and 64.0 um2 each of M8 and M9 over the keep-out, all supply.
 
 Spare cells
@@ -142,7 +145,7 @@ the macros and the keep-out, so that every standard-cell row has a group within 
 net ``spare_NN_low`` holds every input and clock pin of the group. The outputs are open. The spares are fixed, in
 no scan chain and on no clock tree, and they are in ``tnr.v`` and ``tnr.pg.v``. A metal-only change reconnects
 them on the routing layers and keeps the base layers. Their leakage is 9.84 uW at SS and 0.61 uW at FF (``make clock-report`` on the
-final database of release11-4, which also lists them by cell). ``make scan-sim`` counts them by name and finds
+final database of release111-1, which also lists them by cell). ``make scan-sim`` counts them by name and finds
 none on a chain, and ``make views-check`` finds the same 975 cells in 75 groups in the database, ``tnr.v`` and
 ``tnr.pg.v``, each with its inputs on its group's tie cell and its outputs open.
 
@@ -162,24 +165,24 @@ Clocks
      - 1.0 ns
      - 5.0 ns
      - 30 ps, 8 ps
-     - 369.0, 267.8, 212.3 ps
-     - 35.0, 25.7, 22.7 ps (50 ps)
+     - 375.2, 272.1, 215.8 ps
+     - 47.2, 30.6, 21.5 ps (50 ps)
    * - ``cfg_clk``
      - 4.0 ns
      - 5.0 ns
      - 120 ps, 8 ps
-     - 146.8, 106.1, 83.5 ps
-     - 6.4, 5.6, 5.4 ps (200 ps)
+     - 128.8, 92.8, 73.0 ps
+     - 5.7, 3.0, 1.6 ps (200 ps)
 
 The arrivals and the port-register spread are the sign-off run's for the ``func`` mode, with the pin driven by
 ``BUFx2_ASAP7_75t_R``. The spread is the largest distance of a register at a port from the mean arrival of all
-registers of its clock; for ``core_clk`` it lies at ``u_window.ref_line_q[0][226]`` (early) at SS and at
-``u_fetch.port_data_q[104]`` (late) at TT and FF. Release 1.0 had 49.0 ps at SS. The project's own clock report
-(``make clock-report``) on the same database, with the final stage's extraction, measures the port registers
-against their own mean: 19.9 ps at SS and 15.7 ps at FF for ``core_clk`` (``axi_arid[3]`` and
-``u_fetch.port_data_q[104]``), 7.0 ps and 6.0 ps for ``cfg_clk``. The timing models give the clock tree path from
-the pin to the registers as 252.9 to 377.7 ps at SS and 160.6 to 225.3 ps at FF for ``core_clk``, and 100.8 to
-126.6 ps and 61.7 to 75.9 ps for ``cfg_clk``.
+registers of its clock; for ``core_clk`` it lies at ``u_tags.g_set[19].g_way[0].tag_q[1]`` (late) at SS, TT and
+FF. Release 1.1 had 35.0 ps and release 1.0 49.0 ps at SS. The project's own clock report (``make clock-report``)
+on the same database, with the final stage's extraction, measures the port registers against their own mean: 20.6
+ps at SS and 14.8 ps at FF for ``core_clk`` (``u_fetch.port_data_q[173]``, early), 8.9 ps and 2.7 ps for
+``cfg_clk`` (``cfg_irq``). The timing models give the clock tree path from the pin to the registers as 250.3 to
+374.7 ps at SS and 161.6 to 232.5 ps at FF for ``core_clk``, and 93.0 to 109.0 ps and 57.5 to 63.0 ps for
+``cfg_clk``.
 
 The two clocks are asynchronous in the ``func`` mode, and every crossing between them is synchronized inside the
 block. In the ``shift`` mode both come from the tester in phase. ``core_clk`` also clocks the ten SRAM macros,
@@ -257,7 +260,7 @@ arrivals given under Clocks. The minimum delay is 0 everywhere.
 
 ``scan_mode`` and ``scan_en`` are held at 0 in the ``func`` mode and at 1 in ``shift``.
 
-The timing models of release11-4 give what the block needs at its pins in the ``func`` mode, measured from the
+The timing models of release111-1 give what the block needs at its pins in the ``func`` mode, measured from the
 clock edge at the pin, so hold and clock to output include the clock tree's insertion delay. The worst figures of
 each group, with clock to output into 5.76 fF, are in the table, as ``make views-budgets`` prints them with the
 port where each lies; the clock to output is the max view's, and the min views give the earliest (see Min views
@@ -274,47 +277,50 @@ and flat timing). Outputs that no register drives (the constant ``axi_araddr[6:0
      - clock to output at SS
      - clock to output at FF
    * - ``axi_``
-     - 12.3 ps (``axi_arready``)
-     - 198.4 ps
-     - 135.8 ps
-     - 436.2 to 536.0 ps
-     - 258.0 to 311.5 ps
+     - -69.3 ps (``axi_arready``)
+     - 214.0 ps
+     - 142.7 ps
+     - 443.9 to 493.2 ps
+     - 262.7 to 285.7 ps
    * - ``mv_``
-     - -69.3 ps
-     - 224.8 ps
-     - 138.7 ps
-     - 615.9 to 627.4 ps
-     - 364.5 to 371.6 ps
+     - -117.3 ps
+     - 234.5 ps
+     - 144.7 ps
+     - 613.0 to 614.5 ps
+     - 354.9 to 359.8 ps
    * - ``cur_``
-     - 83.1 ps
-     - 198.7 ps
-     - 138.8 ps
-     - 564.6 to 574.5 ps
-     - 328.5 to 331.1 ps
+     - 73.3 ps (``cur_tlast``)
+     - 214.0 ps
+     - 147.1 ps
+     - 561.3 to 566.3 ps
+     - 323.7 to 327.6 ps
    * - ``out_``
-     - 185.8 ps (``out_tready``)
-     - 221.4 ps
-     - 142.3 ps
-     - 462.4 to 568.9 ps
-     - 268.7 to 324.5 ps
+     - 29.9 ps (``out_tready``)
+     - 213.0 ps
+     - 134.4 ps
+     - 470.8 to 545.5 ps
+     - 278.3 to 312.3 ps
    * - ``cfg_``
-     - 83.9 ps
-     - 38.4 ps
-     - 34.4 ps
-     - 217.6 to 257.5 ps
-     - 121.9 to 143.1 ps
+     - 57.7 ps
+     - 24.2 ps
+     - 20.1 ps
+     - 203.9 to 242.2 ps
+     - 115.2 to 132.4 ps
    * - ``scan_``
-     - 11.3 ps
-     - 243.6 ps
-     - 145.0 ps
-     - 446.5 to 706.7 ps
-     - 265.4 to 427.4 ps
+     - 23.8 ps
+     - 253.3 ps
+     - 152.3 ps
+     - 450.5 to 719.4 ps
+     - 270.5 to 431.3 ps
+
+With the port stages, ``axi_arready`` and ``out_tready`` load only the stage at their pins, and their setup at SS
+is 81.6 ps and 155.9 ps less than in release 1.1 (12.3 ps and 185.8 ps there).
 
 Scan
 ----
 
 Scan is full, in 16 chains of ASAP7 ``SDFH`` flops, from ``scan_in[n]`` to ``scan_out[n]``. The table is the
-project's chain trace of the final netlist of release11-4, on which ``make scan-sim`` (in ``make signoff``) passed
+project's chain trace of the final netlist of release111-1, on which ``make scan-sim`` (in ``make signoff``) passed
 shift and capture; it also passed on ``tnr.v`` of the views (``make scan-sim NETLIST=build/views/tnr.v``).
 
 .. list-table::
@@ -325,17 +331,17 @@ shift and capture; it also passed on ``tnr.v`` of the views (``make scan-sim NET
      - between ``scan_in`` and ``scan_out``
      - notes
    * - 0
-     - 933
-     - inverted
+     - 938
+     - not inverted
      - the ``cfg_clk`` flops, then the lockup latch ``scan_lockup_0`` (``DLLx1_ASAP7_75t_L``, open while
        ``cfg_clk`` is low), then ``core_clk`` flops
-   * - 1 to 11
-     - 933
-     - inverted
-     - ``core_clk`` flops
-   * - 12 to 15
-     - 932
+   * - 1 to 12
+     - 938
      - not inverted
+     - ``core_clk`` flops
+   * - 13 to 15
+     - 937
+     - inverted
      - ``core_clk`` flops
 
 The ``SDFH`` output is inverted, so a chain with an odd number of flops inverts. ``scan_en`` selects the scan
@@ -346,18 +352,18 @@ ports at 2,000 ps of the period.
 Timing and pointer loops
 ------------------------
 
-The sign-off run of release11-4 met setup in both modes with +41.2 ps at SS (functional mode) and hold with +6.4
+The sign-off run of release111-1 met setup in both modes with +29.1 ps at SS (functional mode) and hold with +5.6
 ps at FF in both modes, on its own extraction with 5% OCV derates, the clock uncertainty above and a 10% derate on
-the SRAM macros. Release 1.0 had +43.7 ps and +2.9 ps. Flat timing of a block inside a top has read hold 4 to 6 ps
-worse than the block alone on this kit, and the 6.4 ps are kept for that. Its reports are handed over with the
+the SRAM macros. Release 1.1 had +41.2 ps and +6.4 ps, release 1.0 +43.7 ps and +2.9 ps. Flat timing of a block
+inside a top has read hold 4 to 6 ps worse than the block alone on this kit, and the 5.6 ps are kept for that. Its reports are handed over with the
 views.
 
 Pointer loops
 ~~~~~~~~~~~~~
 
-The tile decoders' pointer loops, at SS for setup and at FF for hold, on the final database of release11-4 with
-the final stage's extraction (``make pointer-loop``): ``u_dec0`` +160.9 ps and +38.9 ps, ``u_dec1`` +198.3 ps and
-+40.1 ps, with no SLVT cell. Each loop closes in one cycle, in 16 and 17 levels.
+The tile decoders' pointer loops, at SS for setup and at FF for hold, on the final database of release111-1 with
+the final stage's extraction (``make pointer-loop``): ``u_dec0`` +129.0 ps and +50.2 ps, ``u_dec1`` +158.3 ps and
++42.3 ps, with no SLVT cell. Each loop closes in one cycle, in 16 and 17 levels.
 
 Power and IR drop
 -----------------
@@ -371,24 +377,25 @@ of read latency, 11,884.5 ns), in the ``func`` mode at TT, with activity from a 
    * - part
      - power (mW)
    * - SRAM macros
-     - 45.50
+     - 45.52
    * - sequential cells
-     - 6.80
+     - 7.00
    * - combinational cells
-     - 6.79
+     - 6.57
    * - clock tree
-     - 6.38
+     - 6.53
    * - total, of which leakage 1.40
-     - 65.47
+     - 65.62
 
-The workload took 778.0 nJ (release 1.0: 65.44 mW). Glitch power is left out, and the SRAM power is what the macros' Liberty and the
+The workload took 779.9 nJ (release 1.1: 65.47 mW, release 1.0: 65.44 mW). Glitch power is left out, and the SRAM power is what the macros' Liberty and the
 specification's 1.5 mW for each window cache bank and 2.5 mW for each 64x256 buffer give, so it is an estimate.
 
-The static drop at TT (0.7 V) with this power is 10.6 mV (1.51%) on ``VDD`` and 11.7 mV (1.68%) on ``VSS``, against
+The static drop at TT (0.7 V) with this power is 9.9 mV (1.42%) on ``VDD`` and 12.1 mV (1.73%) on ``VSS``, against
 the specification's limit of 3%, with each net fed ideally over its ten M9 straps and M5 straps every 10.8 um.
-The worst points are at ``clkbuf_sram_1`` (x 36.234, y 156.33 um) for ``VDD`` and at ``clkbuf_leaf_3_core_clk``
-(x 99.738, y 104.76 um) for ``VSS``. The ``VSS`` point lies in the rows under the monitor corridor, which have no
-M5 to M7 straps above them; release 1.0 read 1.46% on ``VSS``.
+The worst points are at ``clkbuf_sram_1`` (x 36.234, y 156.33 um) for ``VDD`` and at
+``u_dec1.residual_row_q[0]_reg`` (x 100.845, y 104.76 um) for ``VSS``. The ``VSS`` point lies in the rows under the
+monitor corridor, which have no M5 to M7 straps above them; release 1.1 read 1.68% and release 1.0 1.46% on
+``VSS``.
 
 Views
 -----
@@ -450,7 +457,7 @@ hold are single values and clock to output is a table against the load. The area
 The constraint files are written by ``write_sdc`` and hold the resolved commands, with each reference pin named,
 so they read against ``tnr.v`` alone.
 
-``make views`` runs the four OpenROAD sessions three at a time, one thread each (129 s on release11-4).
+``make views`` runs the four OpenROAD sessions three at a time, one thread each (126 s on release111-1).
 It fails when the database is missing, when the SPEF or GDS is older than the database, when a view is not
 written, or when the sign-off folder lacks its timing or IR reports or read another database or GDS. Another
 database is given as ``VIEWS_DB``, and it gets the flow's SPEF, GDS and sign-off reports only when they are named.
@@ -492,7 +499,7 @@ taller than the GDS, a netlist without ``cfg_irq``, a netlist without the spare 
 whose spare inverter ``spare_00_inv0`` drives its group's tie net, a supply netlist without ``VDD``, a GDS 1 um
 wider than the abstract, a GDS whose top cell is misnamed, a min view with a clock-to-output table later than its
 max view's, a sign-off folder without timing reports, a SPEF without one loaded net and a SPEF without the
-``cfg_irq`` port. On release11-4 every check passed and all 24 bad copies were rejected. ``make views-check``
+``cfg_irq`` port. On release111-1 every check passed and all 24 bad copies were rejected. ``make views-check``
 ends with ``make views-budgets``, which prints the port budgets of the models and the shapes at the keep-out and
 in the corridor given above; it rejects a bad copy of the GDS with an M6 shape in the corridor. The spare-cell
 bad copies name two cells of the first group only.
@@ -524,7 +531,7 @@ and the min view for hold:
 
 The SoC must time the block with propagated clocks. With ideal clocks, OpenSTA takes the model's clock tree path
 (``max_clock_tree_path`` for setup, ``min_clock_tree_path`` for hold) off every clock to output, which made
-``axi_arid[2]`` 384.0 ps earlier for setup at SS on the database below.
+``axi_arid[2]`` 384.0 ps earlier for setup at SS on release 1.1's final database (release11-4).
 
 The models are written without the block's 5 fF output load. ``write_timing_model`` times each clock-to-output arc
 with the load on the port and then adds the SoC's load from the table. OpenSTA keeps a SPEF net's load once the net
@@ -544,9 +551,9 @@ part them, while each fault that the models have had put some arc 7 ps or more o
 ``make views-flat-bad``, which raises the first clock-to-output table of ``tnr_ss.lib`` by 10 ps and requires the
 check to fail on that arc. The four sessions run three at a time, one thread each.
 
-On the final database of release11-4, with the final stage's extraction as ``tnr_ss.spef`` and ``tnr_ff.spef``,
-the largest difference was 0.95 ps, on the clock to output of ``mv_ready`` at FF, where the model is the earlier.
-The table gives each difference as the model's figure less the flat one. ``make views-flat`` took 257 s there.
+On the final database of release111-1, with the final stage's extraction as ``tnr_ss.spef`` and ``tnr_ff.spef``,
+the largest difference was 1.01 ps, on the clock to output of ``mv_ready`` at SS, where the model is the earlier.
+The table gives each difference as the model's figure less the flat one. ``make views-flat`` took 234 s there.
 
 .. list-table::
    :header-rows: 1
@@ -565,19 +572,19 @@ The table gives each difference as the model's figure less the flat one. ``make 
      - below 0.0001 ps
    * - clock to output, max view against the latest arrival
      - 266
-     - -0.95 ps
-     - -0.95 ps
+     - -1.01 ps
+     - -0.96 ps
    * - clock to output, min view against the earliest arrival
      - 266
-     - -0.94 ps
-     - -0.95 ps
+     - -1.00 ps
+     - -0.96 ps
    * - clock to output, max view against the earliest arrival (not checked)
      - 266
-     - +38.2 ps
-     - +19.1 ps
+     - +31.3 ps
+     - +16.0 ps
 
-The last row is what the SoC's hold timing would have been given without the min views, up to 38.2 ps late at SS
-and 19.1 ps at FF, worst at ``axi_arid[2]``. On a clock-tree database built from a0598f7, models written with the
+The last row is what the SoC's hold timing would have been given without the min views, up to 31.3 ps late at SS
+and 16.0 ps at FF, worst at ``scan_out[9]``. On a clock-tree database built from a0598f7, models written with the
 output load in their constraints gave the clock to output from the max view up to 15.2 ps late at SS and 7.0 ps
 at FF (``scan_out[11]``), since they carried the load twice.
 
@@ -592,18 +599,20 @@ the macros for this reason, and that derate is not in the models. The SRAM power
 Open items
 ----------
 
-The sign-off run of release11-4 left nothing open, and the pending list of the sign-off configuration
-(``signoff/pending``) is empty. What sign-off did not judge, or judged on estimates:
+The sign-off run of release111-1 left nothing open for ``tnr``. What sign-off did not judge, or judged on
+estimates:
 
-* Hold at FF keeps +6.4 ps of margin in both modes (``u_tags.g_set[15].g_way[0].tag_q[9]`` to the scan input of
-  ``u_tags.g_set[6].g_way[2].tag_q[8]``), and the ``core_clk`` port registers lie 35.0 ps from the mean arrival
-  at SS against 50 ps. Flat timing of the block inside the SoC was not run; on this kit it has read hold 4 to 6 ps
-  worse than the block alone.
-* The DRC deck ran on 74 of the die's 368 windows in the release run, as the sign-off check draws them, and on 277
-  windows over 20 runs with other seeds of the same GDS rebuilt from the tag, with no marker of a judged rule in any
-  run (run record "DRC over every window"). The other 91 windows were never drawn. 63 of them hold no standard cell
-  or are at least half covered by an SRAM, and 28 hold logic. The deck took the SRAMs, which have no layout, as
-  their LEF pins, and set aside 31,459 markers in the release run in rules that stock blocks break as well.
+* Hold at FF keeps +5.6 ps of margin in both modes, and the ``core_clk`` port registers lie 47.2 ps from the mean
+  arrival at SS against sign-off's 50 ps; release 1.1 had set itself 5 ps and 45 ps, and the second is missed
+  (pending list, ``port-skew``). Flat timing of the block inside the SoC was not run; on this kit it has read hold 4
+  to 6 ps worse than the block alone.
+* The DRC deck ran on 74 of the die's 368 windows in the release run, as the sign-off check draws them, with no
+  marker of a judged rule. Its other seeds ran only on release 1.1's GDS, where 20 runs drew 277 windows (run
+  record "DRC over every window"). The deck took the SRAMs, which have no layout, as their LEF pins, and set aside
+  33,310 markers in the release run in rules that stock blocks break as well.
+* The ECO's routing left two markers of the clock tree's double-spacing rule on M2, between
+  ``clknet_0_u_wcache.g_queue[1].u_queue.entry1_clk`` and ``u_wcache.g_bank[1].u_bank.write_data[11]``; both
+  wires meet the LEF's spacing, which sign-off holds them to.
 * The SRAM timing and power are estimates (see Estimates).
 * The block's M8 straps cross the corridor (30.2 um2 of M8 inside it), so the SoC's vias from M8 down into the
   corridor must land between them. The monitor's supply comes from the SoC.

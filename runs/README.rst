@@ -205,3 +205,13 @@ table.
      - \-
      - \-
      - release12_second.rst
+   * - release111-1
+     - pass-end repair of 45ad1ff, flow at 1.0 GHz (flow inputs of 3e68e40), empty build folder, 12 threads
+     - sign-off: SIGNOFF PASS (release 1.1.1)
+     - +29.1 (+13.2 routed)
+     - 0 (0 routed)
+     - +5.6, both modes (-24.9 routed)
+     - 0
+     - 0 (2 markers of the clock tree's double-spacing rule after the ECO)
+     - 11,562
+     - release111.rst
