@@ -74,8 +74,9 @@ on this page come from it unless marked.
   both sign-offs with `--release`, the DRC windows and views of its GDS, the read latency of each grade in ns in
   the specification, and survivors 31 and 90 of the default mutant draw.
 
-The pending list, `signoff/pending`, lists both open items: `tnr_1100` (release 1.2 not built) and `drc-windows`
-(the DRC windows that no run drew, a `tool:` item).
+The pending list, `signoff/pending`, lists four open items: `tnr_1100` (release 1.2 not built), `drc-windows` (the
+DRC windows that no run drew, a `tool:` item), and `hold-margin` and `port-skew` (the two release 1.1 targets that
+release 1.1.1 misses).
 
 ## Releases
 
@@ -83,7 +84,7 @@ The pending list, `signoff/pending`, lists both open items: `tnr_1100` (release 
 |---|---|---|---|
 | 1.0 | `v1.0`, fae8ff8 | backend-10 | check out the tag, add `signoff/tnr_1100.limits.toml` from the head of main, then `make signoff THREADS=12` into an empty build folder |
 | 1.1 | `v1.1`, 30bad4c | release11-4 | as 1.0 |
-| 1.1.1 | `v1.1.1`, the commit that adds its record to this table | release111-1 | check out the tag, then `make signoff THREADS=12` into an empty build folder |
+| 1.1.1 | `v1.1.1` | release111-1 | check out the tag, then `make signoff THREADS=12` into an empty build folder |
 
 The locked limits of the 1.1 GHz grade (`signoff/tnr_1100.limits.toml`) were added after the tags of 1.0 and 1.1, and sign-off's
 lock check compares every locked file. A checkout of `v1.0` or `v1.1` therefore fails that check, and only that
@@ -183,7 +184,8 @@ run. At 62a2fc9, `make ci` took 10 min 10 s on the 15-core machine from a clean 
 that follow it; the function sign-off run (3 min 12 s), the unit benches (3 min 6 s) and the three bench checks on
 changed RTL ran beside the flow, with the route stage of a 12-thread flow run on the machine. At 2cbdc0d, with
 nothing else running, it took 8 min 42 s. At ee0ccad it took 15 min 24 s, and 41 to 46 minutes before the targets ran side by side. At 7726506, with the flow at 909 ps and the
-early sign-off of `tnr_1100` added, `.ci/run` took 13 min 5 s with nothing else running (`make ci` 13 min 3 s).
+early sign-off of `tnr_1100` added, `.ci/run` took 13 min 5 s with nothing else running (`make ci` 13 min 3 s). At
+98cab08, with the flow at 1.0 GHz again, it took 18 min 7 s with four DRC runs of sign-off beside it.
 
 ## Other targets
 
