@@ -185,7 +185,8 @@ that follow it; the function sign-off run (3 min 12 s), the unit benches (3 min 
 changed RTL ran beside the flow, with the route stage of a 12-thread flow run on the machine. At 2cbdc0d, with
 nothing else running, it took 8 min 42 s. At ee0ccad it took 15 min 24 s, and 41 to 46 minutes before the targets ran side by side. At 7726506, with the flow at 909 ps and the
 early sign-off of `tnr_1100` added, `.ci/run` took 13 min 5 s with nothing else running (`make ci` 13 min 3 s). At
-98cab08, with the flow at 1.0 GHz again, it took 18 min 7 s with four DRC runs of sign-off beside it.
+98cab08, with the flow at 1.0 GHz again, it took 18 min 7 s with four DRC runs of sign-off beside it, and at 93b562b
+14 min 36 s with nothing else running (`make ci` 14 min 34 s).
 
 ## Other targets
 
