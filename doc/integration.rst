@@ -606,10 +606,10 @@ estimates:
   arrival at SS against sign-off's 50 ps; release 1.1 had set itself 5 ps and 45 ps, and the second is missed
   (pending list, ``port-skew``). Flat timing of the block inside the SoC was not run; on this kit it has read hold 4
   to 6 ps worse than the block alone.
-* The DRC deck ran on 74 of the die's 368 windows in the release run, as the sign-off check draws them, and on 241
-  windows over nine runs with seeds 2 to 9 of the same GDS, with no marker of a judged rule in any run (run record
-  "DRC over every window"). The other 127 windows were never drawn. 76 of them hold no standard cell or are at
-  least half covered by an SRAM, and 51 hold logic. The deck took the SRAMs, which have no layout, as their LEF pins, and set aside
+* The DRC deck ran on 74 of the die's 368 windows in the release run, as the sign-off check draws them, and on 265
+  windows over 15 runs of the same GDS (that draw and seeds 2 to 15), with no marker of a judged rule in any run (run record
+  "DRC over every window"). The other 103 windows were never drawn. 69 of them hold no standard cell or are at
+  least half covered by an SRAM, and 34 hold logic. The deck took the SRAMs, which have no layout, as their LEF pins, and set aside
   33,310 markers in the release run in rules that stock blocks break as well.
 * The ECO's routing left two markers of the clock tree's double-spacing rule on M2, between
   ``clknet_0_u_wcache.g_queue[1].u_queue.entry1_clk`` and ``u_wcache.g_bank[1].u_bank.write_data[11]``; both

@@ -108,8 +108,8 @@ Sign-off left nothing open for ``tnr``. The following stand outside what it judg
   within sign-off's 50 ps). Both are in the pending list;
 * the ECO's routing left two markers of the clock tree's double-spacing rule on M2; they meet the LEF's spacing;
 * the SRAM timing and power are estimates, since the macros have a typical-only Liberty view and no layout;
-* the DRC deck ran on the 74 windows of the release run's draw; after the release, seeds 2 to 9 on the same GDS
-  brought it to 241 of the 368 windows with no marker of a judged rule, and 127 windows, 51 of them with logic,
+* the DRC deck ran on the 74 windows of the release run's draw; after the release, seeds 2 to 15 on the same GDS
+  brought it to 265 of the 368 windows with no marker of a judged rule, and 103 windows, 34 of them with logic,
   were never drawn (run record "DRC over every window");
 * a core reset that meets a register access can repeat it (design review 33);
 * flat timing of the block inside the SoC was not run; hold at FF keeps 5.6 ps for it;

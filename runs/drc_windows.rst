@@ -301,11 +301,12 @@ sign-off's checks are not to be wrapped or copied. No defect was found, so relea
 Release 1.1.1
 -------------
 
-The same check ran on release 1.1.1's final GDS (run release111-1): the release run's draw, and seeds 2 to 9 by
-``signoff run signoff/tnr.toml --only drc --seed N -j 3 --out build/signoff/drc_seed_N``, four at a time. Every
-run passed with no marker in a judged rule. ``runs/drc_windows_release111.csv`` lists the windows of each run and
-is written by ``python3 scripts/drc_windows.py build/signoff/tnr build/signoff/drc_seed_2 ... build/signoff/drc_seed_9
---table runs/drc_windows_release111.csv``::
+The same check ran on release 1.1.1's final GDS (run release111-1): the release run's draw, then seeds 2 to 9 by
+``signoff run signoff/tnr.toml --only drc --seed N -j 3 --out build/signoff/drc_seed_N``, four at a time, and seeds
+10 to 15 with ``-j 2``, six at a time. Every run passed with no marker in a judged rule.
+``runs/drc_windows_release111.csv`` lists the windows of each run and is written by ``python3 scripts/drc_windows.py
+build/signoff/tnr build/signoff/drc_seed_2 ... build/signoff/drc_seed_15 --table runs/drc_windows_release111.csv``
+(which exits with 2 while a window is undrawn)::
 
     tnr: pass, 74 windows (74 new, 74 of 368 so far), judged markers 0, stock markers 33310
     drc_seed_2: pass, 74 windows (52 new, 126 of 368 so far), judged markers 0, stock markers 34619
@@ -316,13 +317,18 @@ is written by ``python3 scripts/drc_windows.py build/signoff/tnr build/signoff/d
     drc_seed_7: pass, 74 windows (6 new, 225 of 368 so far), judged markers 0, stock markers 31776
     drc_seed_8: pass, 74 windows (9 new, 234 of 368 so far), judged markers 0, stock markers 33622
     drc_seed_9: pass, 74 windows (7 new, 241 of 368 so far), judged markers 0, stock markers 31529
+    drc_seed_10: pass, 74 windows (5 new, 246 of 368 so far), judged markers 0, stock markers 33908
+    drc_seed_11: pass, 74 windows (3 new, 249 of 368 so far), judged markers 0, stock markers 33362
+    drc_seed_12: pass, 74 windows (7 new, 256 of 368 so far), judged markers 0, stock markers 31642
+    drc_seed_13: pass, 74 windows (1 new, 257 of 368 so far), judged markers 0, stock markers 34104
+    drc_seed_14: pass, 74 windows (3 new, 260 of 368 so far), judged markers 0, stock markers 33882
+    drc_seed_15: pass, 74 windows (5 new, 265 of 368 so far), judged markers 0, stock markers 33008
 
-The nine runs drew 241 of the 368 windows (65%) and left 127 undrawn; seeds 10 to 20 were not run on this GDS. The
+The 15 runs drew 265 of the 368 windows (72%) and left 103 undrawn; seeds 16 to 20 were not run on this GDS. The
 draw depends on the GDS, so the windows differ from release 1.1's. ``runs/probes/window_content.tcl`` on release
-1.1.1's final database gives, of the 127 windows never drawn, 62 with no standard cell and 75 at least half covered
-by SRAM macros; the other 51 hold between 880 and 3,293 standard cells each, 24 of them with no macro at all, and
-were not checked by the deck. The checksums of release 1.1.1's databases, first 16 digits of
-sha256:
+1.1.1's final database gives, of the 103 windows never drawn, 58 with no standard cell and 68 at least half covered
+by SRAM macros; the other 34 hold between 1,029 and 3,290 standard cells each, 16 of them with no macro at all, and
+were not checked by the deck. The checksums of release 1.1.1's databases, first 16 digits of sha256:
 
 .. list-table::
    :header-rows: 1
@@ -345,10 +351,9 @@ sha256:
 ::
 
     never drawn: (0,0) (0,1) (0,2) (0,3) (0,4) (0,5) (0,6) (0,7) (0,8) (0,9) (0,12) (0,13) (0,14) (0,15) (1,0) (1,1) (1,
-    2) (1,3) (1,4) (1,5) (1,6) (1,7) (1,8) (1,9) (1,11) (1,12) (1,13) (1,14) (1,15) (2,1) (2,3) (2,4) (2,5) (2,7) (2,8) 
-    (2,11) (2,12) (2,13) (2,14) (3,0) (3,1) (3,2) (3,3) (3,4) (3,6) (3,9) (3,12) (3,13) (4,0) (4,1) (4,3) (5,3) (5,4) (6
-    ,1) (7,0) (7,1) (7,2) (7,3) (8,0) (8,1) (8,2) (8,3) (9,0) (9,1) (9,2) (9,3) (9,4) (9,15) (10,9) (11,0) (12,1) (12,2)
-     (12,4) (12,5) (13,0) (13,1) (13,2) (13,3) (14,0) (14,1) (14,2) (14,3) (14,4) (15,1) (15,2) (15,3) (15,4) (15,10) (1
-    5,15) (16,0) (16,1) (16,2) (16,3) (16,9) (16,15) (17,7) (17,14) (17,15) (18,0) (18,1) (18,15) (19,0) (19,1) (19,2) (
-    19,3) (19,15) (20,1) (20,3) (20,4) (20,14) (20,15) (21,0) (21,1) (21,3) (21,4) (21,13) (21,14) (21,15) (22,0) (22,1)
-     (22,2) (22,3) (22,7) (22,12) (22,13) (22,14) (22,15)
+    3) (1,4) (1,5) (1,6) (1,7) (1,8) (1,9) (1,11) (1,12) (1,13) (1,14) (1,15) (2,1) (2,3) (2,4) (2,5) (2,7) (2,8) (2,11)
+     (2,12) (2,13) (3,0) (3,2) (3,3) (3,6) (3,9) (3,12) (3,13) (4,0) (5,4) (6,1) (7,0) (7,1) (7,2) (7,3) (8,0) (8,1) (8,
+    2) (8,3) (9,0) (9,1) (9,2) (9,3) (9,15) (10,9) (13,0) (13,1) (13,2) (13,3) (14,0) (14,1) (14,3) (15,1) (15,2) (15,3)
+     (15,15) (16,0) (16,1) (16,2) (16,15) (17,14) (17,15) (18,0) (18,1) (18,15) (19,0) (19,1) (19,2) (19,3) (19,15) (20,
+    1) (20,4) (20,15) (21,0) (21,1) (21,3) (21,4) (21,13) (21,14) (21,15) (22,1) (22,2) (22,3) (22,12) (22,13) (22,14) (
+    22,15)

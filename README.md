@@ -39,8 +39,8 @@ Open or missed, outside what sign-off judges:
   1.1 (Staffa-TNR integration notes, section Outline and pins), so the SoC must take release 1.1.1's abstract.
 - The ECO's routing left two markers of the clock tree's double-spacing rule on M2, between a clock net that it
   split and a write-data net. They meet the LEF's spacing, which is what sign-off and the DRC deck hold them to.
-- The SRAMs' timing and power rest on a typical-only Liberty view. The DRC deck has checked 241 of the 368 windows of this GDS in
-  nine runs (the release run's draw and seeds 2 to 9) with no marker of a judged rule; 127 were never drawn, 51 of
+- The SRAMs' timing and power rest on a typical-only Liberty view. The DRC deck has checked 265 of the 368 windows of this GDS in
+  15 runs (the release run's draw and seeds 2 to 15) with no marker of a judged rule; 103 were never drawn, 34 of
   them with logic (see below, What DRC and LVS check). Flat timing inside the SoC was not run. The block's M8 straps cross the corridor.
 - Mutants: survivors 4, 99 and 111 are argued, not proven, and 90 is a miss that only a unit bench catches (run
   record "Mutants of the RTL"). The 64-cycle bound on `BUSY` after an abort rests on reading the RTL and on three
@@ -120,7 +120,7 @@ timing is extracted, with 5% OCV derates.
 | clock gating | throughout; no ungated enable group of four bits or more | 90.6% of 15,014 flops in the final block behind a clock gate, spare flops apart | `make clock-report`, release111-1 final |
 | bench, coverage | every run passes, 90% lines and branches | 12 of 12 runs; 100% of lines (1,328) and branches (495) | sign-off of release111-1 |
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 (seed 1); survivors 4, 99 and 111 argued equivalent, 90 a miss for the check (mutant record) | sign-off of release111-1 |
-| IR drop, DRC, LVS | 3% drop, clean | 1.42% on `VDD`, 1.73% on `VSS`; DRC clean on the 74 of 368 windows that the release run drew, and on 241 over nine runs after it (run record "DRC over every window"); LVS clean | sign-off, release111-1 |
+| IR drop, DRC, LVS | 3% drop, clean | 1.42% on `VDD`, 1.73% on `VSS`; DRC clean on the 74 of 368 windows that the release run drew, and on 265 over 15 runs, that draw and seeds 2 to 15 (run record "DRC over every window"); LVS clean | sign-off, release111-1 |
 | slew | <= 0.32 ns, clocks <= 60 ps | data: worst 0.283 ns at SS; clocks: 51.5 ps at TT after the ECO split four clock nets (89.3 ps on the routed database) | sign-off, release111-1 |
 
 ### What DRC and LVS check
@@ -128,11 +128,11 @@ timing is extracted, with 5% OCV derates.
 Sign-off streams nothing itself. It reads the GDS that `make gds` streams from the final database and first holds
 it to that database whole: the same cells in the same places, and every wire and via. The DRC deck is the flow's
 KLayout deck for ASAP7, since the kit has no sign-off deck. It runs on 74 of the die's 368 windows of 10 um (a
-fifth of them, drawn by a seed; `--seed` draws others). On release 1.1.1's final GDS, nine runs (the release run's
-draw and seeds 2 to 9) drew 241 windows between them and found no marker of a judged rule; on release 1.1's, 20
+fifth of them, drawn by a seed; `--seed` draws others). On release 1.1.1's final GDS, 15 runs (the release run's
+draw and seeds 2 to 15) drew 265 windows between them and found no marker of a judged rule; on release 1.1's, 20
 runs drew 277 (run record "DRC over every window"). The draw is not uniform and the check does not say which
-windows it took, so `scripts/drc_windows.py` names them from the clipped GDS that each run leaves. The 127 windows
-of release 1.1.1 never drawn are a `tool:` item of the pending list. 62 of them hold no standard cell, and 51 hold
+windows it took, so `scripts/drc_windows.py` names them from the clipped GDS that each run leaves. The 103 windows
+of release 1.1.1 never drawn are a `tool:` item of the pending list. 58 of them hold no standard cell, and 34 hold
 standard cells and are less than half covered by SRAMs. Of
 its rules, those that stock ASAP7 blocks also break are counted and not judged (17 rules with 33,310 markers in
 release111-1, 31,459 in release11-4, 32,690 in backend-10); every other rule must have no marker. The SRAMs have no layout and are black
